@@ -1,0 +1,803 @@
+Teal-ARX specification
+======================
+
+Teal-ARX receives up to 16 AES67 flows, carrying 64 audio channels in all, from an Ethernet
+switch. It resamples every channel to the local 48 kHz media clock and plays the channels out
+on eight TDM lanes. The chip is built in IHP SG13G2 as one flat level, ``teal_arx``, which
+contains the pad ring, the core logic ``teal_arx_core`` and 11 SRAM macros. The core clock is
+122.88 MHz, so one 48 kHz frame is exactly 2,560 core cycles. Ports, packet and serial formats
+and registers are given in the interface.
+
+Data flow
+---------
+
+Bytes from the switch enter on the packet clock, cross into the core through an asynchronous
+FIFO and are parsed at one byte per core cycle. The samples of a matching flow are written into
+the jitter buffer at the address that their RTP timestamp gives, so late and reordered packets
+land in place. Clock recovery compares each packet's timestamp with the flow's read position
+and sets the flow's resampling ratio. In every frame the resampler reads 32 samples per channel
+around the read position, filters them and writes one output per channel into the frame
+buffer, from which the playout drives the TDM lanes one frame later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 14 44
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Packet receiver
+     - ``pkt_rx``
+     - clk_pkt
+     - Port registers, frame delimiting, FIFO write side, ``pkt_pause``
+   * - Receive FIFO
+     - ``rx_fifo``
+     - clk_pkt, clk_core
+     - 32 entries of 10 bits (abort, last, data), Gray pointers
+   * - Parser
+     - ``pkt_parser``
+     - clk_core
+     - Ethernet, one 802.1Q tag, IPv4, UDP and RTP checks, one byte per cycle
+   * - Flow table
+     - ``flow_table``
+     - clk_core
+     - 16 entries
+   * - Jitter-buffer writer
+     - ``jb_writer``
+     - clk_core
+     - Sample unpacking, window checks, write queue, zero fills
+   * - Sample banks
+     - ``sample_bank`` x 8
+     - clk_core
+     - One 512x64 macro and its read register each
+   * - Media clock
+     - ``media_clock``
+     - clk_core
+     - Frame counter, local media time, bit clock, ``ts_sync`` alignment
+   * - Clock recovery
+     - ``pi_loop``
+     - clk_core
+     - Per-flow proportional-integral loop at each packet
+   * - Resampler
+     - ``rs_sequencer``, ``mac_lane`` x LANES
+     - clk_core
+     - Frame schedule, flow-state and coefficient macros, 32-tap polyphase lanes
+   * - Playout
+     - ``playout``, ``tdm_tx``
+     - clk_core, clk_bit
+     - Slot map, frame buffer, eight TDM lanes
+   * - Host interface
+     - ``spi_slave``, ``reg_file``
+     - clk_spi, clk_core
+     - SPI mode 0 slave and registers
+   * - Resets
+     - ``reset_ctrl``
+     - all
+     - Reset synchronizers, soft resets, zero sweep
+
+SRAMs, clock gates, clock multiplexers and synchronizers are instantiated only inside the
+wrappers ``sram_512x64``, ``sram_64x64``, ``sram_256x32``, ``clock_gate`` (sg13g2_slgcp_1),
+``clock_mux`` (sg13g2_mux2_2) and ``sync_cell``. A synchronizer is the only place where a
+signal of another domain is first sampled.
+
+The sizing parameter ``LANES``, the number of multiply-accumulate lanes, lies between 1 and 3
+and is fixed after the first synthesis so that the instance count comes nearest 31,000. Every
+value must fit the worst frame (see Resampler).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 7 17 13 13
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+     - Read access, slow
+   * - Sample banks
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 8
+     - 784.48 x 191.34
+     - ``sram_512x64``
+     - 6.61 ns
+   * - Coefficients
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - 784.48 x 191.34
+     - ``sram_512x64``
+     - 6.61 ns
+   * - Flow state
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - 784.48 x 64.36
+     - ``sram_64x64``
+     - 5.3 ns
+   * - Frame buffer
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - 416.64 x 118.78
+     - ``sram_256x32``
+     - 5.3 ns
+
+The sizes follow from the data. A bank holds 8 channels of 64 words, and each word holds two
+samples with their tags, so every channel keeps 128 samples, or 2.67 ms at 48 kHz. The
+coefficient macro holds 32 phases of 32 taps at 32 bits, and the flow-state macro 4 words for
+each of 16 flows. The frame buffer holds 4 frames of 64 channels.
+
+Read data appears at a macro's outputs after the edge that samples an access and stays until the
+next access. The bit mask writes single bits, so no read-modify-write is needed. The BIST pins
+are tied inactive and A_DLY is tied high. No memory is trusted after power-up, so the zero
+sweep of the datapath reset (see Resets) writes zero to every word of the banks, the flow-state
+macro and the frame buffer. The coefficient macro is not swept and is loaded by the host.
+
+Every single-port macro is shared by cycle parity. Cycle parity is bit 0 of the frame's cycle
+count, which starts even, and 2,560 is even, so the parity runs on across frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 22 22 22
+
+   * - Cycle
+     - Sample banks
+     - Coefficients
+     - Flow state
+     - Frame buffer
+   * - Even
+     - Lane reads, one bank per lane
+     - Group read, shared by the lanes
+     - Sequencer
+     - Sequencer write
+   * - Odd
+     - Writer queue, else zero fill
+     - SPI write or read
+     - Clock recovery
+     - Playout read
+
+During the zero sweep the banks, flow-state macro and frame buffer are written in every cycle,
+and the coefficient macro keeps serving SPI in odd cycles.
+
+Packet receiver
+---------------
+
+``pkt_rx`` registers ``pkt_data``, ``pkt_valid`` and ``pkt_last`` on ``pkt_clk`` and writes
+each byte with its last flag into the FIFO. The FIFO has 32 entries of {abort, last, data},
+with Gray-coded pointers crossing through ``sync_cell`` chains. The write side raises
+``pkt_pause`` when its fill, taken with the synchronized read pointer, reaches 16. A stale read
+pointer only makes the fill look larger.
+
+The pause bound follows from the switch's reaction. The pause register rises one cycle after
+the write that brings the fill to 16. The byte then in the port register and the byte at the
+pin still arrive, and the switch sends at most 12 bytes after ``pkt_pause`` rises at its pin.
+So the fill reaches at most 16 + 2 + 12 = 30 of 32 entries even with no read, which leaves 2
+entries of margin. If the FIFO is full anyway, the rest of the frame is dropped and an abort
+entry is written as soon as there is room.
+
+The parser reads at most one entry per cycle and stalls while the writer queue is full. At one
+byte per ``pkt_clk`` the port delivers at most 33.3 million samples per second, while the banks
+take one write in every odd cycle, 61.44 million per second, so the queue drains in sustained
+traffic. The stream format, header checks and counters are given in the interface, Packet
+port.
+
+Flow table
+----------
+
+The flow table holds 16 entries of destination address, UDP port, payload type, RTP offset,
+first channel, channel count and enable (interface, Registers). A frame goes to the lowest
+enabled flow whose address and port match. A flow's configuration can be written only while
+the flow is disabled, so it never changes under a running flow. Channel ranges of enabled flows
+must not overlap.
+
+Each flow is in one of the states below. The flags are flops, cleared by ``rst_n``, and the
+running, averaging and filling flags are also cleared by the datapath reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - Disabled
+     - Enable is 0. Frames of the flow are rejected and its channels play zero.
+   * - Filling
+     - The writer is writing zero to every word of the flow's channels. Packets are dropped.
+   * - Waiting
+     - The next accepted packet is taken as a first packet.
+   * - Averaging
+     - Running, with the ratio held at 1.0, for the first 8 packets after a first packet.
+   * - Running
+     - The resampler computes the flow's channels in every frame.
+
+Enabling a flow starts a fill and then waits. Disabling it stops any fill and clears all other
+flags. A first packet makes the flow running and averaging. A restart (see Clock recovery)
+returns a running flow to waiting. A silence fill (see Jitter buffer) runs while the flow stays
+running. When the datapath reset ends, every enabled flow starts again as if it had just been
+enabled.
+
+Jitter buffer
+-------------
+
+Sample n of chip channel c is kept in bank c[2:0], at word {c[5:3], n[6:1]} and half n[0]
+(half 0 is bits 31:0). A half holds the 24-bit sample in bits 23:0 and the tag n[14:7] in bits
+31:24. The tag repeats every 32,768 samples (0.683 s).
+
+Each flow has a read position I.F, a 32-bit integer I and a 32-bit fraction F, in the flow's
+own timestamp space. The output of a frame is interpolated from the 32 taps I - 15 to I + 16.
+The writer decides per sample with the I that clock recovery read at the packet's header. A
+sample is late when n - (I - 13) is negative and early when n - (I + 110) is positive, both as
+signed 32-bit values. The window I - 13 to I + 110 holds 124 of the 128 samples. Its two-sample
+margins at each end cover the read position's advance in one frame, at most 1.001 samples, so
+a written sample is still read by the next frame's taps and never overwrites a sample that a
+tap still needs.
+
+A sample is written only when all of the following hold:
+
+- its flow is enabled, running and not filling,
+- it lies in the window, and
+- its channel is below 64.
+
+A late sample counts in CNT_LATE and an early one in CNT_EARLY. Packets dropped while their flow
+fills, or while a first packet must wait (see Clock recovery), count in neither.
+
+Each flow keeps the newest sample index that it has received. At every accepted packet that has
+a sample in the window, the newest index becomes ts + ns - 1 if that minus the old newest index
+is positive as a signed value (ts is the RTP timestamp and ns the samples per channel). A tap
+reads as missing, that is zero, when its tag differs from n[14:7] or when it is newer than the
+newest index, and each missing tap counts in CNT_MISSING. The modular comparison holds for
+silences up to 2^31 samples (12.4 hours).
+
+The link offset sets the delay from a sample's timestamp to its read. A packet plays without a
+missing tap when its first sample arrives before I + 16 reaches it, and every sample of it is
+in the window when its last one is not early. So the link offset must be at least the packet's
+ns + 16 plus the network delay in samples, and at most 111. With 1 ms packets (ns = 48) that is
+64 plus the delay. The register limits the value to 17 to 112, and at 112 the last sample of a
+packet that arrives with no delay is early.
+
+Zero fills write zero words, with a zero tag, to all 64 words of each of a flow's channels
+through odd cycles that the writer queue leaves free. A fill takes C x 64 writes, at most 4,096
+for 64 channels. With the port at full rate at least 28 million odd cycles per second stay free,
+so a full fill ends within 150 us. A flow is filled in two cases:
+
+- when its enable rises, after which it waits for a first packet, and
+- when a running flow has written no sample for 128 sample periods (2.67 ms), after which it
+  stays running with its read position and loop kept.
+
+The silence count is an 8-bit counter per flow that saturates at 128. It adds 1 each frame and the size of
+each ``ts_sync`` step, and it clears when a sample of the flow is written. Reaching 128 while
+the flow runs starts one silence fill, and the next written sample arms it again. After the
+fill no old sample remains to pass a tag check once the tag has wrapped, and the next packet is
+taken only after the fill. A ``ts_sync`` step of 32,768 samples therefore stands for a silence
+of one full tag period.
+
+Clock recovery
+--------------
+
+Clock recovery runs once for each accepted packet, when its RTP header completes, with the
+local media time T of that cycle. It reads the flow's four state words in odd cycles and writes
+back in odd cycles.
+
+.. list-table:: Flow-state words, address 4f + k
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - k
+     - Bits 63:32
+     - Bits 31:0
+     - Written by
+   * - 0
+     - Integrator, signed, Q1.31
+     - Ratio R, unsigned Q1.31 (1.0 = 0x80000000)
+     - Clock recovery
+   * - 1
+     - Read position I
+     - Read position F
+     - Sequencer each frame, clock recovery at a first packet
+   * - 2
+     - Set point SP, signed Q16.16 samples
+     - Newest sample index
+     - Clock recovery
+   * - 3
+     - 63:56 out-of-window count, 55:52 averaging count
+     - Averaging sum, signed Q16.16
+     - Clock recovery
+
+**First packet.** A waiting flow takes its next accepted packet as a first packet, unless the
+flow is filling or is in the current frame's run mask, in which case the packet is dropped and
+not counted. The read position becomes I = T + RTP_OFFSET - link offset, F = 0. If any sample
+of the packet lies outside the window of that I, the configured offset no longer fits the
+sender, and I = ts + ns - link offset is taken from the packet instead. The ratio is set to 1.0
+and the integrator, set point, averaging sum and counts to 0. The newest index becomes
+ts + ns - 1. The flow becomes running and averaging, and the writer uses the new window for the
+packet's samples. The running flag is set in the cycle in which word 1 is written, so the
+sequencer starts the flow in the first frame after that write.
+
+**Running packet.** The window comes from the I read now. If no sample of the packet lies in
+it, the out-of-window count rises by one. When the count reaches RESTART the flow restarts,
+which takes it out of the run mask to wait for a first packet and counts in CNT_RESTART. Such a packet does not
+update the loop. Any other packet clears the count and forms the error
+
+   q = ((ts - I + A) << 16) - F[31:16]
+
+in Q16.16 samples with 32-bit wrap, where A is the accumulated ``ts_sync`` step (see Media
+clock). During averaging q is added to the sum, with the ratio held at 1.0, and after 8 packets
+the set point becomes the sum shifted right by 3. The set point is therefore the mean of 8
+packets, and the network delay of the first packet alone does not shift the flow off its link
+offset. After that each packet updates the loop:
+
+- e = q - SP, clamped to -2^24 to 2^24 - 1 (256 samples),
+- P = (e << 15) >> kp_shift and G = (e << 15) >> ki_shift, computed in 48 bits with
+  arithmetic shifts and truncated to 32 bits,
+- integrator = clamp(integrator + G, L) and R = 1.0 + clamp(integrator + P, L),
+
+where L = ratio_limit << 7 and clamp(x, L) limits x to -L to L. An error of one sample gives
+2^-kp_shift of ratio through P and adds 2^-ki_shift to the integrator at each packet. At the
+reset values that is 3,906 ppm and 61 ppm, and L is 1,000 ppm. Shifts below 8 can overflow
+the 32-bit terms and are not used. The loop is closed with the right sign, because a sender
+that runs fast raises ts - I, which raises R and moves the read position forward faster.
+
+A packet with a sample in the window also updates the newest index, and clock recovery writes
+words 0, 2 and 3. An out-of-window packet writes word 3 alone.
+
+Media clock
+-----------
+
+The frame counter counts core cycles 0 to 2,559 and is cleared by ``rst_n`` alone. It drives
+the bit-clock register, ``tdm_fsync``, the sequencer's frame start and the playout, so the
+resampler's frame and the TDM frame never drift apart. Local media time T is a 32-bit sample
+count that advances when the frame counter wraps. The bit-clock register is high in cycles 0 to
+4 and low in cycles 5 to 9 of every 10, so bit period b covers cycles 10b to 10b + 9.
+
+A rising edge of ``ts_sync`` captures the frame cycle into SYNC_CAPTURE. If the edge is armed
+(SYNC_CTRL), the edge should have come at local time SYNC_TIME and came at T + fc / 2,560, so
+the step is
+
+   n = SYNC_TIME - T - (1 if fc >= 1,280, else 0)
+
+rounded to whole samples. If n is not zero, T advances by 1 + n at the next frame boundary
+instead of by 1, SYNC_STEP takes n, and the accumulated step A grows by n. Every flow in the run
+mask of the new frame is marked. In that frame the sequencer adds n to the flow's read position
+along with its ratio and clears the mark in the same cycle. Clock recovery uses the previous A
+for a marked flow, so the error that the loop sees does not change when the step is applied,
+and flows started after the step use the stepped time. Running flows and later flows stay
+aligned. The fraction of a sample is not corrected, because the board's disciplined oscillator
+keeps the phase, and SYNC_CAPTURE shows it. The arm bit clears once the edge is processed,
+whatever n is, and STATUS bit 3 is set.
+
+Resampler
+---------
+
+At cycle 0 of each frame the sequencer takes the running flags as the run mask, with each
+flow's first channel and count. It then takes the flows of the run mask in index order. For
+each it reads R, I.F and the newest index from the flow state, runs the flow's channels in
+groups of up to LANES, and writes back I.F advanced by R, plus n if the flow is marked for a
+step. R in Q1.31 is aligned to the fraction, so 1.0 advances I by one sample. Lane l of group g
+takes channel first + g x LANES + l, and the lanes of a group run in lockstep because all
+channels of a flow share its read position and coefficients.
+
+A group reads the banks in even cycles, one word per lane per cycle, from word
+{c[5:3], (I - 15)[6:1]} on, wrapping within the channel's 64 words. It reads 16 words when
+I - 15 is even and 17 when it is odd. The coefficient phase is p = F[31:27] and the
+interpolation fraction phi = F[26:17], unsigned. The group reads coefficient words 16p to
+16p + 15 in the same even cycles. Word k holds tap 2k in bits 31:0 and tap 2k + 1 in bits
+63:32, each half with the coefficient in bits 17:0 and the phase slope in bits 31:18, both
+signed. The arithmetic of each output is:
+
+- tap coefficient c(t) = sat18(coefficient + ((slope x phi) >> 10)),
+- products of 24 x 18 = 42 bits, 32 of them summed in a 48-bit accumulator,
+- output = sat24((sum + 2^16) >> 17),
+
+where tap t takes sample I - 15 + t, or zero if the tap is missing, and shifts are arithmetic.
+A coefficient of 2^17 has unit gain. The output of channel c goes to frame-buffer word
+{(T + 1)[1:0], c}. Every channel that no flow of the run mask owns gets a zero output in the
+same frame, so a disabled, restarted or shrunk flow plays silence and never repeats the last
+four frames.
+
+The tap pipeline is fixed at six cycles from the registered tap address to the registered
+product, with a one-cycle accumulate, because the schedule runs channels at fixed cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - Tap address register drives the bank and coefficient addresses
+   * - 2
+     - SRAM access, data captured in the wrapper's read register
+   * - 3
+     - Bank select and transport to the lane
+   * - 4
+     - Coefficient interpolation
+   * - 5
+     - Partial products, compressed to carry-save form
+   * - 6
+     - Final add into the product register
+   * - 7
+     - 48-bit accumulate
+
+Lanes are clock-gated outside their groups. With LANES = 3, lanes 0 and 2 of a group read
+banks c and c + 2, which face the same band, so each band then carries two read buses.
+
+A group takes 34 cycles (17 even-cycle reads). Each flow adds its three state reads and its
+write-back, 8 cycles, and the last group drains the pipeline in about 10 cycles. The worst
+frame has 16 flows and the most groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 10 14 14 14
+
+   * - LANES
+     - Worst frame
+     - Groups
+     - Group cycles
+     - Flow cycles
+     - Frame, estimate
+   * - 1
+     - Any 64 channels
+     - 64
+     - 2,176
+     - 128
+     - 2,314
+   * - 2
+     - 16 flows, every count odd
+     - 40
+     - 1,360
+     - 128
+     - 1,498
+   * - 3
+     - 16 flows, every count 1 more than a multiple of 3
+     - 32
+     - 1,088
+     - 128
+     - 1,226
+
+The requirements allow 2,560 cycles. The playout fetches slot 0 of the next frame before the
+frame ends, so the last output must be written by cycle 2,520 (see Playout). Every value of
+LANES fits. The bench measures the figure (FRAME_CYCLES in the interface).
+
+Playout
+-------
+
+The slot map gives a chip channel and an enable for each of the 64 output slots, slot s being
+slot s mod 8 of lane s div 8. For slot s of frame T, the playout reads frame-buffer word
+{T[1:0], channel} in odd cycles and hands the eight lanes' samples to ``tdm_tx`` before the
+falling edge of ``tdm_bclk`` that launches the slot's MSB. So a sample computed in frame T is
+played in frame T + 1, and the frame buffer's four frames leave the sequencer writing one frame
+while the playout reads another. The playout fetches a slot in the 32 cycles before that falling
+edge. For slot 0 of the next frame the edge is cycle 2,555, which sets the sequencer's deadline
+of 2,520. ``tdm_tx`` shifts the words out on ``clk_bit``. The slot format is given in the
+interface, TDM port.
+
+The frame-buffer index follows local time, so a ``ts_sync`` step of n that is not a multiple of
+4 makes the playout read, in the step frame, entries that were written for another frame. The
+outputs of that one frame are not specified.
+
+Host interface
+--------------
+
+``spi_slave`` shifts commands, addresses and data on the SPI clock, which runs only during a
+frame. Each request crosses to the core as a held word {write, address, data} and a toggle,
+which the core takes through a two-stage ``sync_cell``. For a read, the core places the data in
+a second held word and flips an acknowledge toggle. The core answers within 24 core cycles
+(196 ns), well inside the 7.5 SCLK periods (300 ns at 25 MHz) from the request to the launch of
+the first data bit. Later words of a burst have 32 periods. The held words and toggles on both sides are cleared by ``rst_n``
+alone, so raising ``spi_cs_n`` never disturbs a word still in flight.
+
+``reg_file`` decodes the requests into the registers, the flow table, the slot map and the
+coefficient port of the sequencer. The coefficient port is not under the datapath reset, and
+loading all 512 words takes 1,024 register words, 32,800 SCLK periods or 1.31 ms at 25 MHz. The
+frame format, host timing and register map are given in the interface.
+
+Resets
+------
+
+``rst_n`` asserts every domain at once. The core and packet domains leave reset through their
+own two-stage synchronizers. The soft resets are started by the RESET register and timed by
+``reset_ctrl``. No port accepts a transfer while the logic behind it is in reset: ``pkt_pause``
+stays 1 and bytes are dropped, and the TDM lanes send zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 30
+
+   * - Reset
+     - Asserted by
+     - Clears
+     - Minimum length
+   * - Chip
+     - ``rst_n`` low
+     - Every flop of every domain, asynchronously, including the frame counter, local time,
+       accumulated step, the held SPI words and toggles
+     - 1 us low. The datapath reset then runs in full before the packet port opens.
+   * - Packet side
+     - RESET bit 0
+     - ``pkt_rx`` and both sides of ``rx_fifo``
+     - 32 core cycles (260 ns), released at least 2 ``pkt_clk`` cycles after the request
+       drops
+   * - Datapath
+     - RESET bit 1
+     - All core logic but the registers, flow table, slot map, coefficient macro and its SPI
+       port, frame counter and local time. It includes the packet side, parser, writer,
+       clock recovery, sequencer, lanes, playout and TDM data.
+     - 16 core cycles, then the zero sweep of 512 core cycles (4.17 us), 528 cycles
+       (4.30 us) in all
+   * - SPI
+     - Core reset, or ``spi_cs_n`` high
+     - Bit counter, shift registers, ``spi_miso``
+     - Until ``spi_cs_n`` falls
+
+Each length covers what the reset must clear. Every flop takes its reset asynchronously, so
+``rst_n`` needs no running clock, and 1 us leaves wide margin over the reset tree. The packet-side
+reset must reach ``clk_pkt`` through a synchronizer and hold both FIFO sides together until the
+pointer synchronizers on each side have flushed, two cycles of each clock, and 32 core cycles
+are 26 ``pkt_clk`` periods. ``pkt_clk`` must run for that reset to end. The datapath reset's 16
+cycles cover the 7-stage lane pipeline, a flow-state read-modify-write and the crossing into
+the packet domain. The sweep writes zero at the address of a 9-bit counter, to the banks in all
+512 cycles and to the flow-state macro and frame buffer at the addresses they have.
+
+The SPI domain has no clocked reset synchronizer, because its clock runs only during a frame. Its
+reset is released when ``spi_cs_n`` falls, which is timed as a recovery check against the SPI
+clock. The host therefore keeps ``spi_cs_n`` high while ``rst_n`` is low and for the time that
+the interface gives after it rises.
+
+When the packet side leaves reset, the FIFO hands the parser one abort, which ends any frame that
+the parser had begun, and ``pkt_rx`` drops bytes up to and including the next byte with
+``pkt_last``. While the datapath is in reset the TDM lanes send zero with ``tdm_bclk`` and
+``tdm_fsync`` running, and registers, the flow table, the slot map and coefficient writes are
+served. Flow enables are kept, and every enabled flow starts again with a fill.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 16 28
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - clk_core
+     - pad ``core_clk``
+     - 8.138 ns func, 40 ns scan_shift
+     - 0.25 / 0.05 ns
+     - Core logic, all SRAMs, every flop in scan_shift
+   * - clk_pkt
+     - pad ``pkt_clk``
+     - 10 ns
+     - 0.30 / 0.05 ns
+     - ``pkt_rx``, FIFO write side
+   * - clk_pkt_fwd
+     - port ``pkt_pause_clk``
+     - 10 ns
+     - 0.30 / 0.05 ns
+     - Reference of ``pkt_pause``
+   * - clk_spi
+     - pad ``spi_sclk``
+     - 40 ns
+     - 1.0 / 0.05 ns
+     - ``spi_slave``
+   * - clk_bit
+     - clk_core divided by 10
+     - 81.38 ns
+     - 0.25 / 0.05 ns
+     - ``tdm_tx``
+   * - clk_tdm_fwd
+     - port ``tdm_bclk``
+     - 81.38 ns
+     - 0.25 / 0.05 ns
+     - Reference of the TDM outputs
+
+clk_core, clk_pkt and clk_spi are asynchronous to each other. Every crossing uses a
+``sync_cell`` chain, a Gray-coded pointer or a held word with a toggle. clk_bit is the
+bit-clock register in ``media_clock``, reaches ``tdm_tx`` through a ``clock_mux`` and leaves
+through another as ``tdm_bclk``. Clock gates stop the lanes outside their groups, the
+configuration registers between writes and the bank write registers when idle.
+
+Setup is signed off at slow_1p08V_125C with maximum RC and 5% OCV, hold at that corner and at
+fast_1p32V_m40C with minimum RC, and power at typ_1p20V_25C. The kit has no SRAM view at
+fast_1p32V_m40C, so that corner takes the SRAMs' fast_1p32V_m55C view and the pads'
+fast_1p32V_3p6V_m40C view. The slow and typical corners take the pads' 3p0V and 3p3V views.
+
+The modes are func and scan_shift. In scan_shift (``test_mode`` = 1, ``scan_en`` = 1) every
+``clock_mux`` selects ``core_clk`` at 25 MHz, the clock gates are forced open and the domain
+resets follow ``rst_n`` alone. Flops are of the sg13g2_sdfrbp_1 family on four chains,
+``scan_in[3:0]`` to ``scan_out[3:0]``, balanced in length. A chain stays within one clock tree
+or joins another through a lockup latch, and no chain ends on a synchronizer's first stage.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Path
+     - Budget
+     - Margin
+   * - 512x64 read to its register
+     - 8.138 - 6.94 (6.61 ns access with 5% OCV) - 0.25 uncertainty - 0.37 setup of
+       sg13g2_sdfrbp_1 at the 0.23 ns output slew
+     - 0.58 ns at the 0.064 pF pin limit, 0.74 ns at 10 fF
+   * - SRAM input hold
+     - 0.36 ns at fast and 1.01 ns at slow, met by macro clock pins that lead their band
+       registers by about 0.7 ns at slow
+     - The lead adds 0.7 ns to the read margin
+   * - Packet port, each way
+     - 10 - 6.5 ns external
+     - 3.5 ns for pads, wire and port flops, less 0.30 ns uncertainty
+   * - TDM outputs
+     - Half bit period 40.69 - 35 - 0.25 ns
+     - 5.44 ns between the data and ``tdm_bclk`` paths, about 0.5 ns of it for OCV of two
+       4.3 ns pads
+   * - SPI inputs, falling to falling edge
+     - 40 - 18 - 1.0 ns
+     - 21 ns for the pad and the flop
+   * - SPI output, rising to rising edge
+     - 40 - 18 - 1.0 ns
+     - 21 ns for clock pad, tree, flop and output pad
+
+The read margin leaves no room for logic, so every macro output is captured by a register placed
+beside its pins, whose clock must not arrive before the macro's. The margin is reduced further
+by the OCV of the unshared clock path. Where the hold lead cannot be reached, the budget is two
+delay cells on each of the 1,344 data and mask pins, about 2,700 cells. Capturing the SPI
+inputs on the rising edge would leave 20 - 18 - 1.0 = 1 ns, which is why the falling edge is
+used. The output pads' Liberty load limit lies below 10 pF, so their outside pins are timed as
+macro pins and held to the port budgets.
+
+Floorplan
+---------
+
+The die is square. At 52% utilization the core must hold the macros, 1.45 mm\ :sup:`2`, and
+about 0.89 mm\ :sup:`2` of cells (31,000 instances at about 29 um\ :sup:`2`), 2.34 mm\ :sup:`2`
+in all. That gives a trial core of 4.49 mm\ :sup:`2`, about 2,120 um square. The pad ring takes
+350 um on each side (180 um pads, 70 um bond pads and the seal ring), so the die is about
+2,820 um. The core outline is fixed at RTL freeze from the synthesized area, and the die
+follows.
+
+.. code-block:: text
+
+                north: VDD VSS ts_sync VDD VSS
+      +---------+-------------------------------------+
+      |         | bank 0        | bank 2        | R0  |  pins face south
+      |  west   |        north band (even banks)      |
+      |  zone   | bank 4        | bank 6        | MX  |  pins face north
+    W |  pkt_rx | bank 1        | bank 3        | R0  |  pins face south   E
+      |  parser |        south band (odd banks)       |   TDM
+      |  writer |                 frame buf + playout |
+      |  lanes  | bank 5        | bank 7        | MX  |  pins face north
+      +---------+-------------------------------------+
+           south: clk rst SPI | supplies, test
+
+The banks stand in four rows of two, flush with the east core edge. Two macros side by side
+take 1,568.96 um, or about 1.61 mm with halos, and the four rows take 765.36 um of height. The
+outer rows touch the north and south core edges and the middle rows stand back to back, so every
+pin edge faces one of two bands. Even banks face the north band and odd banks the south band,
+so lanes 0 and 1 of a group never read the same band. Each bank's read and write registers sit
+in its band beside its pins, and a 64-bit read bus runs along each band to its west end.
+
+The west zone, about 510 um wide, holds the packet port at mid-height behind its pads, the FIFO,
+parser, flow table, writer and clock recovery. The registers and SPI interface sit near the
+south-west pads, and the media clock near ``ts_sync``. The coefficient macro stands rotated at
+the west end of the middle rows with its pins toward the lanes, and the lanes and sequencer sit
+between it and the band ends. The flow-state macro sits at the west end of a band near the
+sequencer, and the frame buffer and playout at the east end of the south band beside the TDM
+pads. Halos are 40 um at pin edges. Macro positions, halos and channel blockages are set by
+query in the floorplan script.
+
+Pads are sg13g2_IOPadIn for inputs, sg13g2_IOPadOut16mA for outputs, sg13g2_IOPadVdd and
+sg13g2_IOPadVss for the core supply and sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss for the ring,
+with sg13g2_Corner cells, I/O fillers and 70 um bond pads. The 56 pads are 80 um wide, so the
+longest edge, 20 pads or 1,600 um, fits between the 180 um corners of a 2,820 um die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 78 12
+
+   * - Edge
+     - Pads, from the west or north end
+     - Count
+   * - West
+     - IOVDD, ``pkt_data[7:0]``, ``pkt_valid``, ``pkt_last``, ``pkt_clk``, VDD, VSS,
+       ``pkt_pause_clk``, ``pkt_pause``, IOVSS
+     - 17
+   * - East
+     - IOVDD, VDD, ``tdm_bclk``, ``tdm_fsync``, ``tdm_data[7:0]``, VSS, IOVSS
+     - 14
+   * - South
+     - ``core_clk``, ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD,
+       VSS, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, VDD, VSS
+     - 20
+   * - North
+     - VDD, VSS, ``ts_sync``, VDD, VSS
+     - 5
+
+Signals route on Metal1 to Metal5. Seal ring and fill complete the GDS.
+
+Power grid
+----------
+
+Core power enters through six VDD and six VSS pads into a core ring on TopMetal1 and TopMetal2.
+Cells use Metal1 rails. TopMetal1 straps run north to south and TopMetal2 straps east to west
+over the whole core. Over the bank rows, Metal5 stripes join the macros' Metal4 supply pins
+(VDD!, VDDARRAY!, VSS!) to TopMetal1. The bands get no Metal5 straps, because the read buses and
+clock trunks need those tracks. Every SRAM outside the rows has a grid of its own: Metal5 stripes
+across the flow-state macro and the frame buffer, and TopMetal1 stacks across the rotated
+coefficient macro, whose Metal4 pins run east to west.
+
+Static drop scales with current, so the limit of 2% at 1.25 times the peak workload's power is
+2 / 1.25 = 1.6% per rail at the peak power itself, which is what sign-off computes. The peak workload is the
+bench's sustained run with 16 flows, 64 channels and every bank written and read, and power is
+taken from the time it prints as ``peak_start_ns`` to its end, so the coefficient loading before
+it does not dilute the peak. At 1.25 times that power, current density must stay within 60% of
+the technology LEF's DC limit in every supply segment, via and pad connection, and in each
+clock trunk from its pad to the first buffer level. The clock trunks get a wide non-default rule
+sized for that limit. A project script reads the segment currents of the IR analysis and the
+trunks' switched charge and fails on any segment over the limit.
+
+Protocol models
+---------------
+
+The two protocols that the datapath keeps in memory are model-checked: the jitter-buffer slot
+protocol, and the read-modify-write of the flow state by clock recovery and the sequencer. The
+models, what they leave out and the rules that their writer had to decide are described in
+*Protocol models*, and each counterexample is a case of the bench.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from this specification and
+the interface. The testbench sees only the chip's ports, reads internal figures over SPI, and
+has the runs below, each passing with BENCH PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Covers
+   * - workload
+     - Coefficient loading, then all 16 flows and 64 channels streaming with every bank busy.
+       Prints ``FIGURE frame_cycles`` (from FRAME_CYCLES), ``channels``, ``flows`` and
+       ``peak_start_ns``, and gives the activity for power, IR drop and current density.
+   * - reorder
+     - Reordered, duplicated, late and early packets, two packets of one flow, and CNT_LATE,
+       CNT_EARLY and CNT_MISSING
+   * - offsets
+     - Per-flow RTP offsets and the link offset, a first packet outside the configured
+       offset's window, and a delayed first packet that the averaged set point absorbs
+   * - restart
+     - A sender restart with a new timestamp base and CNT_RESTART, flows disabled, re-enabled
+       and shrunk while streaming, and the enable fill
+   * - silence
+     - A silent flow past the tag's wrap, by a 32,768-sample ``ts_sync`` step, the silence fill
+       and the newest-index check
+   * - headers
+     - Each header check of the interface, the 802.1Q tag, IP options, CSRC lists, RTP
+       extensions, short frames and the frame counters
+   * - spi
+     - Every register's reset value and access, refused flow-entry writes, coefficient loading
+       and read-back, incomplete words, read-ahead, ``spi_cs_n`` raised between frames and the
+       first frame after ``rst_n``
+   * - pause
+     - The pause threshold and release, the switch's 12-cycle reaction, FIFO overflow and its
+       abort
+   * - tssync
+     - Armed and continuous alignment, step sign and rounding, and a step applied to running
+       flows with flows started after it
+   * - loop
+     - Convergence from a sender frequency offset, the ratio limit and the integrator clamp
+   * - resets
+     - Each reset alone and together, in mid-traffic, at its minimum length, from a random
+       start state and in each cycle of a crossing, the zero sweep, and an access in the first
+       cycle after each reset ends
+
+Besides the bench and the sign-off command, project scripts cover scan shift through every
+chain, a four-state Icarus run in which no control output is unknown after reset, current
+density, utilization, clock-pin slew where the constraints limit it, and the floorplan and scan
+rules.
