@@ -38,7 +38,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reorder", "+test=offsets", "+test=restart", "+test=silence", "+test=headers", "+test=spi", "+test=pause", "+test=tssync", "+test=loop", "+test=resets", "+test=filter"]
   },
   "spec": "doc/specification.rst",
   "model": "model/teal_arx_model.py",

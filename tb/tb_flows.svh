@@ -1,0 +1,630 @@
+// flow configuration, senders and the expected contents of the jitter buffer
+
+localparam int NEVER = 32'h7fffffff;
+
+bit [31:0] flow_ip [16];
+bit [15:0] flow_port [16];
+bit [6:0] flow_pt [16];
+bit [31:0] flow_offset [16];
+int flow_first [16];
+int flow_count [16];
+bit flow_enabled [16];
+
+// expected flow state
+bit flow_waiting [16];
+bit flow_running [16];
+bit [31:0] flow_delta [16];
+int flow_run_from [16];
+int flow_run_until [16];
+int flow_old_from [16];
+int flow_old_until [16];
+int flow_old_count [16];
+bit [31:0] flow_old_delta [16];
+bit [31:0] flow_newest [16];
+bit [31:0] flow_newest_prev [16];
+int flow_newest_frame [16];
+int flow_out_of_window [16];
+bit flow_checked [16];
+int flow_last_write [16];
+
+// sender of each flow
+bit sender_on [16];
+bit [31:0] sender_next [16];
+bit [31:0] sender_skew [16];
+int sender_every [16];
+int sender_phase [16];
+int sender_limit [16];
+int sender_salt [16];
+
+int sender_frames;
+bit sender_tick_now;
+real sender_offset_ns;
+
+int link_offset;
+int restart_count;
+
+
+// expected jitter buffer: the value, its tag and the frame of its write, with the value before
+bit [23:0] mirror_value [64][128];
+bit [7:0] mirror_tag [64][128];
+int mirror_frame [64][128];
+bit [23:0] mirror_old_value [64][128];
+bit [7:0] mirror_old_tag [64][128];
+
+longint expected_counters [7];
+bit counter_exact [7];
+int packets_sent;
+
+function automatic void flows_init();
+  for (int f = 0; f < 16; f++) begin
+    flow_ip[f] = 32'hef000000 + f + 1;
+    flow_port[f] = 16'(5004 + 2 * f);
+    flow_pt[f] = 7'(96 + f);
+    flow_offset[f] = 0;
+    flow_first[f] = 4 * f;
+    flow_count[f] = 4;
+    flow_enabled[f] = 1'b0;
+    flow_run_from[f] = NEVER;
+    flow_run_until[f] = NEVER;
+    flow_old_from[f] = NEVER;
+    flow_old_until[f] = NEVER;
+    flow_count[f] = 4;
+    flow_delta[f] = 0;
+    flow_newest[f] = 0;
+    flow_newest_prev[f] = 0;
+    flow_newest_frame[f] = 0;
+    flow_forget(f);
+    flow_checked[f] = 1'b1;
+    sender_on[f] = 1'b0;
+    sender_next[f] = 0;
+    sender_skew[f] = 0;
+    sender_every[f] = 2;
+    sender_phase[f] = 0;
+    sender_limit[f] = 16;
+    sender_salt[f] = f;
+  end
+  link_offset = 64;
+  restart_count = 8;
+  steps = 0;
+  sender_frames = 0;
+  sender_tick_now = 1'b0;
+  sender_offset_ns = 3000.0;
+  packets_sent = 0;
+  for (int i = 0; i < 7; i++) begin
+    expected_counters[i] = 0;
+    counter_exact[i] = 1'b1;
+  end
+  counter_exact[CNT_MISSING] = 1'b0;
+  mirror_zero_all();
+endfunction
+
+// the run that just ended, for the frames still to play from it
+function automatic void save_run(int f);
+  if (flow_run_from[f] == NEVER) begin
+    return;
+  end
+  flow_old_from[f] = flow_run_from[f];
+  flow_old_until[f] = flow_run_until[f];
+  flow_old_count[f] = flow_count[f];
+  flow_old_delta[f] = flow_delta[f];
+endfunction
+
+function automatic void flow_forget(int f);
+  save_run(f);
+  flow_waiting[f] = 1'b0;
+  flow_running[f] = 1'b0;
+  flow_delta[f] = 0;
+  flow_run_from[f] = NEVER;
+  flow_run_until[f] = NEVER;
+  flow_out_of_window[f] = 0;
+  flow_last_write[f] = 0;
+endfunction
+
+function automatic void mirror_zero_all();
+  for (int c = 0; c < 64; c++) begin
+    mirror_zero_channel(c);
+  end
+endfunction
+
+function automatic void mirror_zero_channel(int c);
+  for (int i = 0; i < 128; i++) begin
+    mirror_old_value[c][i] = mirror_value[c][i];
+    mirror_old_tag[c][i] = mirror_tag[c][i];
+    mirror_value[c][i] = 0;
+    mirror_tag[c][i] = 0;
+    mirror_frame[c][i] = tdm_frames;
+  end
+endfunction
+
+function automatic void mirror_write(int c, bit [31:0] n, bit [23:0] value);
+  int index;
+  index = int'(n[6:0]);
+  mirror_old_value[c][index] = mirror_value[c][index];
+  mirror_old_tag[c][index] = mirror_tag[c][index];
+  mirror_value[c][index] = value;
+  mirror_tag[c][index] = n[14:7];
+  mirror_frame[c][index] = tdm_frames;
+endfunction
+
+function automatic bit [23:0] sample_value(int c, bit [31:0] n, int salt);
+  bit [31:0] x;
+  x = mix32(n ^ (32'(c) << 24) ^ (32'(salt) << 16));
+  if (x[31:28] == 0) begin
+    return x[0] ? 24'h800000 : 24'h7fffff;
+  end
+  return x[23:0];
+endfunction
+
+function automatic bit is_late(bit [31:0] n, bit [31:0] read_integer);
+  return signed_diff(n, read_integer - 13) < 0;
+endfunction
+
+function automatic bit is_early(bit [31:0] n, bit [31:0] read_integer);
+  return signed_diff(n, read_integer + 110) > 0;
+endfunction
+
+function automatic int clamped_link();
+  if (link_offset < 17) begin
+    return 17;
+  end
+  if (link_offset > 112) begin
+    return 112;
+  end
+  return link_offset;
+endfunction
+
+// the flow whose samples channel c plays in the frame computed in frame index `frame`; a flow
+// disabled and enabled again keeps its previous run and channel count for the frames before
+function automatic int owner_of(int c, int frame);
+  for (int f = 0; f < 16; f++) begin
+    if (frame >= flow_old_from[f] && frame < flow_old_until[f]) begin
+      if (c >= flow_first[f] && c < flow_first[f] + flow_old_count[f]) begin
+        return f;
+      end
+    end else if ((flow_enabled[f] || in_run_mask(f, frame)) && c >= flow_first[f] && c < flow_first[f] + flow_count[f]) begin
+      return f;
+    end
+  end
+  return -1;
+endfunction
+
+function automatic bit was_running(int f, int frame);
+  return in_run_mask(f, frame) || (frame >= flow_old_from[f] && frame < flow_old_until[f]);
+endfunction
+
+function automatic bit in_run_mask(int f, int frame);
+  return frame >= flow_run_from[f] && frame < flow_run_until[f];
+endfunction
+
+// output of the delay filter (tap 15 = -2^17): minus the sample, saturated
+function automatic bit [23:0] delay_filter(bit [23:0] sample);
+  if (sample == 24'h800000) begin
+    return 24'h7fffff;
+  end
+  return -sample;
+endfunction
+
+function automatic bit [23:0] jitter_tap(int c, int f, bit [31:0] n, int computed);
+  int index;
+  bit [7:0] tag;
+  bit [23:0] value;
+  bit [31:0] newest;
+  index = int'(n[6:0]);
+  if (mirror_frame[c][index] >= computed) begin
+    tag = mirror_old_tag[c][index];
+    value = mirror_old_value[c][index];
+  end else begin
+    tag = mirror_tag[c][index];
+    value = mirror_value[c][index];
+  end
+  newest = flow_newest_frame[f] >= computed ? flow_newest_prev[f] : flow_newest[f];
+  if (tag != n[14:7] || signed_diff(n, newest) > 0) begin
+    return 0;
+  end
+  return value;
+endfunction
+
+// read position of flow f in the frame computed in frame index `frame`
+function automatic bit [31:0] read_position(int f, int frame);
+  bit [31:0] position;
+  position = frame_time[frame % 1024] - 1
+             + ((frame >= flow_old_from[f] && frame < flow_old_until[f]) ? flow_old_delta[f] : flow_delta[f]);
+  for (int k = 0; k < steps; k++) begin
+    if (step_frame[k] == frame && step_flows[k][f]) begin
+      position = position - step_size[k];
+    end
+  end
+  return position;
+endfunction
+
+function automatic void expected_output(int c, int computed, output bit [23:0] expected, output bit dont_care);
+  int f;
+  expected = 0;
+  dont_care = 1'b0;
+  f = owner_of(c, computed);
+  if (f < 0 || !was_running(f, computed)) begin
+    return;
+  end
+  if (!flow_checked[f]) begin
+    dont_care = 1'b1;
+    return;
+  end
+  expected = delay_filter(jitter_tap(c, f, read_position(f, computed), computed));
+endfunction
+
+function automatic string diagnose(int c, int computed, bit [23:0] seen);
+  int f;
+  bit [31:0] position;
+  f = owner_of(c, computed);
+  if (f < 0) begin
+    return " (channel not owned)";
+  end
+  position = read_position(f, computed);
+  for (int shift = -40; shift <= 40; shift++) begin
+    if (seen != 0 && delay_filter(sample_value(c, position + shift, sender_salt[f])) == seen) begin
+      return $sformatf(" (flow %0d, read position %0d, seen sample matches position offset %0d)", f, position, shift);
+    end
+  end
+  return $sformatf(" (flow %0d, read position %0d, run from %0d until %0d)", f, position, flow_run_from[f], flow_run_until[f]);
+endfunction
+
+// what the chip does with one valid packet of flow f at local time now
+function automatic void expect_packet(int f, bit [31:0] ts, int samples, bit [31:0] now, int available = 1 << 30);
+  bit [31:0] read_integer;
+  bit any_inside;
+  bit [31:0] n;
+  expected_counters[CNT_ACCEPTED]++;
+  if (flow_waiting[f]) begin
+    if (in_run_mask(f, tdm_frames)) begin
+      return;
+    end
+    read_integer = now + flow_offset[f] - clamped_link();
+    for (int i = 0; i < samples; i++) begin
+      n = ts + i;
+      if (is_late(n, read_integer) || is_early(n, read_integer)) begin
+        read_integer = ts + samples - clamped_link();
+        break;
+      end
+    end
+    save_run(f);
+    flow_waiting[f] = 1'b0;
+    flow_running[f] = 1'b1;
+    flow_delta[f] = read_integer - now;
+    flow_run_from[f] = tdm_frames + 1;
+    flow_run_until[f] = NEVER;
+    flow_out_of_window[f] = 0;
+    set_newest(f, ts + samples - 1);
+    write_packet(f, ts, samples, read_integer, available);
+    return;
+  end
+  if (!flow_running[f]) begin
+    return;
+  end
+  read_integer = now + flow_delta[f];
+  any_inside = 1'b0;
+  for (int i = 0; i < samples; i++) begin
+    n = ts + i;
+    if (!is_late(n, read_integer) && !is_early(n, read_integer)) begin
+      any_inside = 1'b1;
+    end
+  end
+  if (samples > 0 && !any_inside) begin
+    flow_out_of_window[f]++;
+    count_drops(f, ts, samples, read_integer);
+    if (flow_out_of_window[f] >= (restart_count == 0 ? 1 : restart_count)) begin
+      flow_running[f] = 1'b0;
+      flow_waiting[f] = 1'b1;
+      flow_run_until[f] = tdm_frames + 1;
+      flow_out_of_window[f] = 0;
+      expected_counters[CNT_RESTART]++;
+    end
+    return;
+  end
+  flow_out_of_window[f] = 0;
+  if (samples > 0 && signed_diff(ts + samples - 1, flow_newest[f]) > 0) begin
+    set_newest(f, ts + samples - 1);
+  end
+  write_packet(f, ts, samples, read_integer, available);
+endfunction
+
+function automatic void set_newest(int f, bit [31:0] newest);
+  if (flow_newest_frame[f] != tdm_frames) begin
+    flow_newest_prev[f] = flow_newest[f];
+  end
+  flow_newest[f] = newest;
+  flow_newest_frame[f] = tdm_frames;
+endfunction
+
+function automatic void count_drops(int f, bit [31:0] ts, int samples, bit [31:0] read_integer);
+  int channels;
+  channels = 0;
+  for (int j = 0; j < flow_count[f]; j++) begin
+    if (flow_first[f] + j < 64) begin
+      channels++;
+    end
+  end
+  for (int i = 0; i < samples; i++) begin
+    if (is_late(ts + i, read_integer)) begin
+      expected_counters[CNT_LATE] += channels;
+    end else if (is_early(ts + i, read_integer)) begin
+      expected_counters[CNT_EARLY] += channels;
+    end
+  end
+endfunction
+
+// payload[] holds the samples in payload order, of which the first `available` arrived
+function automatic void write_packet(int f, bit [31:0] ts, int samples, bit [31:0] read_integer, int available);
+  int c;
+  bit [31:0] n;
+  count_drops(f, ts, samples, read_integer);
+  for (int i = 0; i < samples; i++) begin
+    n = ts + i;
+    if (is_late(n, read_integer) || is_early(n, read_integer)) begin
+      continue;
+    end
+    for (int j = 0; j < flow_count[f]; j++) begin
+      c = flow_first[f] + j;
+      if (c < 64 && i * flow_count[f] + j < available) begin
+        mirror_write(c, n, payload[i * flow_count[f] + j]);
+        flow_last_write[f] = tdm_frames;
+      end
+    end
+  end
+endfunction
+
+// build, queue and predict one packet of flow f with samples ts .. ts+samples-1
+function automatic void send_packet(int f, bit [31:0] ts, int samples, int salt = -1, bit vlan = 1'b0);
+  if (salt < 0) begin
+    salt = sender_salt[f];
+  end
+  for (int i = 0; i < samples; i++) begin
+    for (int j = 0; j < flow_count[f]; j++) begin
+      payload[i * flow_count[f] + j] = sample_value(flow_first[f] + j, ts + i, salt);
+    end
+  end
+  build_frame(flow_ip[f], flow_port[f], flow_pt[f], ts, samples * flow_count[f], vlan, 0, -1);
+  queue_frame();
+  packets_sent++;
+  if (trace) begin
+    note($sformatf("packet flow %0d ts %0d samples %0d at local time %0d (read position %0d, %s)", f, ts, samples,
+                   current_time, current_time + flow_delta[f], flow_waiting[f] ? "first" : "running"));
+  end
+  expect_packet(f, ts, samples, current_time);
+endfunction
+
+// a packet whose samples repeat what the sender sends anyway, so that it changes nothing however
+// much of it arrives
+function automatic void send_repeat(int f, bit [31:0] ts, int samples);
+  for (int i = 0; i < samples; i++) begin
+    for (int j = 0; j < flow_count[f]; j++) begin
+      payload[i * flow_count[f] + j] = sample_value(flow_first[f] + j, ts + i, sender_salt[f]);
+    end
+  end
+  build_frame(flow_ip[f], flow_port[f], flow_pt[f], ts, samples * flow_count[f], 1'b0, 0, -1);
+  queue_frame();
+endfunction
+
+// freshest sample of the sender of flow f at local time now
+function automatic bit [31:0] sender_now(int f, bit [31:0] now);
+  return now + flow_offset[f] + sender_skew[f];
+endfunction
+
+function automatic void sender_start(int f, int every, int phase, bit [31:0] now);
+  sender_on[f] = 1'b1;
+  sender_every[f] = every;
+  sender_phase[f] = phase;
+  sender_next[f] = sender_now(f, now) - every + 1;
+endfunction
+
+// the packets due this frame, from every sender whose turn it is
+function automatic void senders_tick(bit [31:0] now);
+  bit [31:0] last;
+  int samples;
+  for (int f = 0; f < 16; f++) begin
+    if (!sender_on[f] || (now % sender_every[f]) != sender_phase[f] % sender_every[f]) begin
+      continue;
+    end
+    last = sender_now(f, now);
+    samples = signed_diff(last, sender_next[f]) + 1;
+    if (samples <= 0) begin
+      continue;
+    end
+    if (samples > sender_limit[f]) begin
+      sender_next[f] = last - sender_limit[f] + 1;
+      samples = sender_limit[f];
+    end
+    send_packet(f, sender_next[f], samples);
+    sender_next[f] = last + 1;
+  end
+endfunction
+
+// run whole frames with the senders active, packets placed mid-frame; one process sends them
+
+task automatic run_frames(int count, real offset_ns = 3000.0);
+  sender_offset_ns = offset_ns;
+  sender_frames = count;
+  wait (sender_frames == 0);
+endtask
+
+// the packets due now, without waiting for a frame
+task automatic tick_now();
+  sender_tick_now = 1'b1;
+  wait (sender_tick_now == 1'b0);
+endtask
+
+task automatic sender_process();
+  forever begin
+    wait (sender_frames > 0 || sender_tick_now);
+    if (sender_tick_now) begin
+      senders_tick(current_time);
+      sender_tick_now = 1'b0;
+    end else begin
+      @(frame_begin);
+      #(sender_offset_ns);
+      senders_tick(current_time);
+      sender_frames--;
+    end
+  end
+endtask
+
+// chip configuration over SPI
+
+task automatic flow_configure(int f);
+  spi_buffer[0] = flow_ip[f];
+  spi_buffer[1] = {9'd0, flow_pt[f], flow_port[f]};
+  spi_buffer[2] = flow_offset[f];
+  spi_buffer[3] = {17'd0, 7'(flow_count[f]), 2'd0, 6'(flow_first[f])};
+  spi_write_burst(REG_FLOW + 16'(8 * f), 4);
+endtask
+
+task automatic flow_enable(int f, bit wait_fill = 1'b1);
+  spi_write(REG_FLOW + 16'(8 * f + 4), 32'd1);
+  flow_enabled[f] = 1'b1;
+  flow_forget(f);
+  flow_waiting[f] = 1'b1;
+  for (int j = 0; j < flow_count[f]; j++) begin
+    if (flow_first[f] + j < 64) begin
+      mirror_zero_channel(flow_first[f] + j);
+    end
+  end
+  if (wait_fill) begin
+    wait_fill_done();
+  end
+endtask
+
+task automatic flow_disable(int f);
+  if (trace) begin
+    note($sformatf("disable flow %0d in frame %0d", f, tdm_frames));
+  end
+  spi_write(REG_FLOW + 16'(8 * f + 4), 32'd0);
+  flow_enabled[f] = 1'b0;
+  if (flow_running[f]) begin
+    flow_run_until[f] = tdm_frames + 1;
+  end
+  flow_running[f] = 1'b0;
+  flow_waiting[f] = 1'b0;
+  sender_on[f] = 1'b0;
+  save_run(f);
+  flow_run_from[f] = NEVER;
+  flow_run_until[f] = NEVER;
+endtask
+
+task automatic wait_fill_done();
+  bit [31:0] running;
+  for (int tries = 0; tries < 200; tries++) begin
+    spi_read(REG_FLOW_RUNNING, running);
+    if (running[31:16] == 0) begin
+      return;
+    end
+  end
+  fail("flows still filling after 200 polls of FLOW_RUNNING");
+endtask
+
+task automatic load_coefficients(string file, int words);
+  bit [31:0] coefficients [0:1023];
+  for (int i = 0; i < 1024; i++) begin
+    coefficients[i] = 0;
+  end
+  $readmemh(file, coefficients);
+  for (int i = 0; i < words; i++) begin
+    spi_buffer[i] = coefficients[i];
+  end
+  spi_write_burst(REG_COEF, words);
+endtask
+
+// after any reset of the packet side, pkt_rx drops everything up to and including the first byte
+// with pkt_last; a short frame that no flow matches takes that place, and is counted as rejected if
+// it is parsed
+function automatic void queue_flush_frame();
+  payload[0] = 24'h0;
+  build_frame(32'hefffffff, 16'd9, 7'd0, 32'd0, 1, 1'b0, 0, -1);
+  queue_frame();
+endfunction
+
+// chip reset, sweep, time calibration and the common registers
+task automatic chip_start(int link = 17, bit [31:0] loop = LOOP_FIXED, bit load_delay = 1'b1);
+  chip_reset();
+  chip_setup(link, loop, load_delay);
+endtask
+
+// everything after rst_n: the bench forgets its flows, as the chip does
+task automatic chip_setup(int link = 17, bit [31:0] loop = LOOP_FIXED, bit load_delay = 1'b1);
+  tdm_resync();
+  for (int f = 0; f < 16; f++) begin
+    flow_enabled[f] = 1'b0;
+    flow_running[f] = 1'b0;
+    flow_waiting[f] = 1'b0;
+    sender_on[f] = 1'b0;
+    flow_run_from[f] = NEVER;
+    flow_run_until[f] = NEVER;
+    flow_old_from[f] = NEVER;
+    flow_old_until[f] = NEVER;
+  end
+  for (int i = 0; i < 7; i++) begin
+    expected_counters[i] = 0;
+  end
+  wait_datapath_idle();
+  queue_flush_frame();
+  calibrate_time();
+  link_offset = link;
+  spi_write(REG_LINK_OFFSET, 32'(link));
+  spi_write(REG_LOOP, loop);
+  if (load_delay) begin
+    load_coefficients("tests/cases/coef_delay.hex", 32);
+  end
+  write_slot_map_identity();
+  mirror_zero_all();
+  check_from = tdm_frames + 1;
+  check_enable = 1'b1;
+endtask
+
+task automatic wait_datapath_idle();
+  bit [31:0] status;
+  for (int tries = 0; tries < 100; tries++) begin
+    spi_read(REG_STATUS, status);
+    if (status[1:0] == 0) begin
+      return;
+    end
+  end
+  fail("STATUS still shows a reset after 100 polls");
+endtask
+
+task automatic check_counters(string where);
+  bit [31:0] counters [7];
+  string names [7];
+  names = '{"CNT_ACCEPTED", "CNT_REJECTED", "CNT_LATE", "CNT_EARLY", "CNT_MISSING", "CNT_ABORT", "CNT_RESTART"};
+  wait_packets_sent();
+  #(1000.0);
+  read_counters(counters);
+  for (int i = 0; i < 7; i++) begin
+    if (counter_exact[i] && counters[i] != 32'(expected_counters[i])) begin
+      fail($sformatf("%s: %s expected %0d, read %0d", where, names[i], expected_counters[i], counters[i]));
+    end
+  end
+  note($sformatf("%s: accepted %0d rejected %0d late %0d early %0d missing %0d abort %0d restart %0d", where,
+                 counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6]));
+endtask
+
+// every channel of flow f verified with nonzero samples in at least frames frames
+function automatic bit flow_verified(int f, int frames);
+  for (int j = 0; j < flow_count[f]; j++) begin
+    if (flow_first[f] + j < 64 && verified_frames[flow_first[f] + j] < frames) begin
+      return 1'b0;
+    end
+  end
+  return 1'b1;
+endfunction
+
+function automatic void require_verified(int f, int frames, string what);
+  if (!flow_verified(f, frames)) begin
+    fail($sformatf("%s: flow %0d has channels with fewer than %0d verified frames (first channel %0d: %0d)", what, f, frames,
+                   flow_first[f], verified_frames[flow_first[f]]));
+  end
+endfunction
+
+function automatic void clear_verified();
+  for (int c = 0; c < 64; c++) begin
+    verified_frames[c] = 0;
+    nonzero_frames[c] = 0;
+  end
+endfunction

@@ -1,0 +1,208 @@
+// tdm receiver: eight lanes, eight 32-bit slots, sampled on the rising edge of tdm_bclk
+
+int tdm_bit;
+int tdm_frames;
+bit [31:0] frame_time [0:1023];
+bit frame_ignored [0:1023];
+longint time_base;
+bit time_known;
+bit [31:0] current_time;
+bit [31:0] lane_shift [8];
+bit [23:0] tdm_values [64];
+bit tdm_pad_error;
+bit tdm_strict;
+real frame_start_ns;
+event frame_begin;
+event frame_done;
+int framing_errors;
+
+bit slot_enable [64];
+bit [5:0] slot_channel [64];
+
+bit check_enable;
+int check_from;
+int frames_checked;
+int mismatches;
+int verified_frames [64];
+int nonzero_frames [64];
+
+function automatic void tdm_init();
+  tdm_bit = -1;
+  tdm_frames = 0;
+  time_base = 0;
+  pending_step_valid = 1'b0;
+  for (int i = 0; i < 1024; i++) begin
+    frame_time[i] = 0;
+    frame_ignored[i] = 1'b1;
+  end
+  time_known = 1'b0;
+  current_time = 0;
+  tdm_strict = 1'b1;
+  framing_errors = 0;
+  check_enable = 1'b0;
+  check_from = 0;
+  frames_checked = 0;
+  mismatches = 0;
+  for (int s = 0; s < 64; s++) begin
+    slot_enable[s] = 1'b0;
+    slot_channel[s] = 6'(s);
+    verified_frames[s] = 0;
+    nonzero_frames[s] = 0;
+    tdm_values[s] = 0;
+  end
+  for (int l = 0; l < 8; l++) begin
+    lane_shift[l] = 0;
+  end
+endfunction
+
+// restart framing after the bit clock stopped (chip reset)
+function automatic void tdm_resync();
+  tdm_bit = -1;
+  time_known = 1'b0;
+  check_enable = 1'b0;
+endfunction
+
+always @(posedge tdm_bclk) begin
+  if (tdm_fsync === 1'b1) begin
+    if (tdm_bit >= 0 && tdm_bit != 256 && tdm_strict) begin
+      framing_errors++;
+      fail($sformatf("tdm_fsync at bit period %0d of a frame", tdm_bit));
+    end
+    tdm_bit = 0;
+    tdm_frames++;
+    apply_pending_step();
+    current_time = 32'(tdm_frames + time_base);
+    frame_time[tdm_frames % 1024] = current_time;
+    frame_ignored[tdm_frames % 1024] = 1'b0;
+    frame_start_ns = $realtime;
+    tdm_pad_error = 1'b0;
+    ->frame_begin;
+  end else if (tdm_bit == 256 && tdm_strict) begin
+    framing_errors++;
+    fail("no tdm_fsync after 256 bit periods");
+    tdm_bit = -1;
+  end
+  if (tdm_bit >= 0 && tdm_bit < 256) begin
+    for (int l = 0; l < 8; l++) begin
+      lane_shift[l] = {lane_shift[l][30:0], tdm_data[l] === 1'b1};
+      if (tdm_data[l] !== 1'b0 && tdm_data[l] !== 1'b1 && check_enable) begin
+        tdm_pad_error = 1'b1;
+      end
+    end
+    if (tdm_bit % 32 == 31) begin
+      for (int l = 0; l < 8; l++) begin
+        tdm_values[l * 8 + tdm_bit / 32] = lane_shift[l][31:8];
+        if (lane_shift[l][7:0] != 0) begin
+          tdm_pad_error = 1'b1;
+        end
+      end
+    end
+    tdm_bit++;
+    if (tdm_bit == 256) begin
+      if (tdm_pad_error && check_enable) begin
+        fail($sformatf("frame %0d: unknown data or nonzero pad bits in a slot", current_time));
+      end
+      check_frame(tdm_frames);
+      ->frame_done;
+    end
+  end
+end
+
+function automatic void check_frame(int frame);
+  bit [23:0] expected;
+  bit dont_care;
+  bit [5:0] channel;
+  bit [31:0] played;
+  played = frame_time[frame % 1024];
+  if (!check_enable || !time_known || frame < check_from || frame_ignored[frame % 1024]) begin
+    return;
+  end
+  // a step of local time that is not a multiple of 4 frames replays an older frame-buffer entry
+  if (2'(frame_time[(frame - 1) % 1024] + 1) != played[1:0]) begin
+    return;
+  end
+  frames_checked++;
+  for (int s = 0; s < 64; s++) begin
+    channel = slot_channel[s];
+    if (!slot_enable[s]) begin
+      expected = 0;
+      dont_care = 1'b0;
+    end else begin
+      expected_output(channel, frame - 1, expected, dont_care);
+    end
+    if (dont_care) begin
+      continue;
+    end
+    if (tdm_values[s] != expected) begin
+      mismatches++;
+      fail($sformatf("frame %0d slot %0d (lane %0d) channel %0d: expected 0x%06h, seen 0x%06h%s", played, s, s / 8, channel,
+                     expected, tdm_values[s], slot_enable[s] ? diagnose(channel, frame - 1, tdm_values[s]) : ""));
+    end else if (slot_enable[s] && expected != 0) begin
+      verified_frames[channel]++;
+    end
+    if (tdm_values[s] != 0) begin
+      nonzero_frames[channel]++;
+    end
+  end
+endfunction
+
+task automatic wait_frame();
+  @(frame_begin);
+endtask
+
+task automatic wait_frames(int count);
+  repeat (count) @(frame_begin);
+endtask
+
+// a point in the middle of a frame, well away from the resampler's start of frame
+task automatic wait_mid_frame(real offset_ns = 3000.0);
+  @(frame_begin);
+  #(offset_ns);
+endtask
+
+// ts_sync step: local time jumps by 1 + n at the frame boundary after the edge
+
+function automatic void apply_pending_step();
+  if (!pending_step_valid) begin
+    return;
+  end
+  pending_step_valid = 1'b0;
+  time_base = time_base + longint'($signed(pending_step));
+  step_frame[steps] = tdm_frames;
+  step_size[steps] = $signed(pending_step);
+  step_flows[steps] = 0;
+  for (int f = 0; f < 16; f++) begin
+    if (in_run_mask(f, tdm_frames)) begin
+      step_flows[steps][f] = 1'b1;
+    end
+  end
+  steps++;
+endfunction
+
+// local time from MEDIA_TIME, read early in a frame
+task automatic calibrate_time();
+  bit [31:0] media;
+  int frame;
+  @(frame_begin);
+  frame = tdm_frames;
+  #(800.0);
+  spi_read(REG_MEDIA_TIME, media);
+  time_base = longint'(media) - frame;
+  current_time = 32'(tdm_frames + time_base);
+  for (int k = tdm_frames - 1023; k <= tdm_frames; k++) begin
+    frame_time[(k + 1024) % 1024] = 32'(longint'(k) + time_base);
+    frame_ignored[(k + 1024) % 1024] = 1'b1;
+  end
+  frame_ignored[tdm_frames % 1024] = 1'b0;
+  time_known = 1'b1;
+  note($sformatf("local time %0d at frame %0d", media, frame));
+endtask
+
+task automatic write_slot_map_identity(int count = 64);
+  for (int s = 0; s < count; s++) begin
+    spi_buffer[s] = 32'h100 | s;
+    slot_enable[s] = 1'b1;
+    slot_channel[s] = 6'(s);
+  end
+  spi_write_burst(REG_SLOT, count);
+endtask
