@@ -1,0 +1,13 @@
+set sdc_mode scan_shift
+source /opt/signoff/sdc.tcl
+
+source constraints/core.sdc
+source constraints/board.sdc
+source constraints/scan.sdc
+source constraints/test.sdc
+source constraints/asynchronous.sdc
+source constraints/derates.sdc
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,76 @@
+# stops the flow on a constraint that matches nothing
+proc read_constraints {file} {
+  tee -quiet -variable messages "read_sdc $file"
+  set unmatched {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {not found|no valid objects|matched no|STA-03[4-9][0-9]} $line]} {
+      lappend unmatched $line
+    }
+  }
+  if {[llength $unmatched]} {
+    puts [join $unmatched "\n"]
+    error "$file: [llength $unmatched] constraints match nothing"
+  }
+}
+
+# stops the flow on an endpoint without a timing check and on an unclocked register; before the chains are
+# stitched their scan pins are left out
+proc check_constrained {{stitched 1}} {
+  tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+  set findings {}
+  foreach line [split $messages "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name] || (!$stitched && [regexp {/(SCD|SCE)$} $name])} {
+      continue
+    }
+    lappend findings $name
+  }
+  if {[llength $findings]} {
+    puts $messages
+    error "constraints leave [llength $findings] endpoints or registers untimed"
+  }
+}
+
+# stops the flow on a supply pin off its net and on a grid with open pieces
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -dont_require_terminals
+  }
+}
+
+# stops the flow on a macro outside the core, off the grid, overlapping another or not fixed
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach {other x1 y1 x2 y2} $boxes {
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}

@@ -1,0 +1,36 @@
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $thread_count
+set out_dir $build_dir/place
+file mkdir $out_dir
+
+foreach lib $corner_libs($slow_corner) {
+  read_liberty $lib
+}
+read_db $build_dir/floorplan/$design_name.odb
+source $platform_dir/setRC.tcl
+
+# scan flops go in before the grid, on which scan_replace fails, and before the constraints, which name their pins
+scan_replace
+read_constraints constraints/func.sdc
+check_constrained 0
+
+source flow/pdn.tcl
+check_supplies
+check_macros
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+source flow/scan.tcl
+
+# the mission mode holds scan_en and test_mode constant, which would hide their nets from repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+check_constrained
+
+write_db $out_dir/$design_name.odb

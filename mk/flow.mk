@@ -1,0 +1,115 @@
+FLOW_BUILD := $(BUILD)/teal_arx
+LANES ?=
+THREADS := 6
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+SYNTH_INPUTS := design.json $(RTL_FILES) flow/settings.tcl flow/synth.tcl
+FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl $(FLOW_BUILD)/synth/teal_arx.v
+PLACE_INPUTS := flow/settings.tcl flow/checks.tcl flow/place.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILES) \
+	$(FLOW_BUILD)/floorplan/teal_arx.odb
+TIMING_INPUTS := flow/settings.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_BUILD)/place/teal_arx.odb
+
+# A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is
+# rewritten only when those differ, so its date moves only with a change of content.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "LANES=$(LANES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs a tool with its log and wall time beside the stage's database
+define run_stage
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	BUILD_DIR=$(FLOW_BUILD) LANES=$(LANES) $(2) > $(FLOW_BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/$(1)/seconds.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1)/$(1).log"; exit 1; fi
+	@echo "flow: $(1) done in $$(cat $(FLOW_BUILD)/$(1)/seconds.txt) s"
+endef
+
+.PHONY: synth floorplan place timing congestion early checks check-fails flow-ci lanes picture FORCE
+
+synth: $(FLOW_BUILD)/synth/teal_arx.v
+floorplan: $(FLOW_BUILD)/floorplan/teal_arx.odb
+place: $(FLOW_BUILD)/place/teal_arx.odb
+timing: $(FLOW_BUILD)/timing/summary.txt
+
+$(FLOW_BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(FLOW_BUILD)/synth/teal_arx.v: $(FLOW_BUILD)/synth/inputs.sha
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+	@grep -E "cells$$" $(FLOW_BUILD)/synth/stat.txt | tail -1
+
+$(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/teal_arx.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/floorplan/teal_arx.odb: $(FLOW_BUILD)/floorplan/inputs.sha
+	$(call run_stage,floorplan,openroad -no_init -no_splash -threads $(THREADS) -exit flow/floorplan.tcl)
+
+$(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/floorplan/teal_arx.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(FLOW_BUILD)/place/teal_arx.odb: $(FLOW_BUILD)/place/inputs.sha
+	$(call run_stage,place,openroad -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl)
+
+$(FLOW_BUILD)/timing/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
+	$(call stamp,$(TIMING_INPUTS))
+
+$(FLOW_BUILD)/timing/summary.txt: $(FLOW_BUILD)/timing/inputs.sha
+	$(call run_stage,timing,openroad -no_init -no_splash -threads $(THREADS) -exit flow/timing.tcl)
+	@cat $@
+
+# global routing of the placed design, for the congestion map; not part of CI
+CONGESTION_INPUTS := flow/settings.tcl flow/congestion.tcl $(FLOW_BUILD)/place/teal_arx.odb
+congestion: $(FLOW_BUILD)/congestion/overflow.txt
+
+$(FLOW_BUILD)/congestion/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
+	$(call stamp,$(CONGESTION_INPUTS))
+
+$(FLOW_BUILD)/congestion/overflow.txt: $(FLOW_BUILD)/congestion/inputs.sha
+	$(call run_stage,congestion,openroad -no_init -no_splash -threads $(THREADS) -exit flow/congestion.tcl)
+	@cat $@
+
+# constraints and taps on the placed database
+early: place
+	signoff run signoff/teal_arx.toml --early $(FLOW_BUILD)/place/teal_arx.odb --out $(BUILD)/signoff_early
+
+# floorplan and scan rules on the placed database
+checks: place
+	CHECK_ODB=$(FLOW_BUILD)/place/teal_arx.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the flow's checks and the rule check must reject broken inputs
+check-fails: place
+	openroad -no_init -no_splash -exit tests/cases/flow_checks.tcl
+	@mkdir -p $(BUILD)/check_fails
+	openroad -no_init -no_splash -exit tests/cases/rotate_bank.tcl
+	@if CHECK_ODB=$(BUILD)/check_fails/teal_arx.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/check_fails/check.log 2>&1; then \
+	  echo "check_floorplan passed a bank that faces away from its band"; exit 1; \
+	else grep -E "^FAIL" $(BUILD)/check_fails/check.log; echo "check_floorplan rejected the bad floorplan, as it must"; fi
+
+# what CI runs of the flow, in this order
+flow-ci:
+	$(MAKE) timing
+	$(MAKE) checks
+	$(MAKE) check-fails
+	$(MAKE) early
+
+# cell count for another lane count: make lanes LANES=3
+lanes:
+	@test -n "$(LANES)" || { echo "give LANES=1, 2 or 3"; exit 1; }
+	@mkdir -p $(BUILD)/teal_arx_lanes$(LANES)/synth
+	BUILD_DIR=$(BUILD)/teal_arx_lanes$(LANES) LANES=$(LANES) yosys -q -l $(BUILD)/teal_arx_lanes$(LANES)/synth/synth.log -c flow/synth.tcl > /dev/null
+	@grep -E "cells$$" $(BUILD)/teal_arx_lanes$(LANES)/synth/stat.txt | tail -1
+
+FORCE:
+
+# small picture of the placed design for a run record: make picture PICTURE=runs/NAME.png
+PICTURE ?= $(FLOW_BUILD)/place/teal_arx.png
+picture: place
+	echo "read_db $(FLOW_BUILD)/place/teal_arx.odb; write_def $(FLOW_BUILD)/place/teal_arx.def" > $(FLOW_BUILD)/place/write_def.tcl
+	openroad -no_init -no_splash -exit $(FLOW_BUILD)/place/write_def.tcl > /dev/null
+	$(PYTHON_EXE) scripts/layout_png.py $(FLOW_BUILD)/place/teal_arx.def $(PICTURE) 2> /dev/null

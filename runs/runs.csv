@@ -1,0 +1,10 @@
+run,stage,lanes,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+synth_abc_buffers,synth,2,106017,not run,not run,not run,not run,not run,1260000
+synth_lanes,synth,1 2 3,45989 49946 54723,not run,not run,not run,not run,not run,749000 805000 857000
+place_first,timing,2,50003,not read,not read,not read,not run,not run,not recorded
+place_second,timing,2,47296,-5.221,-2869.097,1.015,not run,not run,not recorded
+place_third,timing,2,47856,-2.646,-1075.091,1.324,not run,not run,969719
+place_scan_enable,timing,2,47856,-2.575,-1279.166,1.646,not run,not run,982824
+place_fourth,timing,2,48577,-2.803,-81.466,1.335,not run,not run,996450
+synth_kogge_stone,timing,2,50562,-2.101,-64.850,0.974,not run,not run,not recorded
+place_fifth,global route,2,50789,-2.402,-20.813,1.771,17244,not run,1025385
