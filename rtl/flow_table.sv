@@ -27,10 +27,13 @@ module flow_table (
   // counts above 64 are stored as 64
   assign count_in = (ft_wdata[14:8] > 7'd64) ? 7'd64 : ft_wdata[14:8];
 
-  // one clock gate per entry, open only for a write to that entry
+  // one clock gate per entry, open for a write to that entry
+  // The gates also open during reset, so that simulation clears the entries even when the
+  // reset net starts low and never falls.
   for (genvar f = 0; f < 16; f++) begin : g_entry
     logic        gclk;
     logic        select;
+    logic        gate_open;
     logic        enable_q;
     logic [31:0] dest_ip_q;
     logic [15:0] port_q;
@@ -40,10 +43,11 @@ module flow_table (
     logic [6:0]  count_q;
 
     assign select = ft_we & (flow == 4'(f));
+    assign gate_open = select | ~rst_n;
 
     clock_gate u_gate (
       .clk    (clk),
-      .enable (select),
+      .enable (gate_open),
       .test_en(test_mode),
       .gclk   (gclk)
     );

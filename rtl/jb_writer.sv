@@ -17,6 +17,13 @@ module jb_writer (
   input  logic [15:0][5:0] cfg_first,
   input  logic [15:0][6:0] cfg_count,
   input  logic [15:0]      running,
+  input  logic [15:0]      fill_request,
+  input  logic [15:0]      silence_clear,
+  input  logic [15:0]      header_busy,
+  input  logic             scrub_valid,
+  input  logic [3:0]       scrub_flow,
+  input  logic [6:0]       scrub_start,
+  input  logic [7:0]       scrub_count,
   input  logic             frame_tick,
   input  logic             step_valid,
   input  logic [7:0]       step_size,
@@ -44,23 +51,41 @@ module jb_writer (
     return index;
   endfunction
 
+  function automatic logic [6:0] channel_end(input logic [5:0] first, input logic [6:0] count);
+    logic [7:0] sum;
+    sum = {2'b00, first} + {1'b0, count};
+    if (sum > 8'd64) begin
+      return 7'd64;
+    end
+    return sum[6:0];
+  endfunction
+
   // packet window
   logic        window_accept;
   logic [3:0]  window_flow;
   logic [31:0] window_lo;
   logic [31:0] window_hi;
 
-  // sample stage
-  logic        sample_valid;
-  logic [3:0]  sample_flow;
-  logic [5:0]  sample_chan;
-  logic [31:0] sample_index;
-  logic [23:0] sample_data;
-  logic        sample_late;
-  logic        sample_early;
-  logic        sample_owned;
-  logic        sample_write;
-  logic        sample_done;
+  // sample queue, two entries decided on entry
+  typedef struct packed {
+    logic        owned;
+    logic        late;
+    logic        early;
+    logic [3:0]  flow;
+    logic [5:0]  chan;
+    logic [14:0] index;
+    logic [23:0] data;
+  } entry_t;
+
+  entry_t      entry_in;
+  entry_t      queue [2];
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
+  logic        queue_push;
+  logic        queue_pop;
+  logic        head_valid;
+  entry_t      head;
+  logic        head_write;
   logic        output_free;
   logic        sample_take;
 
@@ -73,8 +98,26 @@ module jb_writer (
   logic [5:0]  fill_word;
   logic        fill_take;
   logic [3:0]  fill_next;
-  logic [7:0]  fill_sum;
-  logic [6:0]  fill_next_end;
+  logic        fill_any;
+
+  // trailing zero writes behind the read position
+  logic [15:0]      scrub_pending;
+  logic [15:0][6:0] scrub_first;
+  logic [15:0][7:0] scrub_total;
+  logic [8:0]       scrub_merged;
+  logic             scrub_accept;
+  logic             scrub_active;
+  logic             scrub_busy;
+  logic [3:0]       scrub_next;
+  logic [6:0]       scrub_channel;
+  logic [6:0]       scrub_end;
+  logic [6:0]       scrub_begin;
+  logic [7:0]       scrub_length;
+  logic [6:0]       scrub_sample;
+  logic [7:0]       scrub_left;
+  logic             scrub_pair;
+  logic             scrub_take;
+  logic             scrub_channel_done;
 
   // silence
   logic [15:0][7:0] silence;
@@ -82,6 +125,7 @@ module jb_writer (
   logic [15:0]      silence_fill;
   logic [15:0]      written;
   logic [8:0]       silence_step;
+  logic [7:0]       step_held;
   logic [15:0]      enable_q;
   logic [15:0]      enable_rise;
 
@@ -99,45 +143,67 @@ module jb_writer (
     end
   end
 
-  // window decision per sample
-  assign sample_late  = $signed(sample_index - window_lo) < 0;
-  assign sample_early = $signed(sample_index - window_hi) > 0;
-  assign sample_owned = window_accept & (sample_flow == window_flow);
-  assign sample_write = sample_owned & ~sample_late & ~sample_early
-                      & cfg_enable[sample_flow] & running[sample_flow] & ~filling[sample_flow];
-  assign output_free  = ~wr_valid | ~odd_cycle;
-  assign sample_take  = sample_valid & sample_write & output_free;
-  assign sample_done  = sample_valid & (~sample_write | output_free);
-  assign smp_ready    = ~sample_valid | sample_done;
+  // queue entry
+  // The window checks are made as a sample enters, and smp_ready comes from a register, so the
+  // parser never waits on the decision logic.
+  assign entry_in.owned = window_accept & (smp_flow == window_flow);
+  assign entry_in.late  = $signed(smp_index - window_lo) < 0;
+  assign entry_in.early = $signed(smp_index - window_hi) > 0;
+  assign entry_in.flow  = smp_flow;
+  assign entry_in.chan  = smp_chan;
+  assign entry_in.index = smp_index[14:0];
+  assign entry_in.data  = smp_data;
+
+  assign queue_push       = smp_valid & smp_ready;
+  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+  assign head_valid       = (queue_count != 2'd0);
+  assign head             = queue[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid  <= 1'b0;
-      cnt_late_inc  <= 1'b0;
-      cnt_early_inc <= 1'b0;
+      queue_count <= '0;
+      smp_ready   <= 1'b1;
     end else begin
-      if (smp_valid && smp_ready) begin
-        sample_valid <= 1'b1;
-      end else if (sample_done) begin
-        sample_valid <= 1'b0;
-      end
-      cnt_late_inc  <= sample_done & sample_owned & sample_late;
-      cnt_early_inc <= sample_done & sample_owned & ~sample_late & sample_early;
+      queue_count <= queue_count_next;
+      smp_ready   <= (queue_count_next < 2'd2);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (smp_valid && smp_ready) begin
-      sample_flow  <= smp_flow;
-      sample_chan  <= smp_chan;
-      sample_index <= smp_index;
-      sample_data  <= smp_data;
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+    end
+    if (queue_push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue[0] <= entry_in;
+      end else begin
+        queue[1] <= entry_in;
+      end
+    end
+  end
+
+  // queue head
+  assign head_write  = head.owned & ~head.late & ~head.early
+                     & cfg_enable[head.flow] & running[head.flow] & ~filling[head.flow];
+  assign output_free = ~wr_valid | ~odd_cycle;
+  assign sample_take = head_valid & head_write & output_free & ~scrub_busy;
+  assign queue_pop   = head_valid & (~head_write | sample_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_late_inc  <= 1'b0;
+      cnt_early_inc <= 1'b0;
+    end else begin
+      cnt_late_inc  <= queue_pop & head.owned & head.late;
+      cnt_early_inc <= queue_pop & head.owned & ~head.late & head.early;
     end
   end
 
   // odd-slot write request
-  // Samples go ahead of the zero fill.
-  assign fill_take = fill_active & output_free & ~(sample_valid & sample_write);
+  // Trailing zero writes go ahead of samples, and samples ahead of the zero fill.
+  assign scrub_busy = scrub_active & (scrub_channel < scrub_end);
+  assign scrub_take = scrub_busy & output_free;
+  assign fill_take  = fill_active & output_free & ~scrub_busy & ~(head_valid & head_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,13 +213,20 @@ module jb_writer (
       wr_half  <= 1'b0;
       wr_both  <= 1'b0;
       wr_data  <= '0;
+    end else if (scrub_take) begin
+      wr_valid <= 1'b1;
+      wr_bank  <= scrub_channel[2:0];
+      wr_addr  <= {scrub_channel[5:3], scrub_sample[6:1]};
+      wr_half  <= scrub_sample[0];
+      wr_both  <= scrub_pair;
+      wr_data  <= '0;
     end else if (sample_take) begin
       wr_valid <= 1'b1;
-      wr_bank  <= sample_chan[2:0];
-      wr_addr  <= {sample_chan[5:3], sample_index[6:1]};
-      wr_half  <= sample_index[0];
+      wr_bank  <= head.chan[2:0];
+      wr_addr  <= {head.chan[5:3], head.index[6:1]};
+      wr_half  <= head.index[0];
       wr_both  <= 1'b0;
-      wr_data  <= {sample_index[14:7], sample_data};
+      wr_data  <= {head.index[14:7], head.data};
     end else if (fill_take) begin
       wr_valid <= 1'b1;
       wr_bank  <= fill_channel[2:0];
@@ -166,11 +239,83 @@ module jb_writer (
     end
   end
 
+  // trailing zero requests, merged per flow
+  // A request for a flow that is not running is dropped, because its restart or enable fill
+  // clears the whole channel anyway.
+  assign scrub_accept = scrub_valid & cfg_enable[scrub_flow] & running[scrub_flow] & ~filling[scrub_flow]
+                      & (scrub_count != 8'd0);
+  assign scrub_merged = {1'b0, scrub_total[scrub_flow]} + {1'b0, scrub_count};
+  assign scrub_next   = lowest_flow(scrub_pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_pending <= '0;
+      scrub_first   <= '0;
+      scrub_total   <= '0;
+    end else begin
+      if (!scrub_active && (|scrub_pending)) begin
+        scrub_pending[scrub_next] <= 1'b0;
+      end
+      if (scrub_accept) begin
+        scrub_pending[scrub_flow] <= 1'b1;
+        if (scrub_pending[scrub_flow] && !(!scrub_active && scrub_next == scrub_flow)) begin
+          scrub_total[scrub_flow] <= (scrub_merged > 9'd128) ? 8'd128 : scrub_merged[7:0];
+        end else begin
+          scrub_first[scrub_flow] <= scrub_start;
+          scrub_total[scrub_flow] <= scrub_count;
+        end
+      end
+    end
+  end
+
+  // one channel at a time, whole words where both halves are due
+  assign scrub_pair         = ~scrub_sample[0] & (scrub_left >= 8'd2);
+  assign scrub_channel_done = scrub_take & (scrub_left <= (scrub_pair ? 8'd2 : 8'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_active  <= 1'b0;
+      scrub_channel <= '0;
+      scrub_end     <= '0;
+      scrub_begin   <= '0;
+      scrub_length  <= '0;
+      scrub_sample  <= '0;
+      scrub_left    <= '0;
+    end else if (!scrub_active) begin
+      if ((|scrub_pending) && cfg_enable[scrub_next] && running[scrub_next]) begin
+        scrub_active  <= 1'b1;
+        scrub_channel <= {1'b0, cfg_first[scrub_next]};
+        scrub_end     <= channel_end(cfg_first[scrub_next], cfg_count[scrub_next]);
+        scrub_begin   <= scrub_first[scrub_next];
+        scrub_length  <= scrub_total[scrub_next];
+        scrub_sample  <= scrub_first[scrub_next];
+        scrub_left    <= scrub_total[scrub_next];
+      end
+    end else if (!scrub_busy) begin
+      scrub_active <= 1'b0;
+    end else if (scrub_channel_done) begin
+      scrub_channel <= scrub_channel + 7'd1;
+      scrub_sample  <= scrub_begin;
+      scrub_left    <= scrub_length;
+    end else if (scrub_take) begin
+      scrub_sample <= scrub_sample + (scrub_pair ? 7'd2 : 7'd1);
+      scrub_left   <= scrub_left - (scrub_pair ? 8'd2 : 8'd1);
+    end
+  end
+
   // zero fill, one flow at a time
-  assign enable_rise   = cfg_enable & ~enable_q;
-  assign fill_next     = lowest_flow(fill_pending);
-  assign fill_sum      = {2'b00, cfg_first[fill_next]} + {1'b0, cfg_count[fill_next]};
-  assign fill_next_end = (fill_sum > 8'd64) ? 7'd64 : fill_sum[6:0];
+  assign enable_rise = cfg_enable & ~enable_q;
+
+  // The next flow to fill is chosen a cycle ahead, and the fill starts only if it is still due.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_next <= '0;
+      fill_any  <= 1'b0;
+    end else begin
+      fill_next <= lowest_flow(fill_pending);
+      fill_any  <= |fill_pending;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +328,7 @@ module jb_writer (
       fill_word    <= '0;
     end else begin
       enable_q     <= cfg_enable;
-      fill_pending <= (fill_pending | enable_rise | silence_fill) & cfg_enable;
+      fill_pending <= (fill_pending | enable_rise | fill_request | silence_fill) & cfg_enable;
       if (fill_active) begin
         if (!cfg_enable[fill_flow] || fill_channel >= fill_end) begin
           fill_active <= 1'b0;
@@ -193,11 +338,11 @@ module jb_writer (
             fill_channel <= fill_channel + 7'd1;
           end
         end
-      end else if (|fill_pending) begin
+      end else if (fill_any && fill_pending[fill_next]) begin
         fill_active  <= 1'b1;
         fill_flow    <= fill_next;
         fill_channel <= {1'b0, cfg_first[fill_next]};
-        fill_end     <= fill_next_end;
+        fill_end     <= channel_end(cfg_first[fill_next], cfg_count[fill_next]);
         fill_word    <= '0;
         fill_pending[fill_next] <= 1'b0;
       end
@@ -212,12 +357,24 @@ module jb_writer (
   end
 
   // silence counters in samples of local time
-  assign silence_step = {8'd0, frame_tick} + (step_valid ? {1'b0, step_size} : 9'd0);
+  // A step counts at the boundary after its frame, because that frame still reads the taps of
+  // the read position before the step.
+  assign silence_step = frame_tick ? (9'd1 + {1'b0, step_held}) : 9'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_held <= '0;
+    end else if (step_valid) begin
+      step_held <= step_size;
+    end else if (frame_tick) begin
+      step_held <= '0;
+    end
+  end
 
   always_comb begin
     written = '0;
     if (sample_take) begin
-      written[sample_flow] = 1'b1;
+      written[head.flow] = 1'b1;
     end
   end
 
@@ -232,13 +389,15 @@ module jb_writer (
         if (written[f] || !running[f]) begin
           silence[f]       <= '0;
           silence_armed[f] <= 1'b1;
+        end else if (silence_clear[f]) begin
+          silence[f] <= '0;
         end else begin
           if ({1'b0, silence[f]} + silence_step >= {1'b0, SILENCE}) begin
             silence[f] <= SILENCE;
           end else begin
             silence[f] <= silence[f] + silence_step[7:0];
           end
-          if (silence[f] == SILENCE && silence_armed[f] && !filling[f]) begin
+          if (silence[f] == SILENCE && silence_armed[f] && !filling[f] && !header_busy[f]) begin
             silence_armed[f] <= 1'b0;
             silence_fill[f]  <= 1'b1;
           end

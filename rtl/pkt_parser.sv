@@ -49,6 +49,9 @@ module pkt_parser (
   logic [7:0]   offset_q;
   logic [17:0]  skip_q;
   logic         frame_ended_q;
+  logic         frame_cut_q;
+  logic [15:0]  udp_left_q;
+  logic         udp_short;
 
   logic [7:0]   byte_in;
   logic         last_in;
@@ -146,6 +149,9 @@ module pkt_parser (
   assign take = rd_valid & rd_ready;
   assign in_frame = (state_q != ST_ETH) | (offset_q != 8'd0);
   assign ext_len_in = {high_byte_q, byte_in};
+
+  // the frame ends before its UDP payload when this byte is its last and more were due
+  assign udp_short = |udp_left_q[15:1];
 
   // this byte completes the RTP header
   always_comb begin
@@ -247,6 +253,8 @@ module pkt_parser (
       offset_q <= '0;
       skip_q <= '0;
       frame_ended_q <= 1'b0;
+      frame_cut_q <= 1'b0;
+      udp_left_q <= '0;
       high_byte_q <= '0;
       ihl_m1_q <= '0;
       total_len_q <= '0;
@@ -315,6 +323,11 @@ module pkt_parser (
         end
       end else if (take) begin
         offset_q <= offset_q + 8'd1;
+
+        // UDP bytes still due, held at zero through any padding
+        if (udp_left_q != 16'd0) begin
+          udp_left_q <= udp_left_q - 16'd1;
+        end
 
         case (state_q)
           ST_ETH: begin
@@ -418,6 +431,7 @@ module pkt_parser (
               end
               8'd5: begin
                 udp_len_q[7:0] <= byte_in;
+                udp_left_q <= {udp_len_q[15:8], byte_in} - 16'd6;
                 count_m1_q <= count_q - 7'd1;
                 divisor_q <= {count_q, 1'b0} + {1'b0, count_q};
               end
@@ -538,7 +552,10 @@ module pkt_parser (
                 j_q <= '0;
                 chan_q <= {1'b0, first_q};
                 i_q <= i_q + 16'd1;
-                index_q <= index_q + 32'd1;
+                index_q[15:0] <= index_q[15:0] + 16'd1;
+                if (&index_q[15:0]) begin
+                  index_q[31:16] <= index_q[31:16] + 16'd1;
+                end
                 if (i_q == ns_m1_q) begin
                   state_q <= ST_SKIP;
                 end
@@ -548,6 +565,7 @@ module pkt_parser (
               state_q <= ST_ETH;
               offset_q <= '0;
               done_pending_q <= 1'b1;
+              abort_q <= udp_short;
             end
           end
 
@@ -556,6 +574,7 @@ module pkt_parser (
               state_q <= ST_ETH;
               offset_q <= '0;
               done_pending_q <= 1'b1;
+              abort_q <= udp_short;
             end
           end
 
@@ -573,6 +592,7 @@ module pkt_parser (
         if (header_state & last_in) begin
           if (header_done) begin
             frame_ended_q <= 1'b1;
+            frame_cut_q <= udp_short;
             if (~ext_q & ~base_ok) begin
               state_q <= ST_ETH;
             end
@@ -630,6 +650,7 @@ module pkt_parser (
               if (frame_ended_q) begin
                 state_q <= ST_ETH;
                 done_pending_q <= 1'b1;
+                abort_q <= frame_cut_q;
               end else if (ns_q == 16'd0) begin
                 state_q <= ST_SKIP;
               end else begin

@@ -12,7 +12,7 @@ module playout (
   input  logic [8:0]       sm_wdata,
   output logic [8:0]       sm_rdata,
   input  logic [11:0]      fc,
-  input  logic [31:0]      local_time,
+  input  logic [1:0]       frame_index,
   input  logic             sweep_en,
   input  logic [8:0]       sweep_addr,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -23,6 +23,7 @@ module playout (
 
   // slot map
   logic            map_gclk;
+  logic            map_gate_open;
   logic [63:0]     map_enable_q;
   logic [63:0][5:0] map_channel_q;
 
@@ -61,10 +62,12 @@ module playout (
   logic [7:0]      addr;
   logic [31:0]     din;
 
-  // slot map writes, behind a clock gate
+  // slot map writes, behind a clock gate that also opens during reset
+  assign map_gate_open = sm_we | ~reg_rst_n;
+
   clock_gate u_map_gate (
     .clk    (clk),
-    .enable (sm_we),
+    .enable (map_gate_open),
     .test_en(test_mode),
     .gclk   (map_gclk)
   );
@@ -110,7 +113,7 @@ module playout (
   assign read_window = (slot_cycle_q[8:4] == 5'b10010) & ~slot_cycle_q[0];
   assign read_lane = slot_cycle_q[3:1];
   assign read_entry = {read_lane, next_slot};
-  assign read_frame = (slot_q == 3'd7) ? (local_time[1:0] + 2'd1) : local_time[1:0];
+  assign read_frame = (slot_q == 3'd7) ? (frame_index + 2'd1) : frame_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

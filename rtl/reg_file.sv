@@ -110,13 +110,8 @@ module reg_file (
   logic        soft_dp_q;
 
   // counters
-  logic [31:0] accepted_q;
-  logic [31:0] rejected_q;
-  logic [31:0] late_q;
-  logic [31:0] early_q;
-  logic [31:0] missing_q;
-  logic [31:0] abort_q;
-  logic [31:0] restart_q;
+  logic [6:0][1:0] count_inc;
+  logic [31:0]     count_value [7];
 
   assign is_flow = req_addr[15:7] == 9'h002;
   assign is_slot = req_addr[15:6] == 10'h008;
@@ -204,8 +199,8 @@ module reg_file (
             link_raw_q <= req_wdata[6:0];
             if (req_wdata[6:0] < 7'd17) begin
               link_used_q <= 7'd17;
-            end else if (req_wdata[6:0] > 7'd112) begin
-              link_used_q <= 7'd112;
+            end else if (req_wdata[6:0] > 7'd111) begin
+              link_used_q <= 7'd111;
             end else begin
               link_used_q <= req_wdata[6:0];
             end
@@ -271,24 +266,34 @@ module reg_file (
   end
 
   // event counters
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accepted_q <= '0;
-      rejected_q <= '0;
-      late_q <= '0;
-      early_q <= '0;
-      missing_q <= '0;
-      abort_q <= '0;
-      restart_q <= '0;
-    end else begin
-      accepted_q <= accepted_q + {31'd0, cnt_accepted_inc};
-      rejected_q <= rejected_q + {31'd0, cnt_rejected_inc};
-      late_q <= late_q + {31'd0, cnt_late_inc};
-      early_q <= early_q + {31'd0, cnt_early_inc};
-      missing_q <= missing_q + {30'd0, cnt_missing_inc};
-      abort_q <= abort_q + {31'd0, cnt_abort_inc};
-      restart_q <= restart_q + {31'd0, cnt_restart_inc};
+  assign count_inc[0] = {1'b0, cnt_accepted_inc};
+  assign count_inc[1] = {1'b0, cnt_rejected_inc};
+  assign count_inc[2] = {1'b0, cnt_late_inc};
+  assign count_inc[3] = {1'b0, cnt_early_inc};
+  assign count_inc[4] = cnt_missing_inc;
+  assign count_inc[5] = {1'b0, cnt_abort_inc};
+  assign count_inc[6] = {1'b0, cnt_restart_inc};
+
+  // The upper half counts on a carry taken from the lower half's own bits, so no
+  // carry chain runs through all 32 bits in one cycle.
+  for (genvar k = 0; k < 7; k++) begin : g_counter
+    logic [31:0] value_q;
+    logic        low_carry;
+
+    assign low_carry = (&value_q[15:2]) & ((value_q[1] & count_inc[k][1]) | ((value_q[1] | count_inc[k][1]) & value_q[0] & count_inc[k][0]));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value_q <= '0;
+      end else begin
+        value_q[15:0] <= value_q[15:0] + {14'd0, count_inc[k]};
+        if (low_carry) begin
+          value_q[31:16] <= value_q[31:16] + 16'd1;
+        end
+      end
     end
+
+    assign count_value[k] = value_q;
   end
 
   // read data one cycle after the address
@@ -323,13 +328,13 @@ module reg_file (
         16'h0009: read_mux = {20'd0, sync_capture};
         16'h000a: read_mux = step_q;
         16'h000b: read_mux = {4'd0, cycles_last_q, 4'd0, cycles_max_q};
-        16'h0010: read_mux = accepted_q;
-        16'h0011: read_mux = rejected_q;
-        16'h0012: read_mux = late_q;
-        16'h0013: read_mux = early_q;
-        16'h0014: read_mux = missing_q;
-        16'h0015: read_mux = abort_q;
-        16'h0016: read_mux = restart_q;
+        16'h0010: read_mux = count_value[0];
+        16'h0011: read_mux = count_value[1];
+        16'h0012: read_mux = count_value[2];
+        16'h0013: read_mux = count_value[3];
+        16'h0014: read_mux = count_value[4];
+        16'h0015: read_mux = count_value[5];
+        16'h0016: read_mux = count_value[6];
         16'h0020: read_mux = {filling, running};
         default:  read_mux = '0;
       endcase

@@ -1,5 +1,5 @@
 module rs_sequencer #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -44,12 +44,19 @@ module rs_sequencer #(
   output logic [31:0]            fb_wdata,
   output logic [15:0]            run_mask,
   output logic [15:0]            step_clear,
+  output logic                   scrub_valid,
+  output logic [3:0]             scrub_flow,
+  output logic [6:0]             scrub_start,
+  output logic [7:0]             scrub_count,
   output logic [1:0]             cnt_missing_inc,
   output logic [11:0]            frame_cycles,
   output logic                   frame_done
 );
 
   localparam logic [6:0] LANE_STEP = 7'(LANES);
+
+  // the last group that starts here writes its outputs before cycle 2,520
+  localparam logic [11:0] CUTOFF = 12'd2460;
 
   function automatic logic [63:0] lower_mask(input logic [6:0] limit);
     logic [63:0] mask;
@@ -66,6 +73,10 @@ module rs_sequencer #(
       return 7'd64;
     end
     return sum[6:0];
+  endfunction
+
+  function automatic logic [28:0] carry_out(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
   function automatic logic [3:0] lowest_flow(input logic [15:0] mask);
@@ -109,10 +120,16 @@ module rs_sequencer #(
   logic       zero_take;
 
   // flow-state fetch
-  typedef enum logic [1:0] {
+  typedef enum logic [3:0] {
     FETCH_IDLE,
     FETCH_READ,
     FETCH_WAIT,
+    FETCH_ADVANCE,
+    FETCH_FRACTION,
+    FETCH_STEP,
+    FETCH_LIMIT,
+    FETCH_OFFSET,
+    FETCH_POSITION,
     FETCH_WRITE
   } fetch_state_t;
 
@@ -126,13 +143,32 @@ module rs_sequencer #(
   logic [2:0][1:0] fs_pipe_word;
   logic [31:0] fetch_ratio;
   logic [31:0] fetch_integer;
+  logic [31:0] fetch_fraction;
+  logic [31:0] fetch_newest;
   logic [32:0] new_fraction;
-  logic [31:0] stepped_integer;
-  logic        ratio_msb;
+  logic [31:0] step_add;
+  logic [31:0] advance;
   logic        fetch_step;
   logic [14:0] first_sample;
+  logic [31:0] newest_distance;
+  logic [16:0] fraction_low;
+  logic [16:0] distance_low;
+  logic [16:0] advance_low;
+  logic [16:0] limit_low;
+  logic [15:0] limit_high;
+  logic [16:0] position_low;
   logic [31:0] limit_sum;
   logic [31:0] new_integer;
+  logic        cutoff;
+  logic [7:0]  advance_count;
+  logic        scrub_release;
+  logic        current_scrub;
+  logic [3:0]  current_scrub_flow;
+  logic [6:0]  current_scrub_start;
+  logic [7:0]  current_scrub_count;
+  logic [3:0]  next_scrub_flow;
+  logic [6:0]  next_scrub_start;
+  logic [7:0]  next_scrub_count;
 
   // next flow parameters
   logic        next_valid;
@@ -230,9 +266,20 @@ module rs_sequencer #(
   logic [31:0] coef_low_hold;
   logic [31:0] coef_high_hold;
   logic [31:0] coef_half;
-  logic signed [24:0] slope_product;
-  logic signed [14:0] slope_term;
-  logic signed [18:0] coef_sum;
+  logic        coef_load;
+  logic [9:0]  phi_now;
+  logic [10:0][28:0] interp_rows;
+  logic [7:0][28:0]  interp_1;
+  logic [5:0][28:0]  interp_2;
+  logic [3:0][28:0]  interp_3;
+  logic [2:0][28:0]  interp_4;
+  logic [1:0][28:0]  interp_5;
+  logic [28:0] interp_sum;
+  logic [28:0] interp_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [28:0] interp_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [18:0] coef_sum;
 
   logic        fs_men_q;
   logic        fs_wen_q;
@@ -315,10 +362,10 @@ module rs_sequencer #(
   end
 
   // flow-state fetch and read position update
+  // The next flow's words are read and its read position written back while the current flow's
+  // groups run, and the arithmetic on the returned words takes three cycles.
   assign fetch_issue = odd & (fetch_state == FETCH_READ);
   assign fetch_write = odd & (fetch_state == FETCH_WRITE);
-  assign limit_sum     = fs_rdata_q[31:0] - fetch_integer + (fetch_integer[0] ? 32'd16 : 32'd17);
-  assign new_integer = stepped_integer + {31'd0, ratio_msb} + {31'd0, new_fraction[32]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,8 +404,26 @@ module rs_sequencer #(
           end
           FETCH_WAIT: begin
             if (fs_pipe_valid[2] && fs_pipe_word[2] == 2'd2) begin
-              fetch_state <= FETCH_WRITE;
+              fetch_state <= FETCH_ADVANCE;
             end
+          end
+          FETCH_ADVANCE: begin
+            fetch_state <= FETCH_FRACTION;
+          end
+          FETCH_FRACTION: begin
+            fetch_state <= FETCH_STEP;
+          end
+          FETCH_STEP: begin
+            fetch_state <= FETCH_LIMIT;
+          end
+          FETCH_LIMIT: begin
+            fetch_state <= FETCH_OFFSET;
+          end
+          FETCH_OFFSET: begin
+            fetch_state <= FETCH_POSITION;
+          end
+          FETCH_POSITION: begin
+            fetch_state <= FETCH_WRITE;
           end
           default: begin
             if (fetch_write) begin
@@ -367,45 +432,126 @@ module rs_sequencer #(
             end
           end
         endcase
+        // Past the cutoff no further flow is started, so the frame always ends by its deadline.
+        // Only overlapping channel ranges can make a frame that long.
+        if (cutoff) begin
+          fetch_mask <= '0;
+          if (!take_next && fetch_state == FETCH_IDLE) begin
+            next_valid <= 1'b0;
+          end
+        end
       end
     end
   end
 
-  // derived parameters as the words return
+  // words as they return
   always_ff @(posedge clk) begin
-    if (fetch_state == FETCH_IDLE && !next_valid) begin
-      next_first <= {1'b0, snap_first[lowest_flow(fetch_mask)]};
-      next_end   <= channel_end(snap_first[lowest_flow(fetch_mask)], snap_count[lowest_flow(fetch_mask)]);
-    end
     if (fs_pipe_valid[2]) begin
       case (fs_pipe_word[2])
         2'd0: begin
           fetch_ratio <= fs_rdata_q[31:0];
         end
         2'd1: begin
-          fetch_integer <= fs_rdata_q[63:32];
-          first_sample     <= fs_rdata_q[46:32] - 15'd15;
-          new_fraction <= {1'b0, fs_rdata_q[31:0]} + {1'b0, fetch_ratio[30:0], 1'b0};
-          ratio_msb    <= fetch_ratio[31];
+          fetch_integer  <= fs_rdata_q[63:32];
+          fetch_fraction <= fs_rdata_q[31:0];
           fetch_step     <= step_pending[fetch_flow];
-          next_phase    <= fs_rdata_q[31:27];
-          next_phi      <= fs_rdata_q[26:17];
-          if (step_pending[fetch_flow]) begin
-            stepped_integer <= fs_rdata_q[63:32] + step_n;
-          end else begin
-            stepped_integer <= fs_rdata_q[63:32];
-          end
         end
         default: begin
-          if (limit_sum[31]) begin
-            next_limit <= '0;
-          end else if (limit_sum[30:6] != '0) begin
-            next_limit <= 6'd63;
-          end else begin
-            next_limit <= limit_sum[5:0];
-          end
+          fetch_newest <= fs_rdata_q[31:0];
         end
       endcase
+    end
+  end
+
+  // derived parameters, in 16-bit steps
+  assign limit_high = newest_distance[31:16] + {15'd0, limit_low[16]};
+  assign limit_sum  = {limit_high, limit_low[15:0]};
+
+  always_ff @(posedge clk) begin
+    if (fetch_state == FETCH_IDLE && !next_valid) begin
+      next_first <= {1'b0, snap_first[lowest_flow(fetch_mask)]};
+      next_end   <= channel_end(snap_first[lowest_flow(fetch_mask)], snap_count[lowest_flow(fetch_mask)]);
+    end
+    case (fetch_state)
+      FETCH_ADVANCE: begin
+        fraction_low <= {1'b0, fetch_fraction[15:0]} + {1'b0, fetch_ratio[14:0], 1'b0};
+        distance_low <= {1'b0, fetch_newest[15:0]} - {1'b0, fetch_integer[15:0]};
+        step_add     <= fetch_step ? step_n : 32'd0;
+        first_sample <= fetch_integer[14:0] - 15'd15;
+        next_phase   <= fetch_fraction[31:27];
+        next_phi     <= fetch_fraction[26:17];
+      end
+      FETCH_FRACTION: begin
+        new_fraction    <= {{1'b0, fetch_fraction[31:16]} + {1'b0, fetch_ratio[30:15]} + {16'd0, fraction_low[16]},
+                            fraction_low[15:0]};
+        newest_distance <= {fetch_newest[31:16] - fetch_integer[31:16] - {15'd0, distance_low[16]}, distance_low[15:0]};
+      end
+      FETCH_STEP: begin
+        advance_low <= {1'b0, step_add[15:0]} + {16'd0, fetch_ratio[31]} + {16'd0, new_fraction[32]};
+        limit_low   <= {1'b0, newest_distance[15:0]} + (fetch_integer[0] ? 17'd16 : 17'd17);
+      end
+      FETCH_LIMIT: begin
+        advance <= {step_add[31:16] + {15'd0, advance_low[16]}, advance_low[15:0]};
+        if (limit_sum[31]) begin
+          next_limit <= '0;
+        end else if (limit_sum[30:6] != '0) begin
+          next_limit <= 6'd63;
+        end else begin
+          next_limit <= limit_sum[5:0];
+        end
+      end
+      FETCH_OFFSET: begin
+        position_low <= {1'b0, fetch_integer[15:0]} + {1'b0, advance[15:0]};
+        if (advance[31] || advance == 32'd0) begin
+          advance_count <= '0;
+        end else if (advance[30:7] != '0) begin
+          advance_count <= 8'd128;
+        end else begin
+          advance_count <= {1'b0, advance[6:0]};
+        end
+      end
+      FETCH_POSITION: begin
+        new_integer <= {fetch_integer[31:16] + advance[31:16] + {15'd0, position_low[16]}, position_low[15:0]};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // trailing zero writes of the samples that left the taps
+  // The read position is written back before the flow's groups run, so the request waits until
+  // its last group has read the banks.
+  assign scrub_release = current_scrub & (~group_active | (slot_issue & flow_done));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_scrub <= 1'b0;
+      scrub_valid   <= 1'b0;
+    end else begin
+      if (take_next) begin
+        current_scrub <= 1'b1;
+      end else if (scrub_release) begin
+        current_scrub <= 1'b0;
+      end
+      scrub_valid <= scrub_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_write) begin
+      next_scrub_flow  <= fetch_flow;
+      next_scrub_start <= first_sample[6:0];
+      next_scrub_count <= advance_count;
+    end
+    if (take_next) begin
+      current_scrub_flow  <= next_scrub_flow;
+      current_scrub_start <= next_scrub_start;
+      current_scrub_count <= next_scrub_count;
+    end
+    if (scrub_release) begin
+      scrub_flow  <= current_scrub_flow;
+      scrub_start <= current_scrub_start;
+      scrub_count <= current_scrub_count;
     end
   end
 
@@ -415,8 +561,9 @@ module rs_sequencer #(
   assign slot_issue         = odd & group_active;
   assign group_done         = (slot == 5'd16);
   assign group_channel_next = group_channel + LANE_STEP;
-  assign flow_done          = group_done & (group_channel_next >= group_end);
-  assign take_next          = odd & next_valid & (~group_active | flow_done);
+  assign flow_done          = group_done & ((group_channel_next >= group_end) | cutoff);
+  assign take_next          = odd & next_valid & (~group_active | flow_done) & ~cutoff;
+  assign cutoff             = (frame_count >= CUTOFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -443,7 +590,7 @@ module rs_sequencer #(
         group_end     <= next_end;
         group_base    <= first_sample[14:1];
         group_odd     <= first_sample[0];
-        group_limit     <= next_limit;
+        group_limit   <= next_limit;
         group_phase   <= next_phase;
         group_phi     <= next_phi;
         slot_word     <= first_sample[14:1];
@@ -566,28 +713,70 @@ module rs_sequencer #(
   // coefficient half per tap
   // When the first tap sits in a high half the samples arrive one tap late, so the
   // coefficients are held back by one tap as well.
+  assign coef_load = s3_valid | (s4_valid & ~s4_half);
+  assign phi_now   = s3_valid ? s3_phi : s4_phi;
+
+  always_comb begin
+    if (s3_valid) begin
+      coef_half = s3_odd ? coef_high_hold : coef_rdata_q[31:0];
+    end else begin
+      coef_half = s4_odd ? coef_low_hold : coef_high_hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s3_valid) begin
       coef_low_hold  <= coef_rdata_q[31:0];
       coef_high_hold <= coef_rdata_q[63:32];
-      if (s3_odd) begin
-        coef_half <= coef_high_hold;
-      end else begin
-        coef_half <= coef_rdata_q[31:0];
-      end
-    end else if (s4_valid && !s4_half) begin
-      if (s4_odd) begin
-        coef_half <= coef_low_hold;
-      end else begin
-        coef_half <= coef_high_hold;
-      end
     end
   end
 
-  // stage 4 coefficient interpolation
-  assign slope_product = $signed(coef_half[31:18]) * $signed({1'b0, s4_phi});
-  assign slope_term    = 15'(slope_product >>> 10);
-  assign coef_sum      = 19'($signed(coef_half[17:0])) + 19'(slope_term);
+  // stage 3 slope times phase fraction plus coefficient, in carry-save form
+  // The coefficient enters 10 bits up, so the final shift by 10 leaves it whole and rounds the
+  // slope term down, as the arithmetic shift of the product would.
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      interp_rows[i] = phi_now[i] ? (29'($signed(coef_half[31:18])) << i) : 29'd0;
+    end
+    interp_rows[10] = 29'($signed(coef_half[17:0])) << 10;
+
+    for (int i = 0; i < 3; i++) begin
+      interp_1[2 * i]     = interp_rows[3 * i] ^ interp_rows[3 * i + 1] ^ interp_rows[3 * i + 2];
+      interp_1[2 * i + 1] = carry_out(interp_rows[3 * i], interp_rows[3 * i + 1], interp_rows[3 * i + 2]);
+    end
+    interp_1[6] = interp_rows[9];
+    interp_1[7] = interp_rows[10];
+
+    for (int i = 0; i < 2; i++) begin
+      interp_2[2 * i]     = interp_1[3 * i] ^ interp_1[3 * i + 1] ^ interp_1[3 * i + 2];
+      interp_2[2 * i + 1] = carry_out(interp_1[3 * i], interp_1[3 * i + 1], interp_1[3 * i + 2]);
+    end
+    interp_2[4] = interp_1[6];
+    interp_2[5] = interp_1[7];
+
+    for (int i = 0; i < 2; i++) begin
+      interp_3[2 * i]     = interp_2[3 * i] ^ interp_2[3 * i + 1] ^ interp_2[3 * i + 2];
+      interp_3[2 * i + 1] = carry_out(interp_2[3 * i], interp_2[3 * i + 1], interp_2[3 * i + 2]);
+    end
+
+    interp_4[0] = interp_3[0] ^ interp_3[1] ^ interp_3[2];
+    interp_4[1] = carry_out(interp_3[0], interp_3[1], interp_3[2]);
+    interp_4[2] = interp_3[3];
+
+    interp_5[0] = interp_4[0] ^ interp_4[1] ^ interp_4[2];
+    interp_5[1] = carry_out(interp_4[0], interp_4[1], interp_4[2]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_load) begin
+      interp_sum   <= interp_5[0];
+      interp_carry <= interp_5[1];
+    end
+  end
+
+  // stage 4 final add and saturation
+  assign interp_total = interp_sum + interp_carry;
+  assign coef_sum     = interp_total[28:10];
 
   always_ff @(posedge clk) begin
     if (coef_sum[18] != coef_sum[17]) begin

@@ -15,6 +15,7 @@ module sample_bank (
   output logic [63:0] rdata
 );
 
+  logic        odd_q;
   logic        men_q;
   logic        wen_q;
   logic        ren_q;
@@ -27,6 +28,17 @@ module sample_bank (
   logic [63:0] din;
   logic [63:0] bm;
   logic [63:0] dout;
+
+  // local copy of the cycle parity
+  // The parity is taken one cycle early into a flop beside the bank, so that the long wire from
+  // the frame counter ends on one flop instead of on every address multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_q <= 1'b0;
+    end else begin
+      odd_q <= ~odd_cycle;
+    end
+  end
 
   // port schedule
   // The lane read is loaded at the end of an odd cycle and the writer's access at the end
@@ -45,7 +57,7 @@ module sample_bank (
       ren_q  <= 1'b0;
       addr_q <= sweep_addr;
       both_q <= 1'b1;
-    end else if (odd_cycle) begin
+    end else if (odd_q) begin
       men_q  <= rd_en;
       wen_q  <= 1'b0;
       ren_q  <= rd_en;
@@ -61,7 +73,7 @@ module sample_bank (
   end
 
   // write data register
-  assign write_load = sweep_en | (wr_en & ~odd_cycle);
+  assign write_load = sweep_en | (wr_en & ~odd_q);
 
   clock_gate u_data_gate (
     .clk    (clk),

@@ -56,6 +56,9 @@ module spi_slave (
 
   assign word_in = {shift_q, spi_mosi};
 
+  // miso bit m leaves on rising edge m, so a read word loads on the rising edge of the bit before it
+  assign load = ((phase_q == PH_TURN) & (bit_q == 5'd7)) | ((phase_q == PH_READ) & (bit_q == 5'd31));
+
   // capture on the falling edge
   always_ff @(negedge spi_sclk or negedge spi_rst_n) begin
     if (!spi_rst_n) begin
@@ -94,6 +97,7 @@ module spi_slave (
           if (bit_q == 5'd7) begin
             bit_q <= '0;
             phase_q <= PH_READ;
+            addr_q <= addr_q + 16'd1;
           end
         end
         PH_WRITE: begin
@@ -102,7 +106,7 @@ module spi_slave (
           end
         end
         PH_READ: begin
-          if (bit_q == 5'd0) begin
+          if (bit_q == 5'd31) begin
             addr_q <= addr_q + 16'd1;
           end
         end
@@ -112,8 +116,8 @@ module spi_slave (
   end
 
   // request word to the core
-  // a read that follows the first word of a burst is fetched ahead and is
-  // marked in wdata bit 0, so the core skips read side effects for it
+  // The next read of a burst is fetched as the MSB of the word before it goes out. It is
+  // marked in wdata bit 0, so the core skips read side effects for it.
   always_ff @(negedge spi_sclk or negedge rst_n) begin
     if (!rst_n) begin
       held_write_q <= 1'b0;
@@ -133,7 +137,7 @@ module spi_slave (
         held_wdata_q <= word_in;
         req_toggle_q <= ~req_toggle_q;
       end
-      if ((phase_q == PH_READ) & (bit_q == 5'd0)) begin
+      if (load) begin
         held_write_q <= 1'b0;
         held_addr_q <= addr_q + 16'd1;
         held_wdata_q <= 32'd1;
@@ -149,8 +153,6 @@ module spi_slave (
     .d    (ack_toggle_q),
     .q    (ack_spi)
   );
-
-  assign load = (phase_q == PH_READ) & (bit_q == 5'd0);
 
   always_ff @(posedge spi_sclk or negedge spi_rst_n) begin
     if (!spi_rst_n) begin
@@ -197,6 +199,7 @@ module spi_slave (
     end
   end
 
+  // writes are acknowledged too, so the toggles stay equal between requests
   always_ff @(posedge clk or negedge spi_rst_n_core) begin
     if (!spi_rst_n_core) begin
       ack_toggle_q <= 1'b0;
@@ -204,6 +207,8 @@ module spi_slave (
     end else if (rsp_valid) begin
       ack_toggle_q <= served_toggle_q;
       read_word_q <= rsp_rdata;
+    end else if (req_valid_q & req_write_q) begin
+      ack_toggle_q <= served_toggle_q;
     end
   end
 

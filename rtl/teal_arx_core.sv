@@ -1,5 +1,5 @@
 module teal_arx_core #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic       core_clk,
   input  logic       rst_n,
@@ -110,11 +110,14 @@ module teal_arx_core #(
   // media clock
   logic [11:0] fc;
   logic        frame_tick;
+  logic [1:0]  frame_index;
   logic [31:0] local_time;
   logic        bit_clk;
   logic        step_valid;
   logic [31:0] step_n;
   logic [7:0]  step_size;
+  logic [31:0] step_sum;
+  logic [15:0] step_sum_prev;
   logic [11:0] sync_capture;
   logic        sync_arm_clear;
   logic        sync_aligned;
@@ -135,6 +138,13 @@ module teal_arx_core #(
   logic [15:0] averaging;
   logic [15:0] step_pending;
   logic [15:0] filling;
+  logic [15:0] fill_request;
+  logic [15:0] silence_clear;
+  logic [15:0] header_busy;
+  logic        scrub_valid;
+  logic [3:0]  scrub_flow;
+  logic [6:0]  scrub_start;
+  logic [7:0]  scrub_count;
   logic        cnt_restart_inc;
   logic        cnt_late_inc;
   logic        cnt_early_inc;
@@ -360,11 +370,14 @@ module teal_arx_core #(
     .sync_cont     (sync_cont),
     .fc            (fc),
     .frame_tick    (frame_tick),
+    .frame_index   (frame_index),
     .local_time    (local_time),
     .bit_clk       (bit_clk),
     .step_valid    (step_valid),
     .step_n        (step_n),
     .step_size     (step_size),
+    .step_sum      (step_sum),
+    .step_sum_prev (step_sum_prev),
     .sync_capture  (sync_capture),
     .sync_arm_clear(sync_arm_clear),
     .sync_aligned  (sync_aligned)
@@ -374,7 +387,6 @@ module teal_arx_core #(
   pi_loop u_pi_loop (
     .clk            (core_clk),
     .rst_n          (dp_rst_n),
-    .reg_rst_n      (reg_rst_n),
     .odd_cycle      (fc[0]),
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
@@ -390,7 +402,8 @@ module teal_arx_core #(
     .restart_count  (restart_count),
     .local_time     (local_time),
     .step_valid     (step_valid),
-    .step_low       (step_n[15:0]),
+    .step_sum       (step_sum),
+    .step_sum_prev  (step_sum_prev),
     .filling        (filling),
     .run_mask       (run_mask),
     .step_clear     (step_clear),
@@ -408,6 +421,9 @@ module teal_arx_core #(
     .waiting_first  (waiting_first),
     .averaging      (averaging),
     .step_pending   (step_pending),
+    .fill_request   (fill_request),
+    .silence_clear  (silence_clear),
+    .header_busy    (header_busy),
     .cnt_restart_inc(cnt_restart_inc)
   );
 
@@ -431,6 +447,13 @@ module teal_arx_core #(
     .cfg_first    (cfg_first),
     .cfg_count    (cfg_count),
     .running      (running),
+    .fill_request (fill_request),
+    .silence_clear(silence_clear),
+    .header_busy  (header_busy),
+    .scrub_valid  (scrub_valid),
+    .scrub_flow   (scrub_flow),
+    .scrub_start  (scrub_start),
+    .scrub_count  (scrub_count),
     .frame_tick   (frame_tick),
     .step_valid   (step_valid),
     .step_size    (step_size),
@@ -473,7 +496,7 @@ module teal_arx_core #(
     .reg_rst_n      (reg_rst_n),
     .odd_cycle      (fc[0]),
     .frame_tick     (frame_tick),
-    .frame_index    (local_time[1:0]),
+    .frame_index    (frame_index),
     .cfg_first      (cfg_first),
     .cfg_count      (cfg_count),
     .running        (running),
@@ -511,6 +534,10 @@ module teal_arx_core #(
     .fb_wdata       (fb_wdata),
     .run_mask       (run_mask),
     .step_clear     (step_clear),
+    .scrub_valid    (scrub_valid),
+    .scrub_flow     (scrub_flow),
+    .scrub_start    (scrub_start),
+    .scrub_count    (scrub_count),
     .cnt_missing_inc(cnt_missing_inc),
     .frame_cycles   (frame_cycles),
     .frame_done     (frame_done)
@@ -567,9 +594,9 @@ module teal_arx_core #(
     .sm_addr   (sm_addr),
     .sm_wdata  (sm_wdata),
     .sm_rdata  (sm_rdata),
-    .fc        (fc),
-    .local_time(local_time),
-    .sweep_en  (sweep_en),
+    .fc         (fc),
+    .frame_index(frame_index),
+    .sweep_en   (sweep_en),
     .sweep_addr(sweep_addr),
     .lane_word (lane_word_tdm),
     .slot_load (slot_load),
