@@ -7,7 +7,7 @@ boundaries and corners, clock and power plans, and the design's own hazards. Eac
 a case that fails on the plan as first written, with the change made to it and the bench run or
 flow run that shows the fix. R1 to R18 come from the first review. A second review of the
 revised plan found R19 to R23, whose cases also failed, and their fixes are part of the
-specification.
+specification. The protocol models then found M1 to M8, listed in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,9 @@ specification.
      - Serious
      - Not changed. The requirements accept one to three lanes once trial synthesis gives the
        area, every lane carries groups of the schedule, and every value fits the worst frame.
-     - workload (``frame_cycles``)
+       The first synthesis then set LANES to 1, the value nearest 31,000, so no lane is
+       added that a frame does not need.
+     - synth_lanes run, workload (``frame_cycles``)
    * - R14
      - The 512x64 read margin used 0.1 ns of setup. The kit's scan flop needs 0.37 ns, so the
        margin is 0.58 ns at the pin's load limit, not 0.86 ns.
@@ -177,4 +179,62 @@ specification.
      - Serious
      - The step is added to each running flow's read position in the step frame, and the
        loop's reference moves with it, so the error that the loop sees is unchanged.
+     - tssync
+
+Protocol model findings
+-----------------------
+
+Each row is a counterexample of the protocol models, given in design terms, with the rule that
+the specification adopted and the bench run that carries the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 37 18
+
+   * - Id
+     - Failing trace
+     - Rule adopted
+     - Covered by
+   * - M1
+     - After a restart, the new stream's first taps read old halves whose slot and tag match,
+       and play the old stream.
+     - A restart zero-fills the flow's channels as an enable does, and the next packet waits
+       for the fill.
+     - restart
+   * - M2
+     - A slot whose later samples are lost while other samples arrive returns its old sample,
+       with a matching tag, after 32,768 samples.
+     - Trailing zero writes clear the samples that leave the taps, ahead of every sample
+       decided with the new read position.
+     - tssync
+   * - M3
+     - A header accepted at a silence count of 127 has its samples zeroed by the silence fill
+       that starts at the next boundary.
+     - An accepted in-window header clears the silence count.
+     - silence
+   * - M4
+     - After 2^31 samples of silence every new index lies behind the newest index as a signed
+       number, so the index never moves again.
+     - The newest index is also replaced when it lies below the late edge.
+     - silence
+   * - M5
+     - A first packet taken for a flow still in the run mask is overwritten by the sequencer's
+       write.
+     - None. This confirms the rule that a first packet waits until its flow is outside the
+       run mask.
+     - Rule already in the specification
+   * - M6
+     - A first packet decided in the last odd cycle before a step frame has the step added
+       twice.
+     - The running flag is set in the cycle of the word-1 write, and word 1 is written first.
+     - tssync
+   * - M7
+     - Clock recovery samples the step flag after the sequencer has cleared it, and pairs the
+       new accumulated step with the unstepped read position.
+     - The step flag is sampled in the cycle in which the read of word 1 is issued.
+     - tssync
+   * - M8
+     - A step between a first packet's header and its write leaves the flow n samples off
+       local time for as long as it runs.
+     - The written read position adds the steps between the header and the write.
      - tssync

@@ -159,7 +159,7 @@ sequence. A byte is taken on each rising edge of ``pkt_clk`` at which ``pkt_vali
 ``pkt_pause`` is 1 while 16 or more of the 32 receive FIFO entries are in use, and while the
 packet side or the datapath is in reset. Once ``pkt_pause`` has risen at the pin, the switch
 must send no byte more than 12 ``pkt_clk`` cycles later. If a byte finds the FIFO full anyway,
-the rest of its frame is dropped, and a frame that had begun counts in CNT_ABORT.
+the rest of its frame is dropped and the frame is cut (see Cut frames).
 
 While the packet side is in reset, every byte is dropped. After it leaves reset, bytes are
 dropped up to and including the first byte with ``pkt_last`` = 1, and the next byte starts a
@@ -201,8 +201,9 @@ CNT_REJECTED. Bytes beyond the UDP length (Ethernet padding) are ignored.
      - Payload
      - The payload length, UDP length - 20 - 4 x CC - extension bytes, is not negative
 
-A frame whose last byte comes before its headers are complete is rejected. A frame that passes
-counts in CNT_ACCEPTED, whatever the state of its flow.
+A frame whose last byte comes before its headers are complete is rejected. Every frame that
+passes the checks, and so matches a flow, counts in CNT_ACCEPTED, whatever the state of its
+flow. Clock recovery may still drop it (specification, Clock recovery).
 
 The payload holds L24 samples, big endian and interleaved by channel. With a flow of C
 channels, sample i of flow channel j starts at payload byte 3 x (i x C + j), and the packet
@@ -211,10 +212,16 @@ a flow with C = 0 is accepted and carries no sample. Sample i has the sample ind
 timestamp + i (modulo 2^32) and belongs to chip channel first + j. Channels above 63 are
 dropped.
 
-A frame that ends, by ``pkt_last`` or by an abort, before its payload does keeps the samples
-already written. An abort counts in CNT_ABORT once for every frame that it cuts, accepted or
-not, and a frame cut inside its headers is not rejected as well. An abort that reaches the
-parser between frames is discarded and not counted.
+Cut frames
+~~~~~~~~~~
+
+CNT_ABORT counts every frame cut short, once. A frame is cut by a FIFO overflow or a
+packet-side reset (an abort), or when it ends with ``pkt_last`` after its headers but before
+its UDP payload does. A cut frame that has passed the header checks keeps the samples already
+written and counts in CNT_ACCEPTED as well. A frame that an abort cuts inside its headers counts
+in CNT_ABORT alone and is not rejected. A frame that ends with ``pkt_last`` inside its headers,
+or that fails a check, counts in CNT_REJECTED alone. An abort that reaches the parser between
+frames is discarded and not counted.
 
 TDM port
 --------
@@ -244,12 +251,13 @@ carries zero, and ``tdm_bclk`` and ``tdm_fsync`` keep running.
 SPI
 ---
 
-The host is SPI mode 0, with ``spi_sclk`` low between frames. ``spi_cs_n`` falling starts a
-frame and ``spi_cs_n`` rising ends it. In the table, rising edges of ``spi_sclk`` in a frame
-are counted from 1 and frame bits from 0. The host presents bit k on ``spi_mosi`` for rising
-edge k + 1, changes it on the falling edge before, and the device captures it on falling edge
-k + 1. The device launches ``spi_miso`` bit k on rising edge k, and the host samples it on
-rising edge k + 1, so that the host sees the usual mode 0 framing.
+The host is a plain SPI mode 0 host, with ``spi_sclk`` low between frames and no dummy clock.
+``spi_cs_n`` falling starts a frame and ``spi_cs_n`` rising ends it. Edges of ``spi_sclk`` in a
+frame are counted from 1 and frame bits from 0. The host changes ``spi_mosi`` after a falling
+edge (or after ``spi_cs_n`` falls), so bit k is stable at rising edge k + 1, and the device
+captures it on falling edge k + 1. The device launches ``spi_miso`` bit k on rising edge k, and
+the host samples it on rising edge k + 1. The first data bit of a read, frame bit 32, therefore
+leaves at rising edge 32 and is sampled at rising edge 33.
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +289,11 @@ as the host clocks. A write takes effect in the core within 24 core cycles of th
 that captures its last bit, and SPI accesses are served in the order of their frames.
 
 Reads are fetched ahead. The first address is read when its last address bit is captured, and
-each following address when the MSB of the word before it is launched, so a frame may read one
-or two addresses beyond the last word that the host clocks. Only the first word of a read frame
-has the side effects of a read (the RC fields below). Words fetched ahead have none, so an RC
-field is cleared only by a frame that starts at its address.
+each following address at the falling edge after the MSB of the word before it leaves, so a
+frame may read the one or two addresses that follow the last word that the host clocks. Only
+the first word of a read frame has the side effects of a read (the RC fields below). Words
+fetched ahead have none, so an RC field is cleared only by a frame that starts at its
+address.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +420,7 @@ soft resets. Status fields show the logic behind them.
      - CNT_ACCEPTED
      - RO
      - 0
-     - Frames that passed every header check
+     - Frames that passed every header check and matched a flow
    * - 0x0011
      - CNT_REJECTED
      - RO
@@ -436,7 +445,7 @@ soft resets. Status fields show the logic behind them.
      - CNT_ABORT
      - RO
      - 0
-     - Frames cut by FIFO overflow or a packet-side reset
+     - Frames cut short (see Cut frames)
    * - 0x0016
      - CNT_RESTART
      - RO
@@ -501,7 +510,7 @@ follows ``rst_n`` ends, after which STATUS reads 0.
    * - LINK_OFFSET
      - 6:0
      - RW
-     - Link offset in samples. A value below 17 is used as 17, and one above 112 as 112.
+     - Link offset in samples. A value below 17 is used as 17, and one above 111 as 111.
    * - LOOP
      - 4:0
      - RW
@@ -627,19 +636,21 @@ state.
        flows are enabled.
    * - Clock recovery and the sequencer on one flow's read position
      - The sequencer reads the flow's state in even cycles and writes the advanced read position
-       after the flow's groups. Clock recovery reads it in odd cycles and uses the value found
-       at its read, before or after that write: the order is free and shifts the loop's error
-       by one frame's advance at most. The ratio and newest index that the sequencer reads at
-       the flow's start hold for the whole frame, whenever clock recovery writes them.
+       once in each frame. Clock recovery reads it in odd cycles and uses the value found at its
+       read, before or after that write. The order is free and shifts the loop's error by one
+       frame's advance at most. The ratio, read position and newest index that the sequencer
+       reads hold for the flow's outputs of that frame, whenever clock recovery writes them.
    * - Clock recovery's first packet and the sequencer
      - A first packet is taken only while its flow is outside the current frame's run mask,
        and is otherwise dropped without being counted. So only one of the two writes the read
        position in a frame. The flow's outputs start in the first frame that begins after
-       clock recovery has written its state.
+       clock recovery has written its read position. A ``ts_sync`` step that falls between the
+       first packet's header and that write is included in the written position.
    * - A ``ts_sync`` step and clock recovery on a running flow
      - The sequencer adds the step to the read position in the step frame. Clock recovery
-       takes the flow's step flag in the cycle of its read of the read position, so the
-       loop's error is the same whether its read falls before or after the step.
+       takes the flow's step flag in the cycle in which it issues its read of the read
+       position, so the loop's error is the same whether its read falls before or after the
+       step.
    * - Two packets of one flow
      - Frames are parsed one at a time in arrival order. Each packet's window comes from the
        read position at its own header, and its samples are written in arrival order after
@@ -657,16 +668,21 @@ state.
        the cycle of a clearing read is kept for the next read.
    * - Flow disabled while it streams
      - From the write on, its frames are rejected, no further sample of it is written, a frame
-       parsed before the write loses its remaining samples, and the flow's STATE reads 0. The frame in
-       progress still computes its channels. From the next frame on they play zero. A fill in
-       progress stops.
+       parsed before the write loses its remaining samples, and the flow's STATE reads 0. The
+       frame in progress still computes its channels. From the next frame on they play zero. A
+       fill in progress stops.
+   * - Flow restarted by out-of-window packets
+     - The frame in progress still computes its channels, and from the next frame on they
+       play zero. They are zero-filled, the flow's packets are dropped without a late or early
+       count until the fill ends, and the next packet is taken as a first packet.
    * - Flow enabled while its packets arrive
      - Its channels are zero-filled first (filling), and its packets are dropped without a
        late or early count. Then the next packet is taken as a first packet, and the ratio
        stays 1.0 for the 8 packets after it (averaging).
    * - Two enabled flows with overlapping channels
      - Both write the shared channels' samples and both compute outputs for them. The order
-       is free, and the frame budget of the specification no longer holds.
+       is free. The frame may exceed the specification's budget, and then the sequencer's
+       cut-off (specification, Resampler) leaves some channels without that frame's output.
    * - Two enabled flows with the same address and port
      - The lower flow index takes the frame. A frame with the payload type of the higher one
        is rejected.

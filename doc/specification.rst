@@ -54,7 +54,7 @@ buffer, from which the playout drives the TDM lanes one frame later.
    * - Media clock
      - ``media_clock``
      - clk_core
-     - Frame counter, local media time, bit clock, ``ts_sync`` alignment
+     - Frame counter, frame index, local media time, bit clock, ``ts_sync`` alignment
    * - Clock recovery
      - ``pi_loop``
      - clk_core
@@ -81,9 +81,33 @@ wrappers ``sram_512x64``, ``sram_64x64``, ``sram_256x32``, ``clock_gate`` (sg13g
 ``clock_mux`` (sg13g2_mux2_2) and ``sync_cell``. A synchronizer is the only place where a
 signal of another domain is first sampled.
 
-The sizing parameter ``LANES``, the number of multiply-accumulate lanes, lies between 1 and 3
-and is fixed after the first synthesis so that the instance count comes nearest 31,000. Every
-value must fit the worst frame (see Resampler).
+The sizing parameter ``LANES``, the number of multiply-accumulate lanes, may be 1 to 3 and is
+set to 1. It was chosen after the first synthesis of the full RTL (run synth_lanes, pads and
+SRAMs included, before scan and placement buffers), as the value whose instance count comes
+nearest 31,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - LANES
+     - Cells
+     - Cell area (um\ :sup:`2`)
+   * - 1
+     - 45,989
+     - 749,000
+   * - 2
+     - 49,946
+     - 805,000
+   * - 3
+     - 54,723
+     - 857,000
+
+The instance estimate of the requirements lies well below every value. The difference is logic
+that the function needs: the flow table and the slot map are held in flops, clock recovery
+computes its loop terms in 48 bits, and each lane, with its multiplier and 48-bit accumulator,
+adds about 4,400 cells. One lane meets the worst frame within the sequencer's deadline (see
+Resampler).
 
 Memories
 --------
@@ -203,7 +227,8 @@ running, averaging and filling flags are also cleared by the datapath reset.
    * - Disabled
      - Enable is 0. Frames of the flow are rejected and its channels play zero.
    * - Filling
-     - The writer is writing zero to every word of the flow's channels. Packets are dropped.
+     - The writer is writing zero to every word of the flow's channels, after an enable, a
+       restart or a silence. Packets are dropped.
    * - Waiting
      - The next accepted packet is taken as a first packet.
    * - Averaging
@@ -213,9 +238,9 @@ running, averaging and filling flags are also cleared by the datapath reset.
 
 Enabling a flow starts a fill and then waits. Disabling it stops any fill and clears all other
 flags. A first packet makes the flow running and averaging. A restart (see Clock recovery)
-returns a running flow to waiting. A silence fill (see Jitter buffer) runs while the flow stays
-running. When the datapath reset ends, every enabled flow starts again as if it had just been
-enabled.
+returns a running flow to waiting through the same fill as an enable. A silence fill (see
+Jitter buffer) runs while the flow stays running. When the datapath reset ends, every enabled
+flow starts again as if it had just been enabled.
 
 Jitter buffer
 -------------
@@ -243,41 +268,59 @@ A late sample counts in CNT_LATE and an early one in CNT_EARLY. Packets dropped 
 fills, or while a first packet must wait (see Clock recovery), count in neither.
 
 Each flow keeps the newest sample index that it has received. At every accepted packet that has
-a sample in the window, the newest index becomes ts + ns - 1 if that minus the old newest index
-is positive as a signed value (ts is the RTP timestamp and ns the samples per channel). A tap
-reads as missing, that is zero, when its tag differs from n[14:7] or when it is newer than the
-newest index, and each missing tap counts in CNT_MISSING. The modular comparison holds for
-silences up to 2^31 samples (12.4 hours).
+a sample in the window, the newest index becomes ts + ns - 1 (ts is the RTP timestamp and ns
+the samples per channel) when that value minus the old newest index is positive as a signed
+value, or when the old newest index lies below the late edge (newest - (I - 13) negative as a
+signed value). The second rule resynchronizes the index after a silence of 2^31 samples
+(12.4 hours), where the modular comparison reverses. A tap reads as missing, that is zero,
+when its tag differs from n[14:7] or when it is newer than the newest index, and each missing
+tap counts in CNT_MISSING. A zero word has tag 0, so a tap that expects tag 0 reads it as a
+present zero sample and does not count it.
 
 The link offset sets the delay from a sample's timestamp to its read. A packet plays without a
-missing tap when its first sample arrives before I + 16 reaches it, and every sample of it is
-in the window when its last one is not early. So the link offset must be at least the packet's
-ns + 16 plus the network delay in samples, and at most 111. With 1 ms packets (ns = 48) that is
-64 plus the delay. The register limits the value to 17 to 112, and at 112 the last sample of a
-packet that arrives with no delay is early.
+missing tap when its first sample arrives before I + 16 reaches it, so the link offset must be
+at least ns + 16 plus the network delay in samples. A first packet that sets the read position
+from itself (see Clock recovery) has its newest sample at I + link offset - 1, which must not
+lie beyond the early edge, so the link offset is at most 111. With 1 ms packets (ns = 48) the
+lower bound is 64 plus the delay. The value of LINK_OFFSET is clamped to 17 to 111 when it is
+used.
 
-Zero fills write zero words, with a zero tag, to all 64 words of each of a flow's channels
-through odd cycles that the writer queue leaves free. A fill takes C x 64 writes, at most 4,096
-for 64 channels. With the port at full rate at least 28 million odd cycles per second stay free,
-so a full fill ends within 150 us. A flow is filled in two cases:
+Zero fills write zero words to all 64 words of each of a flow's channels through odd cycles
+that the writer queue leaves free. A fill takes C x 64 writes, at most 4,096 for 64 channels.
+With the port at full rate at least 28 million odd cycles per second stay free, so a full fill
+ends within 150 us. A flow is filled in three cases:
 
-- when its enable rises, after which it waits for a first packet, and
+- when its enable rises, after which it waits for a first packet,
+- when it restarts, after which it also waits for a first packet, and
 - when a running flow has written no sample for 128 sample periods (2.67 ms), after which it
   stays running with its read position and loop kept.
 
-The silence count is an 8-bit counter per flow that saturates at 128. It adds 1 each frame and the size of
-each ``ts_sync`` step, and it clears when a sample of the flow is written. Reaching 128 while
-the flow runs starts one silence fill, and the next written sample arms it again. After the
-fill no old sample remains to pass a tag check once the tag has wrapped, and the next packet is
-taken only after the fill. A ``ts_sync`` step of 32,768 samples therefore stands for a silence
-of one full tag period.
+Trailing zero writes clear the samples that have left the taps. When the sequencer moves a
+flow's read position from I0 to I1, the writer zeroes the halves of samples I0 - 15 to
+I1 - 16 in every channel of the flow. That is normally one sample per channel per frame and at
+most two without a ``ts_sync`` step, and an advance of 128 samples or more is written as a
+full fill of the flow's channels. These writes go ahead of every sample that was decided with
+I1. Without them, a slot whose later samples were all lost while other samples kept arriving
+would return its old sample with a matching tag after 32,768 samples.
+
+The silence count is an 8-bit counter per flow that saturates at 128 and counts only while the
+flow runs. It adds 1 each frame and n at a ``ts_sync`` step of n > 0, at the boundary after
+the step frame, because that frame still reads the taps of the old read position. A backward
+step adds nothing. The count clears at an enable, at a first packet, when clock recovery
+accepts an in-window header of the flow, and at every written sample. Reaching 128 starts one
+silence fill, and the next written sample arms it again. After the fill no old sample remains
+to pass a tag check once the tag has wrapped, and the next packet is taken only after the
+fill. A ``ts_sync`` step of 32,768 samples therefore stands for a silence of one full tag
+period.
 
 Clock recovery
 --------------
 
 Clock recovery runs once for each accepted packet, when its RTP header completes, with the
-local media time T of that cycle. It reads the flow's four state words in odd cycles and writes
-back in odd cycles.
+local media time T and the accumulated step A (see Media clock) of that cycle. It takes one
+header at a time. It reads the flow's four state words in odd cycles, decides, and writes back
+in odd cycles before it reads for the next header, so its own read-modify-write needs no
+bypass.
 
 .. list-table:: Flow-state words, address 4f + k
    :header-rows: 1
@@ -305,38 +348,49 @@ back in odd cycles.
      - Clock recovery
 
 **First packet.** A waiting flow takes its next accepted packet as a first packet, unless the
-flow is filling or is in the current frame's run mask, in which case the packet is dropped and
-not counted. The read position becomes I = T + RTP_OFFSET - link offset, F = 0. If any sample
-of the packet lies outside the window of that I, the configured offset no longer fits the
-sender, and I = ts + ns - link offset is taken from the packet instead. The ratio is set to 1.0
-and the integrator, set point, averaging sum and counts to 0. The newest index becomes
-ts + ns - 1. The flow becomes running and averaging, and the writer uses the new window for the
-packet's samples. The running flag is set in the cycle in which word 1 is written, so the
-sequencer starts the flow in the first frame after that write.
+flow is filling or is in the current frame's run mask. Such a packet is dropped and not
+counted. The read position becomes I = T + RTP_OFFSET - link offset, F = 0. If any sample of
+the packet lies outside the window of that I, the configured offset no longer fits the sender,
+and I = ts + ns - link offset is taken from the packet instead. The writer uses the window of
+the chosen I for the packet's samples, and drops those outside it as late or early. The ratio
+is set to 1.0, the integrator, set point, averaging sum and counts to 0, and the newest index
+to ts + ns - 1.
 
-**Running packet.** The window comes from the I read now. If no sample of the packet lies in
-it, the out-of-window count rises by one. When the count reaches RESTART the flow restarts,
-which takes it out of the run mask to wait for a first packet and counts in CNT_RESTART. Such a packet does not
-update the loop. Any other packet clears the count and forms the error
+Word 1 is the first write of a first packet, in the order 1, 0, 2, 3, and the running and
+averaging flags are set in the cycle of that write. The sequencer therefore starts the flow in
+the first frame that begins after the write. A ``ts_sync`` step between the header and the
+write must not be lost, because the flow was in no run mask to receive it, so the written read
+position is I + A(write) - A(header).
+
+**Running packet.** The window comes from the I read now. If the packet has samples and none of
+them lies in the window, the out-of-window count rises by one. A packet with no samples never
+counts as out of window. When the count reaches RESTART the flow restarts. Its running flag is
+cleared, the flow's channels are zero-filled as at an enable, the flow then waits for a first
+packet, and CNT_RESTART counts. Without the fill, the first taps of the new stream would read
+halves of the old one whose tags happen to match. An out-of-window packet does not update the
+loop. Any other packet clears the count and forms the error
 
    q = ((ts - I + A) << 16) - F[31:16]
 
-in Q16.16 samples with 32-bit wrap, where A is the accumulated ``ts_sync`` step (see Media
-clock). During averaging q is added to the sum, with the ratio held at 1.0, and after 8 packets
-the set point becomes the sum shifted right by 3. The set point is therefore the mean of 8
-packets, and the network delay of the first packet alone does not shift the flow off its link
-offset. After that each packet updates the loop:
+in Q16.16 samples with 32-bit wrap. For a flow marked for a step (see Media clock), A is the
+value before the step. The mark is sampled in the cycle in which the read of word 1 is issued,
+so A always matches the read position that the read returns. During averaging q is added to
+the sum, with the ratio held at 1.0, and after 8 packets the set point becomes the sum shifted
+right by 3. The set point is therefore the mean of 8 packets, and the network delay of the
+first packet alone does not shift the flow off its link offset. After that each packet
+updates the loop:
 
-- e = q - SP, clamped to -2^24 to 2^24 - 1 (256 samples),
+- e = q - SP, clamped to -2^24 to 2^24 (256 samples),
 - P = (e << 15) >> kp_shift and G = (e << 15) >> ki_shift, computed in 48 bits with
-  arithmetic shifts and truncated to 32 bits,
+  arithmetic shifts and saturated at 2^24 in magnitude, never wrapped,
 - integrator = clamp(integrator + G, L) and R = 1.0 + clamp(integrator + P, L),
 
-where L = ratio_limit << 7 and clamp(x, L) limits x to -L to L. An error of one sample gives
-2^-kp_shift of ratio through P and adds 2^-ki_shift to the integrator at each packet. At the
-reset values that is 3,906 ppm and 61 ppm, and L is 1,000 ppm. Shifts below 8 can overflow
-the 32-bit terms and are not used. The loop is closed with the right sign, because a sender
-that runs fast raises ts - I, which raises R and moves the read position forward faster.
+where L = ratio_limit << 7 and clamp(x, L) limits x to -L to L. Every ratio limit lies below
+2^23, so the saturation of the terms never changes the clamped result, and every shift from 0
+to 31 is usable. An error of one sample gives 2^-kp_shift of ratio through P and adds
+2^-ki_shift to the integrator at each packet. At the reset values that is 3,906 ppm and
+61 ppm, and L is 1,000 ppm. The loop is closed with the right sign, because a sender that runs
+fast raises ts - I, which raises R and moves the read position forward faster.
 
 A packet with a sample in the window also updates the newest index, and clock recovery writes
 words 0, 2 and 3. An out-of-window packet writes word 3 alone.
@@ -344,11 +398,14 @@ words 0, 2 and 3. An out-of-window packet writes word 3 alone.
 Media clock
 -----------
 
-The frame counter counts core cycles 0 to 2,559 and is cleared by ``rst_n`` alone. It drives
+The frame counter counts core cycles 0 to 2,559. It drives
 the bit-clock register, ``tdm_fsync``, the sequencer's frame start and the playout, so the
-resampler's frame and the TDM frame never drift apart. Local media time T is a 32-bit sample
-count that advances when the frame counter wraps. The bit-clock register is high in cycles 0 to
-4 and low in cycles 5 to 9 of every 10, so bit period b covers cycles 10b to 10b + 9.
+resampler's frame and the TDM frame never drift apart. The bit-clock register is high in cycles
+0 to 4 and low in cycles 5 to 9 of every 10, so bit period b covers cycles 10b to 10b + 9.
+Local media time T is a 32-bit sample count that advances when the frame counter wraps. A
+2-bit frame index advances by exactly one at every wrap and is never stepped. The frame
+counter, frame index, local time and accumulated step A are cleared by ``rst_n`` alone and keep
+their values through the datapath reset.
 
 A rising edge of ``ts_sync`` captures the frame cycle into SYNC_CAPTURE. If the edge is armed
 (SYNC_CTRL), the edge should have come at local time SYNC_TIME and came at T + fc / 2,560, so
@@ -357,14 +414,20 @@ the step is
    n = SYNC_TIME - T - (1 if fc >= 1,280, else 0)
 
 rounded to whole samples. If n is not zero, T advances by 1 + n at the next frame boundary
-instead of by 1, SYNC_STEP takes n, and the accumulated step A grows by n. Every flow in the run
-mask of the new frame is marked. In that frame the sequencer adds n to the flow's read position
-along with its ratio and clears the mark in the same cycle. Clock recovery uses the previous A
-for a marked flow, so the error that the loop sees does not change when the step is applied,
-and flows started after the step use the stepped time. Running flows and later flows stay
-aligned. The fraction of a sample is not corrected, because the board's disciplined oscillator
-keeps the phase, and SYNC_CAPTURE shows it. The arm bit clears once the edge is processed,
-whatever n is, and STATUS bit 3 is set.
+instead of by 1, SYNC_STEP takes n, and A grows by n in the same cycle as T. An edge in the last
+few cycles of a frame has its step applied one boundary later, which gives the same local time
+from then on, because n is taken against the time of the edge. Every running flow is marked
+for the step. In the step frame the sequencer adds n to a marked flow's read position along
+with its ratio and clears the mark in the same cycle. Clock recovery uses the previous A for a
+marked flow (see Clock recovery), so the error that the loop sees does not change when the step
+is applied, and flows started after the step use the stepped time. Running flows and later
+flows stay aligned. The fraction of a sample is not corrected, because the board's disciplined
+oscillator keeps the phase, and SYNC_CAPTURE shows it. The arm bit clears once the edge is
+processed, whatever n is, and STATUS bit 3 is set.
+
+A backward step moves the window back while samples up to the old early edge are still held.
+Beyond four samples, later writes can then replace samples that the taps will still read, so
+such a step loses samples.
 
 Resampler
 ---------
@@ -372,16 +435,19 @@ Resampler
 At cycle 0 of each frame the sequencer takes the running flags as the run mask, with each
 flow's first channel and count. It then takes the flows of the run mask in index order. For
 each it reads R, I.F and the newest index from the flow state, runs the flow's channels in
-groups of up to LANES, and writes back I.F advanced by R, plus n if the flow is marked for a
-step. R in Q1.31 is aligned to the fraction, so 1.0 advances I by one sample. Lane l of group g
-takes channel first + g x LANES + l, and the lanes of a group run in lockstep because all
-channels of a flow share its read position and coefficients.
+groups of up to LANES with the values read, and writes back I.F + {R, 0}, plus n if the flow is
+marked for a step. R is shifted left by one bit before it is added to the 64-bit I.F, so
+R = 1.0 (0x80000000) advances the read position by exactly one sample per frame. Lane l of
+group g takes channel first + g x LANES + l, and the lanes of a group run in lockstep because
+all channels of a flow share its read position and coefficients. A flow of the run mask that
+is disabled or restarts during the frame is still completed and its read position written,
+and a later first packet replaces that position.
 
-A group reads the banks in even cycles, one word per lane per cycle, from word
-{c[5:3], (I - 15)[6:1]} on, wrapping within the channel's 64 words. It reads 16 words when
-I - 15 is even and 17 when it is odd. The coefficient phase is p = F[31:27] and the
-interpolation fraction phi = F[26:17], unsigned. The group reads coefficient words 16p to
-16p + 15 in the same even cycles. Word k holds tap 2k in bits 31:0 and tap 2k + 1 in bits
+A group reads the banks in even cycles, one word per lane per cycle, from word {c[5:3], (I -
+15)[6:1]} on, wrapping within the channel's 64 words. It needs 16 words when I - 15 is even and
+17 when it is odd, and takes 17 even cycles either way. The coefficient phase is p = F[31:27]
+and the interpolation fraction phi = F[26:17], unsigned. The group reads coefficient words 16p
+to 16p + 15 in the same even cycles. Word k holds tap 2k in bits 31:0 and tap 2k + 1 in bits
 63:32, each half with the coefficient in bits 17:0 and the phase slope in bits 31:18, both
 signed. The arithmetic of each output is:
 
@@ -391,7 +457,7 @@ signed. The arithmetic of each output is:
 
 where tap t takes sample I - 15 + t, or zero if the tap is missing, and shifts are arithmetic.
 A coefficient of 2^17 has unit gain. The output of channel c goes to frame-buffer word
-{(T + 1)[1:0], c}. Every channel that no flow of the run mask owns gets a zero output in the
+{frame index + 1, c}. Every channel that no flow of the run mask owns gets a zero output in the
 same frame, so a disabled, restarted or shrunk flow plays silence and never repeats the last
 four frames.
 
@@ -422,70 +488,74 @@ product, with a one-cycle accumulate, because the schedule runs channels at fixe
 Lanes are clock-gated outside their groups. With LANES = 3, lanes 0 and 2 of a group read
 banks c and c + 2, which face the same band, so each band then carries two read buses.
 
-A group takes 34 cycles (17 even-cycle reads). Each flow adds its three state reads and its
-write-back, 8 cycles, and the last group drains the pipeline in about 10 cycles. The worst
-frame has 16 flows and the most groups:
+A group therefore takes 34 cycles. The state of each flow is read and its read
+position written while the groups of the flow before it run, so flows follow one another
+without a gap. The frame adds 35 cycles at LANES = 1 to fetch the first flow's state and to
+drain the last group through the pipeline into the frame buffer. The worst frame has the most
+groups:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 38 10 14 14 14
+   :widths: 10 50 12 28
 
    * - LANES
      - Worst frame
      - Groups
-     - Group cycles
-     - Flow cycles
-     - Frame, estimate
+     - Frame (cycles)
    * - 1
      - Any 64 channels
      - 64
-     - 2,176
-     - 128
-     - 2,314
+     - 2,211, measured
    * - 2
      - 16 flows, every count odd
      - 40
-     - 1,360
-     - 128
-     - 1,498
+     - about 1,400, estimate
    * - 3
      - 16 flows, every count 1 more than a multiple of 3
      - 32
-     - 1,088
-     - 128
-     - 1,226
+     - about 1,130, estimate
 
-The requirements allow 2,560 cycles. The playout fetches slot 0 of the next frame before the
-frame ends, so the last output must be written by cycle 2,520 (see Playout). Every value of
-LANES fits. The bench measures the figure (FRAME_CYCLES in the interface).
+The playout reads slot 0 of the next frame from cycle 2,529 (see Playout), so every output must
+be written by cycle 2,520. One lane meets that with 309 cycles to spare, and so does every other
+value of LANES. The bench measures the figure (FRAME_CYCLES in the interface). As a guard, the
+sequencer starts no further flow or group after cycle 2,460. Only overlapping channel ranges
+can make a frame that long. The channels cut off then miss that frame's output, and a flow not
+yet started also misses its advance.
 
 Playout
 -------
 
 The slot map gives a chip channel and an enable for each of the 64 output slots, slot s being
-slot s mod 8 of lane s div 8. For slot s of frame T, the playout reads frame-buffer word
-{T[1:0], channel} in odd cycles and hands the eight lanes' samples to ``tdm_tx`` before the
-falling edge of ``tdm_bclk`` that launches the slot's MSB. So a sample computed in frame T is
-played in frame T + 1, and the frame buffer's four frames leave the sequencer writing one frame
-while the playout reads another. The playout fetches a slot in the 32 cycles before that falling
-edge. For slot 0 of the next frame the edge is cycle 2,555, which sets the sequencer's deadline
-of 2,520. ``tdm_tx`` shifts the words out on ``clk_bit``. The slot format is given in the
-interface, TDM port.
-
-The frame-buffer index follows local time, so a ``ts_sync`` step of n that is not a multiple of
-4 makes the playout read, in the step frame, entries that were written for another frame. The
-outputs of that one frame are not specified.
+slot s mod 8 of lane s div 8. For a slot of the frame with index k, the playout reads
+frame-buffer word {k, channel}, while the sequencer writes the outputs of that frame at index
+k + 1. So a sample computed in one frame is played in the next, and the four frames of the
+buffer keep the sequencer's writes and the playout's reads apart. The playout reads a slot's
+eight entries, one lane per odd cycle, from 31 to 17 cycles before the slot starts, and hands
+them to ``tdm_tx`` before the falling edge of ``tdm_bclk`` that launches the slot's MSB, 5
+cycles before the slot starts. For slot 0 of the next frame the reads begin at cycle 2,529.
+``tdm_tx`` shifts the words out on ``clk_bit``. The slot format is given in the interface, TDM
+port.
 
 Host interface
 --------------
 
 ``spi_slave`` shifts commands, addresses and data on the SPI clock, which runs only during a
 frame. Each request crosses to the core as a held word {write, address, data} and a toggle,
-which the core takes through a two-stage ``sync_cell``. For a read, the core places the data in
-a second held word and flips an acknowledge toggle. The core answers within 24 core cycles
-(196 ns), well inside the 7.5 SCLK periods (300 ns at 25 MHz) from the request to the launch of
-the first data bit. Later words of a burst have 32 periods. The held words and toggles on both sides are cleared by ``rst_n``
-alone, so raising ``spi_cs_n`` never disturbs a word still in flight.
+which the core takes through a two-stage ``sync_cell``. The core acknowledges every request by
+returning the toggle, with the data of a read in a second held word. On the SPI side the
+acknowledge passes two SCLK stages on the rising edge, and the read word is loaded into the
+transmit register at the rising edge that launches its MSB. A word whose acknowledge has not
+arrived by then goes out as zero. The held words and toggles on both sides are cleared by
+``rst_n`` alone, so raising ``spi_cs_n`` never disturbs a word still in flight.
+
+The first word of a read is requested at falling edge 24, which captures the last address bit,
+and its MSB leaves at rising edge 32. The acknowledge must therefore reach the first SCLK stage
+by rising edge 30, 5.5 periods or 220 ns after the request at 25 MHz. The slowest read, a
+coefficient word that waits for an odd cycle of the macro, returns the acknowledge at most 12
+core cycles (98 ns) after the request reaches the core's synchronizer, and each of the two
+crossing paths is bounded at 8 ns (see Constraints). That leaves about 106 ns of margin. Each
+later word of a burst is requested at the falling edge after the MSB of the word before it
+leaves, 31.5 periods ahead of its own MSB.
 
 ``reg_file`` decodes the requests into the registers, the flow table, the slot map and the
 coefficient port of the sequencer. The coefficient port is not under the datapath reset, and
@@ -510,9 +580,10 @@ stays 1 and bytes are dropped, and the TDM lanes send zero.
      - Minimum length
    * - Chip
      - ``rst_n`` low
-     - Every flop of every domain, asynchronously, including the frame counter, local time,
-       accumulated step, the held SPI words and toggles
-     - 1 us low. The datapath reset then runs in full before the packet port opens.
+     - Every flop of every domain, asynchronously, including the frame counter, frame index,
+       local time, accumulated step, the held SPI words and toggles
+     - 1 us low, then the full 528-cycle datapath sequence below before the packet port
+       opens
    * - Packet side
      - RESET bit 0
      - ``pkt_rx`` and both sides of ``rx_fifo``
@@ -521,8 +592,8 @@ stays 1 and bytes are dropped, and the TDM lanes send zero.
    * - Datapath
      - RESET bit 1
      - All core logic but the registers, flow table, slot map, coefficient macro and its SPI
-       port, frame counter and local time. It includes the packet side, parser, writer,
-       clock recovery, sequencer, lanes, playout and TDM data.
+       port, frame counter, frame index, local time and accumulated step. It includes the
+       packet side, parser, writer, clock recovery, sequencer, lanes, playout and TDM data.
      - 16 core cycles, then the zero sweep of 512 core cycles (4.17 us), 528 cycles
        (4.30 us) in all
    * - SPI
@@ -531,7 +602,8 @@ stays 1 and bytes are dropped, and the TDM lanes send zero.
      - Until ``spi_cs_n`` falls
 
 Each length covers what the reset must clear. Every flop takes its reset asynchronously, so
-``rst_n`` needs no running clock, and 1 us leaves wide margin over the reset tree. The packet-side
+``rst_n`` needs no running clock. Its 1 us spans 100 ``pkt_clk`` cycles, 123 core cycles and 25
+SCLK periods, well over the two cycles that each synchronizer needs. The packet-side
 reset must reach ``clk_pkt`` through a synchronizer and hold both FIFO sides together until the
 pointer synchronizers on each side have flushed, two cycles of each clock, and 32 core cycles
 are 26 ``pkt_clk`` periods. ``pkt_clk`` must run for that reset to end. The datapath reset's 16
@@ -540,9 +612,9 @@ the packet domain. The sweep writes zero at the address of a 9-bit counter, to t
 512 cycles and to the flow-state macro and frame buffer at the addresses they have.
 
 The SPI domain has no clocked reset synchronizer, because its clock runs only during a frame. Its
-reset is released when ``spi_cs_n`` falls, which is timed as a recovery check against the SPI
-clock. The host therefore keeps ``spi_cs_n`` high while ``rst_n`` is low and for the time that
-the interface gives after it rises.
+reset is released when ``spi_cs_n`` falls, which is timed as a recovery check against the
+second rising SCLK edge (see Constraints). The host therefore keeps ``spi_cs_n`` high while
+``rst_n`` is low and for the time that the interface gives after it rises.
 
 When the packet side leaves reset, the FIFO hands the parser one abort, which ends any frame that
 the parser had begun, and ``pkt_rx`` drops bytes up to and including the next byte with
@@ -641,6 +713,10 @@ Timing budgets
    * - SPI output, rising to rising edge
      - 40 - 18 - 1.0 ns
      - 21 ns for clock pad, tree, flop and output pad
+   * - Every signal port in scan_shift
+     - Input and output delay 0.0 to 16 ns against ``core_clk``, 40% of the 40 ns shift
+       period
+     - 24 ns less 0.25 ns uncertainty for pads, wire and the flop
 
 The read margin leaves no room for logic, so every macro output is captured by a register placed
 beside its pins, whose clock must not arrive before the macro's. The margin is reduced further
@@ -648,7 +724,46 @@ by the OCV of the unshared clock path. Where the hold lead cannot be reached, th
 delay cells on each of the 1,344 data and mask pins, about 2,700 cells. Capturing the SPI
 inputs on the rising edge would leave 20 - 18 - 1.0 = 1 ns, which is why the falling edge is
 used. The output pads' Liberty load limit lies below 10 pF, so their outside pins are timed as
-macro pins and held to the port budgets.
+macro pins and held to the port budgets. In scan_shift the tester holds the mission ports
+within the window of the scan ports, so the scan window applies to them as well.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are arranged by clock and interface, one set for each mode. Each exception
+below has its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Exception
+     - Paths
+     - Reason
+   * - Maximum delay 8 ns, no hold check
+     - Between clk_pkt and clk_core, and between clk_spi and clk_core, both ways
+     - The clocks are asynchronous and every crossing goes through a synchronizer, a
+       Gray-coded pointer or a held word behind a toggle. 8 ns keeps the skew between the bits
+       of a pointer or word below one core period.
+   * - Maximum delay 8 ns from the pin, no hold check
+     - ``rst_n``, ``ts_sync``
+     - Both are asynchronous and meet an asynchronous reset or a synchronizer first, so they
+       are bounded from the pin instead of timed against an edge.
+   * - Recovery with a multicycle of two rising edges (hold one)
+     - ``spi_cs_n`` to the SPI registers clocked on the rising edge
+     - ``spi_cs_n`` is constrained against the falling SCLK edge, but the first rising edge
+       comes at least 20 ns after it falls (interface, SPI host timing). The release is
+       therefore checked against the second rising edge after the falling edge that its input
+       delay counts from. The spi run of the bench raises SCLK exactly 20 ns after
+       ``spi_cs_n`` falls.
+   * - Check arcs from CLK to SCD disabled, func only
+     - Every scan flop
+     - ``scan_en`` is held at 0 in func, but the timer keeps the scan-data setup check
+       whatever the scan enable holds, although the Liberty conditions it on the scan enable.
+       A false path would also remove the bound on the clock crossings that the chains make.
+   * - False path, func only
+     - To ``scan_out[3:0]``
+     - In func the scan outputs only show the last register of each chain.
 
 Floorplan
 ---------
@@ -730,30 +845,32 @@ clock trunks need those tracks. Every SRAM outside the rows has a grid of its ow
 across the flow-state macro and the frame buffer, and TopMetal1 stacks across the rotated
 coefficient macro, whose Metal4 pins run east to west.
 
-Static drop scales with current, so the limit of 2% at 1.25 times the peak workload's power is
-2 / 1.25 = 1.6% per rail at the peak power itself, which is what sign-off computes. The peak workload is the
-bench's sustained run with 16 flows, 64 channels and every bank written and read, and power is
-taken from the time it prints as ``peak_start_ns`` to its end, so the coefficient loading before
-it does not dilute the peak. At 1.25 times that power, current density must stay within 60% of
-the technology LEF's DC limit in every supply segment, via and pad connection, and in each
-clock trunk from its pad to the first buffer level. The clock trunks get a wide non-default rule
-sized for that limit. A project script reads the segment currents of the IR analysis and the
-trunks' switched charge and fails on any segment over the limit.
+Static drop scales with current, so the limit of 2% at 1.25 times the peak workload's power is 2
+/ 1.25 = 1.6% per rail at the peak power itself, which is what sign-off computes. The peak
+workload is the bench's sustained run with 16 flows, 64 channels and every bank written and
+read, and power is taken from the time it prints as ``peak_start_ns`` to its end, so the
+coefficient loading before it does not dilute the peak. At 1.25 times that power, current
+density must stay within 60% of the technology LEF's DC limit in every supply segment, via and
+pad connection, and in each clock trunk from its pad to the first buffer level. The clock trunks
+get a wide non-default rule sized for that limit. A project script reads the segment currents of
+the IR analysis and the trunks' switched charge and fails on any segment over the limit.
 
 Protocol models
 ---------------
 
 The two protocols that the datapath keeps in memory are model-checked: the jitter-buffer slot
 protocol, and the read-modify-write of the flow state by clock recovery and the sequencer. The
-models, what they leave out and the rules that their writer had to decide are described in
-*Protocol models*, and each counterexample is a case of the bench.
+models, what they leave out and the choices that their writer had to make are described in
+*Protocol models*. Their findings M1 to M8 are rules of this specification (restart fill,
+trailing zero writes, silence count, newest index, first packets and steps), and each
+counterexample is a case of the bench.
 
 Verification
 ------------
 
 The reference model and the self-checking testbench are written from this specification and
-the interface. The testbench sees only the chip's ports, reads internal figures over SPI, and
-has the runs below, each passing with BENCH PASS.
+the interface. The testbench sees only the chip's ports and reads internal figures over SPI. A
+run passes when it ends with BENCH PASS.
 
 .. list-table::
    :header-rows: 1
@@ -772,30 +889,35 @@ has the runs below, each passing with BENCH PASS.
      - Per-flow RTP offsets and the link offset, a first packet outside the configured
        offset's window, and a delayed first packet that the averaged set point absorbs
    * - restart
-     - A sender restart with a new timestamp base and CNT_RESTART, flows disabled, re-enabled
-       and shrunk while streaming, and the enable fill
+     - A sender restart with a new timestamp base whose first taps fall on old halves with the
+       same tag (M1), CNT_RESTART, flows disabled, re-enabled and shrunk while streaming, and
+       the enable fill
    * - silence
-     - A silent flow past the tag's wrap, by a 32,768-sample ``ts_sync`` step, the silence fill
-       and the newest-index check
+     - A silent flow past the tag's wrap, by a 32,768-sample ``ts_sync`` step, the silence
+       fill, a header at a silence count of 127 (M3) and a silence of 2^31 - 1 samples (M4)
    * - headers
      - Each header check of the interface, the 802.1Q tag, IP options, CSRC lists, RTP
-       extensions, short frames and the frame counters
+       extensions, short and cut frames and the frame counters
    * - spi
      - Every register's reset value and access, refused flow-entry writes, coefficient loading
        and read-back, incomplete words, read-ahead, ``spi_cs_n`` raised between frames and the
-       first frame after ``rst_n``
+       first frame after ``rst_n``, with a plain mode 0 host
    * - pause
      - The pause threshold and release, the switch's 12-cycle reaction, FIFO overflow and its
        abort
    * - tssync
-     - Armed and continuous alignment, step sign and rounding, and a step applied to running
-       flows with flows started after it
+     - Armed and continuous alignment, step sign and rounding, a step applied to running flows
+       with flows started after it, trailing zero writes after a step (M2), and first packets
+       and reads of the read position around a step (M6 to M8)
    * - loop
      - Convergence from a sender frequency offset, the ratio limit and the integrator clamp
    * - resets
      - Each reset alone and together, in mid-traffic, at its minimum length, from a random
        start state and in each cycle of a crossing, the zero sweep, and an access in the first
        cycle after each reset ends
+   * - filter
+     - The resampler's arithmetic with mixed coefficients and phases, compared output by output
+       with the reference model
 
 Besides the bench and the sign-off command, project scripts cover scan shift through every
 chain, a four-state Icarus run in which no control output is unknown after reset, current
