@@ -14,13 +14,18 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
 # the clock nets have no tree yet, so they stay out
 tee -variable messages "global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 500 -congestion_report_file $out_dir/congestion.rpt -verbose"
 
-# the usage table's total line: resource, demand, usage and overflow over all layers
+# the final usage table: each layer's line and the total line (resource, demand, usage and overflow)
 set handle [open $out_dir/overflow.txt w]
+set final 0
 foreach line [split $messages "\n"] {
-  if {[regexp {^Total\s} $line]} {
+  if {[string match "*Final congestion report*" $line]} {
+    set final 1
+  }
+  if {$final && [regexp {^(Metal\d|TopMetal\d|Total)\s} $line]} {
     puts $handle $line
   }
 }

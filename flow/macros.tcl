@@ -121,9 +121,14 @@ set south_band [list [expr {$core_south + $bank_height}] [expr {$middle - $bank_
 set inst [lindex $coefficient 0]
 set width [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 set height [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-place_at $inst [expr {$west_x - $coefficient_channel - $width}] [expr {$middle - $height / 2.0}] R90
+set coefficient_east [expr {$west_x - $coefficient_channel}]
+place_at $inst [expr {$coefficient_east - $width}] [expr {$middle - $height / 2.0}] R90
 expect_side $inst east
 pin_halo $inst
+
+# the middle rows and the coefficient macro block Metal1 to Metal4 across the core, so north-south nets pass
+# here, west of the coefficient macro or in the bank gap. this part of the lanes' channel takes no cells.
+blockage $coefficient_east [lindex $row_south 2] $west_x [expr {[lindex $row_south 1] + $bank_height}]
 
 # flow-state macro: west end of the north band, halfway across it, pins south toward the sequencer
 set inst [lindex $flow_state 0]

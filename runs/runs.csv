@@ -8,3 +8,7 @@ place_scan_enable,timing,2,47856,-2.575,-1279.166,1.646,not run,not run,982824
 place_fourth,timing,2,48577,-2.803,-81.466,1.335,not run,not run,996450
 synth_kogge_stone,timing,2,50562,-2.101,-64.850,0.974,not run,not run,not recorded
 place_fifth,global route,2,50789,-2.402,-20.813,1.771,17244,not run,1025385
+congestion_region_adjustment,global route,1,58498,not run,not run,not run,16982,not run,not recorded
+congestion_channel,global route,1,58498,-2.372,-57.998,1.940,15376,not run,1040803
+congestion_hub,global route,1,not recorded,-4.829,-510.631,1.266,31919,not run,not recorded
+place_lanes1,timing,1,51299,-0.390,-2.717,1.288,not run,not run,1061324

@@ -144,26 +144,17 @@ set box [$frame_buffer getBBox]
 verdict frame_buffer [expr {[$box yMin] >= $r4_high && [$box yMax] <= $r3_low && [$box xMax] == [$core xMax]}] \
   "[$frame_buffer getOrient], pins [pin_side $frame_buffer], east end of the south band"
 
-# keep-outs: a blockage in front of every pin edge, and no cell in it
+# keep-outs and channels: covered by a blockage, and no cell inside
 set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
-foreach inst [concat [dict values $banks] [list $coefficient $flow_state $frame_buffer]] {
-  set box [$inst getBBox]
-  set halo [expr {round($macro_halo * $dbu)}]
-  switch [pin_side $inst] {
-    south {set zone [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]}
-    north {set zone [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]}
-    west {set zone [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]}
-    east {set zone [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]}
-  }
-  lassign $zone x1 y1 x2 y2
+proc zone {x1 y1 x2 y2} {
   set covered 0
-  foreach blockage $blockages {
+  foreach blockage $::blockages {
     if {[$blockage xMin] <= $x1 && [$blockage yMin] <= $y1 && [$blockage xMax] >= $x2 && [$blockage yMax] >= $y2} {
       set covered 1
     }
   }
   set intruders 0
-  foreach other [$block getInsts] {
+  foreach other [$::block getInsts] {
     if {![[$other getMaster] isCore]} {
       continue
     }
@@ -172,9 +163,37 @@ foreach inst [concat [dict values $banks] [list $coefficient $flow_state $frame_
       incr intruders
     }
   }
+  return [list $covered $intruders]
+}
+
+foreach inst [concat [dict values $banks] [list $coefficient $flow_state $frame_buffer]] {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  switch [pin_side $inst] {
+    south {set area [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]}
+    north {set area [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]}
+    west {set area [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]}
+    east {set area [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]}
+  }
+  lassign [zone {*}$area] covered intruders
   verdict keep_out_[plain [$inst getName]] [expr {$covered && $intruders == 0}] \
     "[expr {$covered ? "blocked" : "not blocked"}] $macro_halo um at the [pin_side $inst] edge, $intruders cells inside"
 }
+
+# north-south routing: the gap in each bank row, and the lanes' channel between the coefficient macro and the middle rows
+foreach row $bank_rows {
+  lassign $row orient side west east
+  set west_box [[dict get $banks $west] getBBox]
+  set east_box [[dict get $banks $east] getBBox]
+  lassign [zone [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]] covered intruders
+  verdict channel_$west$east [expr {$covered && $intruders == 0}] \
+    "gap of [um [expr {[$east_box xMin] - [$west_box xMax]}]] um [expr {$covered ? "blocked" : "not blocked"}], $intruders cells inside"
+}
+set x1 [[$coefficient getBBox] xMax]
+set x2 [[[dict get $banks 4] getBBox] xMin]
+lassign [zone $x1 $r3_low $x2 $r2_high] covered intruders
+verdict channel_middle [expr {$x2 > $x1 && $covered && $intruders == 0}] \
+  "[um [expr {$x2 - $x1}]] um between the coefficient macro and the middle rows [expr {$covered ? "blocked" : "not blocked"}], $intruders cells inside"
 
 # grid: Metal5 only over the SRAMs, the bands keep their tracks
 set stray 0
