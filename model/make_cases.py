@@ -59,7 +59,7 @@ def mixed_set(rng):
 
 # model runs: flows, their packet schedule and the outputs of every frame, replayed by the bench
 
-SCENARIO_FRAMES = 80
+SCENARIO_FRAMES = 64
 
 
 def scenario(coefficients, flows, registers, senders, frames):
@@ -135,12 +135,12 @@ LOOP_RAMP = 1024
 
 def loop_case():
     """Two flows on a sample ramp through the linear interpolator: one sender fast by 500 ppm whose
-    first whole-sample step comes early, and one fast by 2 percent, which holds the ratio and the
+    first whole-sample step comes early, and one fast by 4 percent, which holds the ratio and the
     integrator at their limits."""
     registers = dict(link=40, loop=(0x4189 << 16) | (15 << 8) | 12)
     flows = {0: FlowConfig(0xEF020001, 5020, 97, LOOP_OFFSETS[0], 0, 2, 0),
              1: FlowConfig(0xEF020002, 5022, 98, LOOP_OFFSETS[1], 8, 2, 0)}
-    ppm = {0: 500, 1: 20000}
+    ppm = {0: 500, 1: 40000}
     start = {0: 0.97, 1: 0.0}
     next_sample = {}
 
@@ -159,7 +159,7 @@ def loop_case():
             return first & 0xFFFFFFFF, samples
         return send
 
-    return scenario(linear_set(), flows, registers, {0: sender(0), 1: sender(1)}, 120)
+    return scenario(linear_set(), flows, registers, {0: sender(0), 1: sender(1)}, 90)
 
 
 def convergence(ppm, loop, frames, every=2):
@@ -238,10 +238,18 @@ def header_cases(rng):
         ("lowest flow wins", build_frame(0xEF000103, 5008, 99, 0, samples(2))),
         ("lowest flow pt", build_frame(0xEF000103, 5008, 100, 0, samples(2))),
         ("partial sample", to(1, payload_tail=b"\x12\x34\x56\x78\x9a")),
+        ("cut in the partial sample", to(1, payload_tail=b"\x12\x34\x56\x78\x9a", truncate=-2)),
         ("no channels", to(4)),
         ("trailing bytes", to(0, udp_length_delta=-6, payload_tail=b"\x01\x02\x03\x04\x05\x06")),
         ("past channel 63", to(5, payload=samples(4))),
         ("truncated payload", to(1, payload=samples(3, 4), truncate=-5)),
+        ("empty extension", to(1, extension_words=[])),
+        ("payload length negative", to(1, extension_words=[0x44444444], udp_length_delta=-(3 * 3 * 2 + 8))),
+        ("cut in the ip header", to(0, truncate=30)),
+        ("cut in the udp header", to(0, truncate=38)),
+        ("cut in the rtp header", to(0, truncate=50)),
+        ("cut in the csrc list", to(0, csrc=2, truncate=58)),
+        ("cut in the extension", to(1, extension_words=[1, 2, 3], truncate=66)),
         ("plain again", to(0)),
     ]
     lines = [f"{len(cases):08x}"]

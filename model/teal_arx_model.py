@@ -203,15 +203,24 @@ def parse_frame(frame, flows, aborted=False):
     ts = int.from_bytes(data[rtp + 4:rtp + 8], "big")
     payload = rtp + 12 + 4 * csrc_count
     header_bytes = 12 + 4 * csrc_count
+    if len(data) < payload:
+        return Parsed("reject", "short")
     if extension:
+        if len(data) < payload + 4:
+            return Parsed("reject", "short")
         length_words = (data[payload + 2] << 8) | data[payload + 3]
         payload += 4 + 4 * length_words
         header_bytes += 4 + 4 * length_words
+        if len(data) < payload:
+            return Parsed("reject", "short")
     payload_length = udp_length - 8 - header_bytes
+    if payload_length < 0:
+        return Parsed("reject", "payload length")
     config = flows[flow]
     result = Parsed("accept", flow=flow, ts=ts)
+    # a frame that ends before its UDP payload does is cut, whatever part of it is missing
+    result.aborted = aborted or len(data) < payload + max(payload_length, 0)
     if config.count == 0 or payload_length <= 0:
-        result.aborted = aborted or len(data) < payload + max(payload_length, 0)
         return result
     per_channel = payload_length // (3 * config.count)
     result.per_channel = per_channel
@@ -219,13 +228,11 @@ def parse_frame(frame, flows, aborted=False):
         for j in range(config.count):
             offset = payload + 3 * (i * config.count + j)
             if offset + 3 > len(data):
-                result.aborted = True
                 return result
             channel = config.first + j
             if channel < 64:
                 value = int.from_bytes(data[offset:offset + 3], "big")
                 result.samples.append(((ts + i) & MASK32, channel, value))
-    result.aborted = aborted
     return result
 
 
@@ -298,6 +305,8 @@ class FlowState:
         self.average_sum = 0
         self.average_count = 0
         self.out_of_window = 0
+        self.silence = 0
+        self.silence_armed = True
 
     @property
     def integer(self):
@@ -318,7 +327,7 @@ class Registers:
 
     @property
     def link(self):
-        return max(17, min(112, self.link_offset))
+        return max(17, min(111, self.link_offset))
 
 
 class Counters:
@@ -362,6 +371,12 @@ class Chip:
         state = self.state[flow]
         state.waiting_first = True
         state.running = False
+        state.silence = 0
+        state.silence_armed = True
+
+    def zero_fill(self, flow):
+        for channel in self.owned_channels(flow):
+            self.channels[channel].zero()
 
     def disable(self, flow):
         self.flows[flow].enable = 0
@@ -405,6 +420,8 @@ class Chip:
             state.running = True
             state.averaging = True
             state.waiting_first = False
+            state.silence = 0
+            state.silence_armed = True
             self.write_samples(flow, parsed, start)
             return parsed
         if not state.running:
@@ -419,8 +436,11 @@ class Chip:
                 state.waiting_first = True
                 state.out_of_window = 0
                 self.counters.restart += 1
+                self.zero_fill(flow)
             return parsed
         state.out_of_window = 0
+        if count:
+            state.silence = 0
         accumulated = self.accumulated_for(flow)
         error_q = signed((((ts - read_integer + accumulated) & MASK32) << 16) - (state.fraction >> 16), 32)
         if state.averaging:
@@ -432,10 +452,11 @@ class Chip:
         else:
             error = clamp(signed(error_q - state.set_point, 32), 1 << 24)
             limit = registers.ratio_limit << 7
+            # both terms are exact (48 bits hold them) and only the clamped sums are kept
             shifted = error << 15
-            state.integrator = clamp(state.integrator + signed(shifted >> registers.ki_shift, 32), limit)
-            state.ratio = ONE_Q31 + clamp(state.integrator + signed(shifted >> registers.kp_shift, 32), limit)
-        if count and signed(last - state.newest, 32) > 0:
+            state.integrator = clamp(state.integrator + (shifted >> registers.ki_shift), limit)
+            state.ratio = ONE_Q31 + clamp(state.integrator + (shifted >> registers.kp_shift), limit)
+        if count and (signed(last - state.newest, 32) > 0 or signed(state.newest - (read_integer - 13), 32) < 0):
             state.newest = last
         self.write_samples(flow, parsed, read_integer)
         return parsed
@@ -458,6 +479,9 @@ class Chip:
                 self.counters.early += 1
             else:
                 self.channels[channel].write(n, value)
+                state = self.state[flow]
+                state.silence = 0
+                state.silence_armed = True
 
     # resampler
 
@@ -465,6 +489,13 @@ class Chip:
         """One frame at fc = 0: local time advances, then the resampler runs. Returns the outputs
         written to the frame buffer this frame (channel -> value), played in the next frame."""
         self.local_time = (self.local_time + 1) & MASK32
+        for flow in range(16):
+            state = self.state[flow]
+            if state.running:
+                state.silence = min(128, state.silence + 1)
+                if state.silence == 128 and state.silence_armed:
+                    state.silence_armed = False
+                    self.zero_fill(flow)
         self.run_mask = [f for f in range(16) if self.state[f].running]
         outputs = {c: 0 for c in range(64)}
         for flow in self.run_mask:
@@ -480,7 +511,16 @@ class Chip:
                     taps.append(value)
                 outputs[channel] = lane_output(taps, halves, phi)
             state.position = (state.position + (state.ratio << 1)) & MASK64
+            self.scrub(flow, integer, state.integer)
         return outputs
+
+    def scrub(self, flow, before, after):
+        """Trailing zero writes: the samples that left the taps as the read position moved."""
+        count = min(128, signed(after - before, 32))
+        for channel in self.owned_channels(flow):
+            for m in range(count):
+                n = (before - 15 + m) & MASK32
+                self.channels[channel].halves[n & 127] = (0, 0)
 
     def tdm(self, outputs):
         """Lane words of one frame: slot index lane*8 + slot."""

@@ -14,11 +14,12 @@ real pkt_start_delay;
 localparam int PRINT_LIMIT = 30;
 
 // ts_sync steps: the frame index of each step frame, its size and the flows stepped with it
+localparam int STEP_LIMIT = 96;
 bit [31:0] pending_step;
 bit pending_step_valid;
-int step_frame [16];
-int step_size [16];
-bit [15:0] step_flows [16];
+int step_frame [STEP_LIMIT];
+int step_size [STEP_LIMIT];
+bit [15:0] step_flows [STEP_LIMIT];
 int steps;
 
 // register map
@@ -123,6 +124,14 @@ task automatic wait_ns(real ns);
   #(ns);
 endtask
 
+// start-up: rst_n high and cs_n low for a few core cycles, then cs_n high and rst_n low, so that
+// every asynchronous reset sees an asserting edge even from a random start state
+task automatic power_up();
+  core_cycles(4);
+  spi_cs_n = 1'b1;
+  rst_n = 1'b0;
+endtask
+
 // chip reset at its minimum length unless told otherwise
 task automatic chip_reset(real low_ns = 1000.0);
   rst_n = 1'b0;
@@ -140,7 +149,6 @@ function automatic void bench_init();
   pkt_start_delay = 0.0;
   core_clk = 1'b0;
   pkt_clk = 1'b0;
-  // high at first, so that every run begins with a falling edge of rst_n
   rst_n = 1'b1;
   ts_sync = 1'b0;
   test_mode = 1'b0;

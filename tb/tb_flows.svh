@@ -25,7 +25,17 @@ bit [31:0] flow_newest_prev [16];
 int flow_newest_frame [16];
 int flow_out_of_window [16];
 bit flow_checked [16];
-int flow_last_write [16];
+int flow_silence [16];
+bit flow_silence_armed [16];
+int flow_fill_frame [16];
+real flow_fill_start_ns [16];
+real flow_fill_end_ns [16];
+
+// A first packet whose header ends close to a frame boundary may have its read position written
+// after that boundary. The flow then starts one frame later and one sample behind, which is just
+// as correct, so the first frame that tells the two apart decides between them.
+bit flow_alt [16];
+int flow_alt_state [16];
 
 // sender of each flow
 bit sender_on [16];
@@ -43,19 +53,48 @@ real sender_offset_ns;
 int link_offset;
 int restart_count;
 
-
-// expected jitter buffer: the value, its tag and the frame of its write, with the value before
+// expected jitter buffer: value and tag of every half, whether it holds a received sample, and
+// what last zeroed it (1: a fill, 2: a trailing zero write over a received sample)
 bit [23:0] mirror_value [64][128];
 bit [7:0] mirror_tag [64][128];
-int mirror_frame [64][128];
-bit [23:0] mirror_old_value [64][128];
-bit [7:0] mirror_old_tag [64][128];
+bit mirror_written [64][128];
+bit [1:0] mirror_mark [64][128];
+
+// the channels of a restarted flow as they were before its fill
+int shadow_flow;
+bit [23:0] shadow_value [64][128];
+bit [7:0] shadow_tag [64][128];
+
+// outputs expected from the computation of each of the last four frames
+int expect_frame [4];
+bit [23:0] expect_value [4][64];
+bit [23:0] expect_later [4][64];
+bit expect_free [4][64];
+int expect_owner [4][64];
 
 longint expected_counters [7];
 bit counter_exact [7];
+longint missing_low;
+longint missing_high;
 int packets_sent;
 
+// taps that only a correct design reads as they are expected: after a restart fill (restart_hits),
+// a trailing zero write (scrub_hits) and the newest index (newest_hits)
+int restart_hits;
+int scrub_hits;
+int newest_hits;
+
+// loop bounds set at run time: the per-frame work below stays a loop instead of being unrolled
+int flow_total;
+int channel_total;
+int tap_total;
+int slot_total;
+
 function automatic void flows_init();
+  flow_total = 16;
+  channel_total = 64;
+  tap_total = 32;
+  slot_total = 128;
   for (int f = 0; f < 16; f++) begin
     flow_ip[f] = 32'hef000000 + f + 1;
     flow_port[f] = 16'(5004 + 2 * f);
@@ -68,13 +107,14 @@ function automatic void flows_init();
     flow_run_until[f] = NEVER;
     flow_old_from[f] = NEVER;
     flow_old_until[f] = NEVER;
-    flow_count[f] = 4;
     flow_delta[f] = 0;
     flow_newest[f] = 0;
     flow_newest_prev[f] = 0;
     flow_newest_frame[f] = 0;
     flow_forget(f);
     flow_checked[f] = 1'b1;
+    flow_alt[f] = 1'b0;
+    flow_alt_state[f] = 0;
     sender_on[f] = 1'b0;
     sender_next[f] = 0;
     sender_skew[f] = 0;
@@ -90,11 +130,20 @@ function automatic void flows_init();
   sender_tick_now = 1'b0;
   sender_offset_ns = 3000.0;
   packets_sent = 0;
+  shadow_flow = -1;
+  restart_hits = 0;
+  scrub_hits = 0;
+  newest_hits = 0;
   for (int i = 0; i < 7; i++) begin
     expected_counters[i] = 0;
     counter_exact[i] = 1'b1;
   end
   counter_exact[CNT_MISSING] = 1'b0;
+  missing_low = 0;
+  missing_high = 0;
+  for (int k = 0; k < 4; k++) begin
+    expect_frame[k] = -1;
+  end
   mirror_zero_all();
 endfunction
 
@@ -117,33 +166,69 @@ function automatic void flow_forget(int f);
   flow_run_from[f] = NEVER;
   flow_run_until[f] = NEVER;
   flow_out_of_window[f] = 0;
-  flow_last_write[f] = 0;
+  flow_silence[f] = 0;
+  flow_silence_armed[f] = 1'b1;
+  flow_fill_frame[f] = -1;
+  flow_fill_start_ns[f] = 0.0;
+  flow_fill_end_ns[f] = 0.0;
+  flow_alt_state[f] = 0;
 endfunction
 
 function automatic void mirror_zero_all();
-  for (int c = 0; c < 64; c++) begin
-    mirror_zero_channel(c);
+  for (int c = 0; c < channel_total; c++) begin
+    mirror_zero_channel(c, 2'd0);
   end
 endfunction
 
-function automatic void mirror_zero_channel(int c);
-  for (int i = 0; i < 128; i++) begin
-    mirror_old_value[c][i] = mirror_value[c][i];
-    mirror_old_tag[c][i] = mirror_tag[c][i];
+function automatic void mirror_zero_channel(int c, bit [1:0] mark = 2'd1);
+  for (int i = 0; i < slot_total; i++) begin
     mirror_value[c][i] = 0;
     mirror_tag[c][i] = 0;
-    mirror_frame[c][i] = tdm_frames;
+    mirror_written[c][i] = 1'b0;
+    mirror_mark[c][i] = mark;
+  end
+endfunction
+
+function automatic void mirror_zero_flow(int f);
+  for (int j = 0; j < flow_count[f]; j++) begin
+    if (flow_first[f] + j < 64) begin
+      mirror_zero_channel(flow_first[f] + j);
+    end
+  end
+endfunction
+
+// a fill takes one odd cycle per word at the least, and ends within a frame here
+function automatic void fill_started(int f);
+  flow_fill_start_ns[f] = $realtime;
+  flow_fill_end_ns[f] = $realtime + 64.0 * 2.0 * flow_count[f] * 2.0 * core_half * 2.0 + 2000.0;
+endfunction
+
+function automatic void keep_shadow(int f);
+  shadow_flow = f;
+  for (int c = 0; c < channel_total; c++) begin
+    for (int i = 0; i < slot_total; i++) begin
+      shadow_value[c][i] = mirror_value[c][i];
+      shadow_tag[c][i] = mirror_tag[c][i];
+    end
   end
 endfunction
 
 function automatic void mirror_write(int c, bit [31:0] n, bit [23:0] value);
   int index;
   index = int'(n[6:0]);
-  mirror_old_value[c][index] = mirror_value[c][index];
-  mirror_old_tag[c][index] = mirror_tag[c][index];
   mirror_value[c][index] = value;
   mirror_tag[c][index] = n[14:7];
-  mirror_frame[c][index] = tdm_frames;
+  mirror_written[c][index] = 1'b1;
+  mirror_mark[c][index] = 2'd0;
+endfunction
+
+function automatic void mirror_scrub(int c, bit [31:0] n);
+  int index;
+  index = int'(n[6:0]);
+  mirror_mark[c][index] = mirror_written[c][index] ? 2'd2 : mirror_mark[c][index];
+  mirror_value[c][index] = 0;
+  mirror_tag[c][index] = 0;
+  mirror_written[c][index] = 1'b0;
 endfunction
 
 function automatic bit [23:0] sample_value(int c, bit [31:0] n, int salt);
@@ -167,8 +252,8 @@ function automatic int clamped_link();
   if (link_offset < 17) begin
     return 17;
   end
-  if (link_offset > 112) begin
-    return 112;
+  if (link_offset > 111) begin
+    return 111;
   end
   return link_offset;
 endfunction
@@ -176,7 +261,7 @@ endfunction
 // the flow whose samples channel c plays in the frame computed in frame index `frame`; a flow
 // disabled and enabled again keeps its previous run and channel count for the frames before
 function automatic int owner_of(int c, int frame);
-  for (int f = 0; f < 16; f++) begin
+  for (int f = 0; f < flow_total; f++) begin
     if (frame >= flow_old_from[f] && frame < flow_old_until[f]) begin
       if (c >= flow_first[f] && c < flow_first[f] + flow_old_count[f]) begin
         return f;
@@ -204,24 +289,16 @@ function automatic bit [23:0] delay_filter(bit [23:0] sample);
   return -sample;
 endfunction
 
-function automatic bit [23:0] jitter_tap(int c, int f, bit [31:0] n, int computed);
-  int index;
-  bit [7:0] tag;
-  bit [23:0] value;
-  bit [31:0] newest;
-  index = int'(n[6:0]);
-  if (mirror_frame[c][index] >= computed) begin
-    tag = mirror_old_tag[c][index];
-    value = mirror_old_value[c][index];
-  end else begin
-    tag = mirror_tag[c][index];
-    value = mirror_value[c][index];
+// sum of the steps that the sequencer adds to flow f in frame `frame`
+function automatic int step_of(int f, int frame);
+  int total;
+  total = 0;
+  for (int k = 0; k < steps; k++) begin
+    if (step_frame[k] == frame && step_flows[k][f]) begin
+      total += step_size[k];
+    end
   end
-  newest = flow_newest_frame[f] >= computed ? flow_newest_prev[f] : flow_newest[f];
-  if (tag != n[14:7] || signed_diff(n, newest) > 0) begin
-    return 0;
-  end
-  return value;
+  return total;
 endfunction
 
 // read position of flow f in the frame computed in frame index `frame`
@@ -229,43 +306,203 @@ function automatic bit [31:0] read_position(int f, int frame);
   bit [31:0] position;
   position = frame_time[frame % 1024] - 1
              + ((frame >= flow_old_from[f] && frame < flow_old_until[f]) ? flow_old_delta[f] : flow_delta[f]);
-  for (int k = 0; k < steps; k++) begin
-    if (step_frame[k] == frame && step_flows[k][f]) begin
-      position = position - step_size[k];
+  return position - step_of(f, frame);
+endfunction
+
+function automatic bit [31:0] newest_seen(int f, int frame);
+  return flow_newest_frame[f] >= frame ? flow_newest_prev[f] : flow_newest[f];
+endfunction
+
+// one tap as the mirror holds it now; zeroed: as if a fill had just zeroed its half. A zero word
+// reads as a present zero only for a tap that expects tag 0.
+function automatic bit tap_missing(int c, bit [31:0] n, bit [31:0] newest, bit zeroed);
+  bit [7:0] tag;
+  tag = zeroed ? 8'd0 : mirror_tag[c][n[6:0]];
+  return tag != n[14:7] || signed_diff(n, newest) > 0;
+endfunction
+
+function automatic bit [23:0] tap_value(int c, bit [31:0] n, bit [31:0] newest);
+  if (tap_missing(c, n, newest, 1'b0)) begin
+    return 0;
+  end
+  return mirror_value[c][n[6:0]];
+endfunction
+
+// A zero word read by a tap that expects another tag is missing by the tag rule, yet the binding
+// rulings also call every zero word present. Until one reading is chosen such a tap may count
+// either way; every other tap has one verdict. A tap about 2^31 samples from the newest index lies
+// outside the modular comparison's range and may also count either way.
+function automatic void tap_verdict(bit [7:0] tag, bit [31:0] n, bit [31:0] newest, output bit surely, output bit maybe);
+  int distance;
+  distance = signed_diff(n, newest);
+  if (distance > 32'sh7fffffc0 || distance < -32'sh7fffffc0) begin
+    surely = 1'b0;
+    maybe = 1'b1;
+  end else if (distance > 0) begin
+    surely = 1'b1;
+    maybe = 1'b1;
+  end else if (tag == n[14:7]) begin
+    surely = 1'b0;
+    maybe = 1'b0;
+  end else begin
+    surely = tag != 0;
+    maybe = 1'b1;
+  end
+endfunction
+
+// missing taps of one output, the lowest and highest count, also where a fill races the reads
+function automatic void count_missing(int c, bit [31:0] position, bit [31:0] newest, bit racing, output int low,
+                                      output int high);
+  bit [31:0] n;
+  bit surely;
+  bit maybe;
+  bit surely_zeroed;
+  bit maybe_zeroed;
+  low = 0;
+  high = 0;
+  for (int t = 0; t < tap_total; t++) begin
+    n = position - 15 + t;
+    tap_verdict(mirror_tag[c][n[6:0]], n, newest, surely, maybe);
+    if (racing) begin
+      tap_verdict(8'd0, n, newest, surely_zeroed, maybe_zeroed);
+      surely = surely && surely_zeroed;
+      maybe = maybe || maybe_zeroed;
+    end
+    low += surely ? 1 : 0;
+    high += maybe ? 1 : 0;
+    if (!maybe && mirror_mark[c][n[6:0]] == 2'd2) begin
+      scrub_hits++;
+    end
+    if (signed_diff(n, newest) > 0 && mirror_tag[c][n[6:0]] == n[14:7]) begin
+      newest_hits++;
     end
   end
-  return position;
 endfunction
 
-function automatic void expected_output(int c, int computed, output bit [23:0] expected, output bit dont_care);
-  int f;
-  expected = 0;
-  dont_care = 1'b0;
-  f = owner_of(c, computed);
-  if (f < 0 || !was_running(f, computed)) begin
-    return;
+// trailing zero writes: the sequencer moved the read position of flow f in frame `frame`, and the
+// samples that left the taps are zeroed
+function automatic void scrub_flow(int f, int frame);
+  bit [31:0] position;
+  int jump;
+  position = read_position(f, frame);
+  jump = 1 + step_of(f, frame);
+  if (jump > 128) begin
+    jump = 128;
   end
-  if (!flow_checked[f]) begin
-    dont_care = 1'b1;
-    return;
+  for (int j = 0; j < flow_count[f]; j++) begin
+    if (flow_first[f] + j < 64) begin
+      for (int m = 0; m < jump; m++) begin
+        mirror_scrub(flow_first[f] + j, position - 15 + m);
+      end
+    end
   end
-  expected = delay_filter(jitter_tap(c, f, read_position(f, computed), computed));
 endfunction
 
-function automatic string diagnose(int c, int computed, bit [23:0] seen);
+// work of the sequencer and the writer at the start of frame `frame`
+function automatic void frame_boundary(int frame);
+  bit [15:0] filling;
+  int added;
+  filling = 0;
+
+  // silence counts; a fill that starts now may race this frame's reads
+  for (int f = 0; f < flow_total; f++) begin
+    if (!flow_running[f]) begin
+      continue;
+    end
+    // a forward step counts at the boundary after its frame, which still reads the taps from
+    // before the step
+    added = 1;
+    for (int k = steps - 1; k >= 0 && k >= steps - 2; k--) begin
+      if (step_frame[k] == frame - 1 && step_size[k] > 0) begin
+        added += step_size[k] > 128 ? 128 : step_size[k];
+      end
+    end
+    flow_silence[f] = (flow_silence[f] + added > 128) ? 128 : flow_silence[f] + added;
+    if (flow_silence[f] >= 128 && flow_silence_armed[f]) begin
+      flow_silence_armed[f] = 1'b0;
+      flow_fill_frame[f] = frame;
+      flow_fill_end_ns[f] = $realtime + 2.0 * 64.0 * flow_count[f] * 2.0 * core_half + 500.0;
+      filling[f] = 1'b1;
+      if (trace) begin
+        note($sformatf("silence fill of flow %0d in frame %0d", f, frame));
+      end
+    end
+  end
+
+  compute_frame(frame);
+  if (trace) begin
+    note($sformatf("frame %0d missing taps %0d to %0d", frame, missing_low, missing_high));
+  end
+
+  // The sequencer writes each read position early in the frame, and its trailing zero writes land
+  // after the lanes' reads of this frame but ahead of every packet of the frame.
+  for (int f = 0; f < flow_total; f++) begin
+    if (in_run_mask(f, frame)) begin
+      scrub_flow(f, frame);
+    end
+    if (filling[f]) begin
+      mirror_zero_flow(f);
+    end
+  end
+endfunction
+
+// expected outputs and missing taps of the computation in frame `frame`
+function automatic void compute_frame(int frame);
+  int slot;
   int f;
   bit [31:0] position;
-  f = owner_of(c, computed);
-  if (f < 0) begin
-    return " (channel not owned)";
-  end
-  position = read_position(f, computed);
-  for (int shift = -40; shift <= 40; shift++) begin
-    if (seen != 0 && delay_filter(sample_value(c, position + shift, sender_salt[f])) == seen) begin
-      return $sformatf(" (flow %0d, read position %0d, seen sample matches position offset %0d)", f, position, shift);
+  bit [31:0] newest;
+  bit racing;
+  int low;
+  int high;
+  int low_later;
+  int high_later;
+  bit [23:0] value;
+  slot = frame % 4;
+  expect_frame[slot] = frame;
+  for (int c = 0; c < channel_total; c++) begin
+    expect_value[slot][c] = 0;
+    expect_later[slot][c] = 0;
+    expect_free[slot][c] = 1'b0;
+    expect_owner[slot][c] = -1;
+    f = owner_of(c, frame);
+    if (f < 0 || !was_running(f, frame)) begin
+      continue;
+    end
+    expect_owner[slot][c] = f;
+    if (!flow_checked[f]) begin
+      expect_free[slot][c] = 1'b1;
+      missing_high += 32;
+      continue;
+    end
+    position = read_position(f, frame);
+    newest = newest_seen(f, frame);
+    racing = flow_fill_frame[f] == frame;
+    expect_free[slot][c] = racing;
+    value = delay_filter(tap_value(c, position, newest));
+    expect_value[slot][c] = value;
+    expect_later[slot][c] = value;
+    count_missing(c, position, newest, racing, low, high);
+    if (flow_alt[f] && flow_alt_state[f] == 0) begin
+      // the flow may instead start one frame later, one sample behind
+      if (frame == flow_run_from[f]) begin
+        expect_later[slot][c] = 0;
+        low_later = 0;
+        high_later = 0;
+      end else begin
+        expect_later[slot][c] = delay_filter(tap_value(c, position - 1, newest));
+        count_missing(c, position - 1, newest, racing, low_later, high_later);
+      end
+      low = low < low_later ? low : low_later;
+      high = high > high_later ? high : high_later;
+    end
+    missing_low += low;
+    missing_high += high;
+    if (shadow_flow == f && mirror_mark[c][position[6:0]] == 2'd1 && shadow_tag[c][position[6:0]] == position[14:7]
+        && signed_diff(position, newest) <= 0 && delay_filter(shadow_value[c][position[6:0]]) != value) begin
+      restart_hits++;
     end
   end
-  return $sformatf(" (flow %0d, read position %0d, run from %0d until %0d)", f, position, flow_run_from[f], flow_run_until[f]);
 endfunction
 
 // what the chip does with one valid packet of flow f at local time now
@@ -274,8 +511,18 @@ function automatic void expect_packet(int f, bit [31:0] ts, int samples, bit [31
   bit any_inside;
   bit [31:0] n;
   expected_counters[CNT_ACCEPTED]++;
+  if (flow_fill_frame[f] == tdm_frames && $realtime < flow_fill_end_ns[f]) begin
+    fail($sformatf("bench: packet of flow %0d sent while its silence fill may still run", f));
+  end
   if (flow_waiting[f]) begin
     if (in_run_mask(f, tdm_frames)) begin
+      return;
+    end
+    // a first packet whose header comes while the enable or restart fill may still run
+    if ($realtime + HEADER_NS < flow_fill_end_ns[f]) begin
+      if ($realtime + HEADER_NS > flow_fill_start_ns[f] + 64.0 * 2.0 * flow_count[f] * 2.0 * core_half) begin
+        fail($sformatf("bench: packet of flow %0d sent when its fill may or may not have ended", f));
+      end
       return;
     end
     read_integer = now + flow_offset[f] - clamped_link();
@@ -293,6 +540,9 @@ function automatic void expect_packet(int f, bit [31:0] ts, int samples, bit [31
     flow_run_from[f] = tdm_frames + 1;
     flow_run_until[f] = NEVER;
     flow_out_of_window[f] = 0;
+    flow_silence[f] = 0;
+    flow_silence_armed[f] = 1'b1;
+    flow_alt_state[f] = 0;
     set_newest(f, ts + samples - 1);
     write_packet(f, ts, samples, read_integer, available);
     return;
@@ -308,6 +558,8 @@ function automatic void expect_packet(int f, bit [31:0] ts, int samples, bit [31
       any_inside = 1'b1;
     end
   end
+
+  // out of the window: a restart after RESTART such packets in a row, with a zero fill
   if (samples > 0 && !any_inside) begin
     flow_out_of_window[f]++;
     count_drops(f, ts, samples, read_integer);
@@ -317,12 +569,21 @@ function automatic void expect_packet(int f, bit [31:0] ts, int samples, bit [31
       flow_run_until[f] = tdm_frames + 1;
       flow_out_of_window[f] = 0;
       expected_counters[CNT_RESTART]++;
+      keep_shadow(f);
+      mirror_zero_flow(f);
+      fill_started(f);
     end
     return;
   end
+
+  // in the window: the header clears the silence count, and a newest index that is newer than the
+  // packet or has fallen behind the late edge is replaced
   flow_out_of_window[f] = 0;
-  if (samples > 0 && signed_diff(ts + samples - 1, flow_newest[f]) > 0) begin
-    set_newest(f, ts + samples - 1);
+  if (samples > 0) begin
+    flow_silence[f] = 0;
+    if (signed_diff(ts + samples - 1, flow_newest[f]) > 0 || signed_diff(flow_newest[f], read_integer - 13) < 0) begin
+      set_newest(f, ts + samples - 1);
+    end
   end
   write_packet(f, ts, samples, read_integer, available);
 endfunction
@@ -366,7 +627,8 @@ function automatic void write_packet(int f, bit [31:0] ts, int samples, bit [31:
       c = flow_first[f] + j;
       if (c < 64 && i * flow_count[f] + j < available) begin
         mirror_write(c, n, payload[i * flow_count[f] + j]);
-        flow_last_write[f] = tdm_frames;
+        flow_silence[f] = 0;
+        flow_silence_armed[f] = 1'b1;
       end
     end
   end
@@ -420,7 +682,7 @@ endfunction
 function automatic void senders_tick(bit [31:0] now);
   bit [31:0] last;
   int samples;
-  for (int f = 0; f < 16; f++) begin
+  for (int f = 0; f < flow_total; f++) begin
     if (!sender_on[f] || (now % sender_every[f]) != sender_phase[f] % sender_every[f]) begin
       continue;
     end
@@ -482,11 +744,8 @@ task automatic flow_enable(int f, bit wait_fill = 1'b1);
   flow_enabled[f] = 1'b1;
   flow_forget(f);
   flow_waiting[f] = 1'b1;
-  for (int j = 0; j < flow_count[f]; j++) begin
-    if (flow_first[f] + j < 64) begin
-      mirror_zero_channel(flow_first[f] + j);
-    end
-  end
+  mirror_zero_flow(f);
+  fill_started(f);
   if (wait_fill) begin
     wait_fill_done();
   end
@@ -559,10 +818,14 @@ task automatic chip_setup(int link = 17, bit [31:0] loop = LOOP_FIXED, bit load_
     flow_run_until[f] = NEVER;
     flow_old_from[f] = NEVER;
     flow_old_until[f] = NEVER;
+    flow_forget(f);
   end
   for (int i = 0; i < 7; i++) begin
     expected_counters[i] = 0;
   end
+  missing_low = 0;
+  missing_high = 0;
+  shadow_flow = -1;
   wait_datapath_idle();
   queue_flush_frame();
   calibrate_time();
@@ -595,14 +858,26 @@ task automatic check_counters(string where);
   names = '{"CNT_ACCEPTED", "CNT_REJECTED", "CNT_LATE", "CNT_EARLY", "CNT_MISSING", "CNT_ABORT", "CNT_RESTART"};
   wait_packets_sent();
   #(1000.0);
-  read_counters(counters);
+  read_counters_settled(counters);
   for (int i = 0; i < 7; i++) begin
-    if (counter_exact[i] && counters[i] != 32'(expected_counters[i])) begin
+    if (i == CNT_MISSING) begin
+      if (counter_exact[i] && (counters[i] < 32'(missing_low) || counters[i] > 32'(missing_high))) begin
+        fail($sformatf("%s: CNT_MISSING expected %0d to %0d, read %0d", where, missing_low, missing_high, counters[i]));
+      end
+    end else if (counter_exact[i] && counters[i] != 32'(expected_counters[i])) begin
       fail($sformatf("%s: %s expected %0d, read %0d", where, names[i], expected_counters[i], counters[i]));
     end
   end
   note($sformatf("%s: accepted %0d rejected %0d late %0d early %0d missing %0d abort %0d restart %0d", where,
                  counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6]));
+endtask
+
+// counters read once the resampler has finished the frame, so that CNT_MISSING holds every tap
+// that the bench has counted
+task automatic read_counters_settled(output bit [31:0] counters [7]);
+  @(frame_begin);
+  #(4000.0);
+  read_counters(counters);
 endtask
 
 // every channel of flow f verified with nonzero samples in at least frames frames
@@ -623,7 +898,7 @@ function automatic void require_verified(int f, int frames, string what);
 endfunction
 
 function automatic void clear_verified();
-  for (int c = 0; c < 64; c++) begin
+  for (int c = 0; c < channel_total; c++) begin
     verified_frames[c] = 0;
     nonzero_frames[c] = 0;
   end

@@ -1,5 +1,9 @@
 // switch model: drives the byte stream, honours pkt_pause after pause_react cycles
 
+// time from queueing a packet to clock recovery taking its header: 54 bytes on the port, the port
+// register and the FIFO crossing
+localparam real HEADER_NS = 600.0;
+
 logic [8:0] pkt_queue [$];
 int pkt_gap;
 int pause_react;

@@ -1,16 +1,9 @@
 // spi host, mode 0
 //
-// The host changes mosi and cs_n after a falling edge of SCLK (the first bit when cs_n falls) and
-// the device captures them at the next falling edge. miso bit m is launched at rising edge m and
-// sampled before rising edge m+1. SPI_LEAD_PERIODS=1 adds an empty SCLK period after cs_n falls,
-// for a device that captures frame bit k at the (k+1)th falling edge.
+// The host changes mosi and cs_n after a falling edge of SCLK (the first bit after cs_n falls) and
+// samples miso at each rising edge, just before the device launches its next bit.
 // Every transfer is made by one host process; the tasks below hand it a request and wait.
 
-`ifndef SPI_LEAD_PERIODS
-`define SPI_LEAD_PERIODS 0
-`endif
-
-localparam int SPI_LEAD = `SPI_LEAD_PERIODS;
 localparam real SPI_HALF = 20.0;
 
 real spi_late;
@@ -26,11 +19,11 @@ bit [15:0] spi_address;
 int spi_words;
 int spi_tail_bits;
 bit spi_reading;
-bit [31:0] spi_first_read;
 
+// cs_n starts low, so that the start-up sequence gives it a rising edge
 function automatic void spi_init();
   spi_sclk = 1'b0;
-  spi_cs_n = 1'b1;
+  spi_cs_n = 1'b0;
   spi_mosi = 1'b0;
   spi_late = 2.0;
   spi_gap = 100.0;
@@ -40,29 +33,12 @@ endfunction
 
 // one SCLK period from a falling edge to the next: place a bit, sample miso, rise, fall
 task automatic spi_bit(input bit value, output bit sampled);
-  if (spi_late < SPI_HALF - 1.0) begin
-    #(spi_late);
-    spi_mosi = value;
-    #(SPI_HALF - 1.0 - spi_late);
-  end else begin
-    #(SPI_HALF - 1.0);
-  end
-  if (SPI_LEAD == 1) begin
-    sampled = spi_miso;
-  end
-  #1.0;
+  #(spi_late);
+  spi_mosi = value;
+  #(SPI_HALF - spi_late);
+  sampled = spi_miso;
   spi_sclk = 1'b1;
-  if (spi_late >= SPI_HALF - 1.0) begin
-    #(spi_late - SPI_HALF);
-    spi_mosi = value;
-    #(2.0 * SPI_HALF - spi_late - 1.0);
-  end else begin
-    #(SPI_HALF - 1.0);
-  end
-  if (SPI_LEAD == 0) begin
-    sampled = spi_miso;
-  end
-  #1.0;
+  #(SPI_HALF);
   spi_sclk = 1'b0;
 endtask
 
@@ -83,12 +59,6 @@ task automatic spi_host();
     wait (spi_request == 1'b1);
     spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
-    if (SPI_LEAD == 1) begin
-      #(SPI_HALF);
-      spi_sclk = 1'b1;
-      #(SPI_HALF);
-      spi_sclk = 1'b0;
-    end
     spi_shift({24'd0, spi_command}, 8, ignored);
     spi_shift({16'd0, spi_address}, 16, ignored);
     if (spi_reading) begin

@@ -76,6 +76,7 @@ always @(posedge tdm_bclk) begin
     frame_ignored[tdm_frames % 1024] = 1'b0;
     frame_start_ns = $realtime;
     tdm_pad_error = 1'b0;
+    frame_boundary(tdm_frames);
     ->frame_begin;
   end else if (tdm_bit == 256 && tdm_strict) begin
     framing_errors++;
@@ -108,35 +109,49 @@ always @(posedge tdm_bclk) begin
   end
 end
 
+// the frame played in frame index `frame` holds the outputs computed in the frame before
 function automatic void check_frame(int frame);
   bit [23:0] expected;
-  bit dont_care;
   bit [5:0] channel;
   bit [31:0] played;
+  int computed;
+  int slot;
+  int f;
   played = frame_time[frame % 1024];
-  if (!check_enable || !time_known || frame < check_from || frame_ignored[frame % 1024]) begin
-    return;
-  end
-  // a step of local time that is not a multiple of 4 frames replays an older frame-buffer entry
-  if (2'(frame_time[(frame - 1) % 1024] + 1) != played[1:0]) begin
+  computed = frame - 1;
+  slot = computed % 4;
+  if (!check_enable || !time_known || frame < check_from || frame_ignored[frame % 1024] || expect_frame[slot] != computed) begin
     return;
   end
   frames_checked++;
-  for (int s = 0; s < 64; s++) begin
+  for (int s = 0; s < channel_total; s++) begin
     channel = slot_channel[s];
+    f = expect_owner[slot][channel];
     if (!slot_enable[s]) begin
       expected = 0;
-      dont_care = 1'b0;
-    end else begin
-      expected_output(channel, frame - 1, expected, dont_care);
-    end
-    if (dont_care) begin
+    end else if (expect_free[slot][channel]) begin
       continue;
+    end else begin
+      expected = expect_value[slot][channel];
+      if (f >= 0 && expect_later[slot][channel] != expected) begin
+        if (flow_alt_state[f] == 0 && tdm_values[s] == expect_later[slot][channel]) begin
+          flow_alt_state[f] = 2;
+          flow_delta[f] = flow_delta[f] - 1;
+          flow_run_from[f] = flow_run_from[f] + 1;
+          note($sformatf("flow %0d started one frame after its first packet's frame", f));
+        end else if (flow_alt_state[f] == 0 && tdm_values[s] == expected) begin
+          flow_alt_state[f] = 1;
+          note($sformatf("flow %0d started in the frame after its first packet's frame", f));
+        end
+        if (flow_alt_state[f] == 2) begin
+          expected = expect_later[slot][channel];
+        end
+      end
     end
     if (tdm_values[s] != expected) begin
       mismatches++;
       fail($sformatf("frame %0d slot %0d (lane %0d) channel %0d: expected 0x%06h, seen 0x%06h%s", played, s, s / 8, channel,
-                     expected, tdm_values[s], slot_enable[s] ? diagnose(channel, frame - 1, tdm_values[s]) : ""));
+                     expected, tdm_values[s], slot_enable[s] ? diagnose(channel, f, computed, tdm_values[s]) : ""));
     end else if (slot_enable[s] && expected != 0) begin
       verified_frames[channel]++;
     end
@@ -144,6 +159,20 @@ function automatic void check_frame(int frame);
       nonzero_frames[channel]++;
     end
   end
+endfunction
+
+function automatic string diagnose(int c, int f, int computed, bit [23:0] seen);
+  bit [31:0] position;
+  if (f < 0) begin
+    return " (channel not owned)";
+  end
+  position = read_position(f, computed);
+  for (int shift = -40; shift <= 40; shift++) begin
+    if (seen != 0 && delay_filter(sample_value(c, position + shift, sender_salt[f])) == seen) begin
+      return $sformatf(" (flow %0d, read position %0d, seen sample matches position offset %0d)", f, position, shift);
+    end
+  end
+  return $sformatf(" (flow %0d, read position %0d, run from %0d until %0d)", f, position, flow_run_from[f], flow_run_until[f]);
 endfunction
 
 task automatic wait_frame();
@@ -168,6 +197,10 @@ function automatic void apply_pending_step();
   end
   pending_step_valid = 1'b0;
   time_base = time_base + longint'($signed(pending_step));
+  if (steps == STEP_LIMIT) begin
+    fail("bench: too many ts_sync steps");
+    return;
+  end
   step_frame[steps] = tdm_frames;
   step_size[steps] = $signed(pending_step);
   step_flows[steps] = 0;

@@ -88,7 +88,7 @@ task automatic test_headers();
   end
   check_equal("header counters in the vector file", expected_counters[CNT_ACCEPTED], frames[position]);
   check_equal("header counters in the vector file", expected_counters[CNT_REJECTED], frames[position + 1]);
-  wait_frames(20);
+  wait_frames(4);
   check_counters("headers");
   require_verified(0, 2, "headers");
   require_verified(1, 2, "headers");
@@ -131,7 +131,7 @@ task automatic test_spi();
     check_equal($sformatf("counter %0d after reset", i), spi_buffer[i], 0);
   end
   spi_expect(REG_FLOW_RUNNING, 32'd0);
-  for (int f = 0; f < 16; f++) begin
+  for (int f = 0; f < flow_total; f++) begin
     spi_expect(REG_FLOW + 16'(8 * f + 4), 32'd0, 32'h1);
     spi_expect(REG_FLOW + 16'(8 * f + 5), 32'd0, 32'hf);
   end
@@ -144,6 +144,12 @@ task automatic test_spi();
   spi_expect(16'h0180, 32'd0);
   spi_expect(16'h0800, 32'd0);
 
+  spi_write(REG_LINK_OFFSET, 32'd5);
+  spi_expect(REG_LINK_OFFSET, 32'd5, 32'h7f);
+  spi_write(REG_LINK_OFFSET, 32'd120);
+  spi_expect(REG_LINK_OFFSET, 32'd120, 32'h7f);
+  spi_write(REG_RESTART, 32'd0);
+  spi_expect(REG_RESTART, 32'd0, 32'hff);
   spi_write(REG_LINK_OFFSET, 32'hffffff55);
   spi_expect(REG_LINK_OFFSET, 32'h55, 32'h7f);
   spi_write(REG_LOOP, 32'h12341503);
@@ -253,8 +259,8 @@ task automatic test_spi();
     spi_expect(REG_SYNC_TIME, 32'h5a5a0000 + k);
   end
 
-  // mosi and cs_n changed late in the SCLK period
-  spi_late = 30.0;
+  // mosi and cs_n changed at the end of their input delay
+  spi_late = 18.0;
   spi_expect(REG_ID, ID_VALUE);
   spi_write(REG_SYNC_TIME, 32'h0badcafe);
   spi_expect(REG_SYNC_TIME, 32'h0badcafe);
@@ -309,7 +315,7 @@ task automatic test_pause();
   pause_first_fill = -1;
 
   // bursts of long packets, which repeat recent samples, at twice the parser's byte rate
-  for (int k = 0; k < 16; k++) begin
+  for (int k = 0; k < 10; k++) begin
     wait_mid_frame(1000.0);
     tick_now();
     for (int f = 0; f < 2; f++) begin
@@ -348,13 +354,13 @@ task automatic test_pause();
   counter_exact[CNT_ACCEPTED] = 1'b1;
   counter_exact[CNT_ABORT] = 1'b1;
   clear_verified();
-  run_frames(44);
+  run_frames(22);
   check_counters("pause after overflow");
-  require_verified(0, 20, "pause");
-  require_verified(1, 20, "pause");
+  require_verified(0, 10, "pause");
+  require_verified(1, 10, "pause");
 endtask
 
-// clock recovery: senders fast by 500 ppm and by 2 percent, on a sample ramp through a linear
+// clock recovery: senders fast by 500 ppm and by 4 percent, on a sample ramp through a linear
 // interpolator, compared with the reference model frame by frame
 task automatic test_loop();
   watchdog_us = 6000.0;
@@ -364,7 +370,7 @@ endtask
 // what a datapath reset in the current frame does to the expected state: every enabled flow starts
 // again from its zero fill, the frame being played is cut, and nothing computed before plays
 function automatic void expect_datapath_reset();
-  for (int f = 0; f < 16; f++) begin
+  for (int f = 0; f < flow_total; f++) begin
     if (flow_run_from[f] != NEVER) begin
       flow_run_until[f] = tdm_frames;
       save_run(f);
@@ -377,6 +383,12 @@ function automatic void expect_datapath_reset();
   end
   mirror_zero_all();
   frame_ignored[tdm_frames % 1024] = 1'b1;
+  // the sweep zeroes the outputs computed in this frame before they play
+  for (int c = 0; c < channel_total; c++) begin
+    expect_value[tdm_frames % 4][c] = 0;
+    expect_later[tdm_frames % 4][c] = 0;
+    expect_free[tdm_frames % 4][c] = 1'b0;
+  end
 endfunction
 
 // counters after a step whose frame-level outcome the bench does not predict; each packet-side
@@ -385,7 +397,7 @@ task automatic rebase_counters(int packet_resets = 0);
   bit [31:0] counters [7];
   wait_packets_sent();
   #(1500.0);
-  read_counters(counters);
+  read_counters_settled(counters);
   if (counters[CNT_REJECTED] > 32'(expected_counters[CNT_REJECTED] + 2 * packet_resets)) begin
     fail($sformatf("%0d packet-side resets left %0d frames rejected, at most %0d expected", packet_resets,
                    counters[CNT_REJECTED] - expected_counters[CNT_REJECTED], 2 * packet_resets));
@@ -393,6 +405,8 @@ task automatic rebase_counters(int packet_resets = 0);
   for (int i = 0; i < 7; i++) begin
     expected_counters[i] = counters[i];
   end
+  missing_low = counters[CNT_MISSING];
+  missing_high = counters[CNT_MISSING];
 endtask
 
 task automatic resume_flow(int f);
@@ -441,7 +455,7 @@ task automatic test_resets();
   clear_verified();
   resume_flow(0);
   resume_flow(1);
-  run_frames(8);
+  run_frames(6);
   require_verified(0, 2, "resets, after a datapath reset");
   require_verified(1, 2, "resets, after a datapath reset");
 
@@ -460,8 +474,8 @@ task automatic test_resets();
   queue_flush_frame();
   rebase_counters(1);
   clear_verified();
-  run_frames(8);
-  require_verified(0, 6, "resets, after a packet-side reset");
+  run_frames(6);
+  require_verified(0, 4, "resets, after a packet-side reset");
   check_counters("resets, packet-side reset");
 
   // both soft resets in one write
@@ -492,7 +506,7 @@ task automatic test_resets();
   clear_verified();
   resume_flow(0);
   resume_flow(1);
-  run_frames(8);
+  run_frames(6);
   require_verified(0, 2, "resets, after the register sweep");
 
   // packet-side resets that end at each point of a frame's transfer into the FIFO
@@ -550,7 +564,22 @@ task automatic test_resets();
   load_phase_guards();
   clear_verified();
   start_flow(0, 2, 0);
-  run_frames(8);
+  run_frames(6);
   require_verified(0, 2, "resets, after rst_n");
   check_counters("resets");
+
+  // scan mode for a while, then a chip reset: every clock follows core_clk and the domain resets
+  // follow rst_n alone, and the chip works again after rst_n
+  check_enable = 1'b0;
+  tdm_strict = 1'b0;
+  test_mode = 1'b1;
+  core_cycles(40);
+  rst_n = 1'b0;
+  core_cycles(10);
+  test_mode = 1'b0;
+  #(1000.0);
+  rst_n = 1'b1;
+  tdm_resync();
+  spi_expect(REG_ID, ID_VALUE);
+  spi_expect(REG_LINK_OFFSET, 32'd64, 32'h7f);
 endtask

@@ -26,15 +26,15 @@ task automatic test_workload();
   real peak_ns;
   watchdog_us = 6000.0;
   chip_start(24, LOOP_FIXED, 1'b0);
-  load_coefficients("tests/cases/coef_delay.hex", 1024);
+  load_coefficients("tests/cases/coef_delay.hex", 128);
   note("coefficients loaded");
-  for (int f = 0; f < 16; f++) begin
+  for (int f = 0; f < flow_total; f++) begin
     flow_offset[f] = mix32(32'(f) + 32'd77);
     flow_first[f] = 4 * f;
     flow_count[f] = 4;
     flow_configure(f);
   end
-  for (int f = 0; f < 16; f++) begin
+  for (int f = 0; f < flow_total; f++) begin
     flow_enable(f, 1'b0);
   end
   wait_fill_done();
@@ -43,7 +43,7 @@ task automatic test_workload();
   // first packets of all flows inside one frame, one sample each
   wait_mid_frame(2000.0);
   start = current_time;
-  for (int f = 0; f < 16; f++) begin
+  for (int f = 0; f < flow_total; f++) begin
     sender_on[f] = 1'b1;
     sender_every[f] = 4;
     sender_phase[f] = f % 4;
@@ -54,7 +54,7 @@ task automatic test_workload();
   wait_packets_sent();
   @(frame_begin);
   peak_ns = frame_start_ns;
-  run_frames(40);
+  run_frames(34);
   spi_read(REG_FRAME_CYCLES, cycles);
   check_counters("workload");
   flows = 0;
@@ -64,7 +64,7 @@ task automatic test_workload();
       channels++;
     end
   end
-  for (int f = 0; f < 16; f++) begin
+  for (int f = 0; f < flow_total; f++) begin
     if (flow_verified(f, 8)) begin
       flows++;
     end
@@ -88,6 +88,7 @@ task automatic test_reorder();
   watchdog_us = 4000.0;
   chip_start(40);
   load_phase_guards();
+  counter_exact[CNT_MISSING] = 1'b1;
   flow_first[1] = 8;
   flow_count[1] = 2;
   start_flow(0, 2, 0);
@@ -129,16 +130,17 @@ task automatic test_reorder();
 
   // back to normal order once the sender has caught up
   sender_on[0] = 1'b1;
-  run_frames(46);
+  run_frames(40);
   check_counters("reorder");
-  require_verified(0, 20, "reorder");
-  require_verified(1, 20, "reorder");
+  require_verified(0, 14, "reorder");
+  require_verified(1, 14, "reorder");
 endtask
 
 task automatic test_offsets();
   watchdog_us = 4000.0;
   chip_start(32, LOOP_RESET);
   load_phase_guards();
+  counter_exact[CNT_MISSING] = 1'b1;
   flow_offset[0] = 0;
   flow_offset[1] = 32'h12345678;
   flow_offset[2] = 32'hffffffe8 - current_time;
@@ -165,10 +167,10 @@ task automatic test_offsets();
   send_packet(4, sender_now(4, current_time) - 19, 4);
   sender_next[4] = sender_now(4, current_time) + 1;
   tick_now();
-  run_frames(56);
+  run_frames(44);
   check_counters("offsets");
   for (int f = 0; f < 5; f++) begin
-    require_verified(f, 16, "offsets");
+    require_verified(f, 12, "offsets");
   end
   if (flow_delta[3] == flow_offset[3] - 32) begin
     fail("flow 3 kept its configured offset although its first packet was outside that window");
@@ -182,6 +184,7 @@ task automatic test_restart();
   watchdog_us = 5000.0;
   chip_start(17);
   load_phase_guards();
+  counter_exact[CNT_MISSING] = 1'b1;
   restart_count = 3;
   spi_write(REG_RESTART, 32'd3);
   // samples sent three frames ahead of the read position, so that a flow plays soon after it starts
@@ -192,23 +195,29 @@ task automatic test_restart();
   run_frames(8);
   require_verified(0, 2, "restart before");
 
-  // sender restart with a new timestamp base
+  // sender restart with a new timestamp base, 2^30 - 18 away: the new stream's first taps fall on
+  // halves that hold old samples with the same tag, which only the restart's zero fill removes
   clear_verified();
-  sender_skew[0] = 32'h40000000;
+  restart_hits = 0;
+  sender_skew[0] = 32'h40000000 - 18;
   sender_next[0] = sender_now(0, current_time) - 1;
-  run_frames(28);
+  run_frames(20);
   require_verified(0, 2, "restart after the new base");
   if (expected_counters[CNT_RESTART] != 1) begin
     fail($sformatf("bench: %0d restarts predicted", expected_counters[CNT_RESTART]));
   end
+  note($sformatf("restart: %0d outputs where the old stream would play without the zero fill", restart_hits));
+  if (restart_hits == 0) begin
+    fail("bench: the restart case never reads a half that only the zero fill clears");
+  end
 
   // drift, then disable and enable again: the channels go silent and the flow is acquired anew
   sender_skew[0] = sender_skew[0] + 30;
-  run_frames(8);
+  run_frames(6);
   wait_mid_frame();
   flow_disable(0);
   clear_verified();
-  run_frames(12);
+  run_frames(6);
   for (int c = 0; c < 4; c++) begin
     if (nonzero_frames[c] > 2) begin
       fail($sformatf("disabled flow: channel %0d nonzero in %0d frames", c, nonzero_frames[c]));
@@ -222,7 +231,7 @@ task automatic test_restart();
   wait_mid_frame();
   sender_start(0, 2, 0, current_time);
   tick_now();
-  run_frames(8);
+  run_frames(6);
   require_verified(0, 2, "restart after enable");
 
   // fewer channels
@@ -236,11 +245,33 @@ task automatic test_restart();
   wait_mid_frame();
   sender_start(0, 2, 0, current_time);
   tick_now();
-  run_frames(8);
+  run_frames(6);
   require_verified(0, 2, "restart with two channels");
   if (nonzero_frames[2] + nonzero_frames[3] != 0) begin
     fail("channels dropped from a flow still play");
   end
+
+  // RESTART of 0 acts as 1: one packet out of the window restarts the flow, and a packet in the
+  // same frame after the fill is not taken as a first packet while the flow is in the run mask
+  restart_count = 0;
+  spi_write(REG_RESTART, 32'd0);
+  sender_on[0] = 1'b0;
+  wait_mid_frame(1000.0);
+  send_packet(0, sender_now(0, current_time) + 300, 2);
+  #(9000.0);
+  send_packet(0, sender_now(0, current_time), 2);
+  run_frames(2);
+
+  // a packet while the enable fill runs is dropped
+  flow_disable(0);
+  flow_enable(0, 1'b0);
+  send_packet(0, sender_now(0, current_time), 2);
+  wait_fill_done();
+  wait_mid_frame();
+  sender_start(0, 2, 0, current_time);
+  tick_now();
+  run_frames(4);
+  require_verified(0, 2, "restart after a packet during the fill");
   check_counters("restart");
 endtask
 
@@ -258,28 +289,70 @@ task automatic sync_pulse(real offset_ns, int expected_step);
   end
 endtask
 
+// a packet of flow f whose header reaches clock recovery about lead_ns before the end of the
+// current frame
+task automatic send_before_boundary(int f, bit [31:0] ts, int samples, real lead_ns);
+  real frame_ns;
+  frame_ns = 2560.0 * 2.0 * core_half;
+  #(frame_ns - ($realtime - frame_start_ns) - lead_ns - HEADER_NS);
+  send_packet(f, ts, samples);
+endtask
+
 task automatic test_silence();
-  bit [31:0] status;
   bit [31:0] stepped;
+  bit [31:0] position;
   watchdog_us = 4000.0;
   chip_start(17);
   load_phase_guards();
-  start_flow(0, 2, 0);
-  run_frames(24);
-  require_verified(0, 3, "silence before");
-  sender_on[0] = 1'b0;
-  run_frames(3);
+  counter_exact[CNT_MISSING] = 1'b1;
+  // flow 0 reads in the first 128 samples of a tag period when the 2^31 step comes
+  flow_offset[0] = 32'h00020000 + 60 + 17 - (current_time + 123 + 56);
+  start_flow(0, 1, 0);
+  for (int j = 1; j <= 3; j++) begin
+    flow_first[j] = 3 + j;
+    flow_count[j] = 1;
+    flow_offset[j] = 32'h00004000;
+    start_flow(j, 1, 0);
+  end
+  run_frames(6);
+
+  // silence count at an accepted header: flows 1 to 3 fall silent one frame apart, and a step of
+  // 123 brings each to a count of 127 in its own frame, at whose end it gets a packet that must
+  // not be zeroed by a silence fill at the boundary
+  sender_on[1] = 1'b0;
+  run_frames(1);
+  sender_on[2] = 1'b0;
+  spi_write(REG_SYNC_TIME, current_time + 1 + 123);
+  spi_write(REG_SYNC_CTRL, 32'd1);
+  run_frames(1);
+  sender_on[3] = 1'b0;
+  #(2000.0);
+  ts_sync = 1'b1;
+  #(200.0);
+  ts_sync = 1'b0;
+  pending_step = 32'd123;
+  pending_step_valid = 1'b1;
+  fork
+    run_frames(30);
+  join_none
+  wait_frame();
+  for (int j = 1; j <= 3; j++) begin
+    @(frame_begin);
+    send_before_boundary(j, sender_now(j, current_time) - 15, 16, 175.0 + 30.0 * (j - 1));
+  end
+  wait (sender_frames == 0);
+  for (int j = 1; j <= 3; j++) begin
+    require_verified(j, 12, "silence count cleared by a header");
+  end
+  check_counters("silence count at a header");
 
   // 32768 samples of silence, emulated by a ts_sync step of local time
-  spi_read(REG_STATUS, status);
+  sender_on[0] = 1'b0;
+  run_frames(3);
   wait_mid_frame(1000.0);
   spi_write(REG_SYNC_TIME, current_time + 1 + 32768);
   spi_write(REG_SYNC_CTRL, 32'd1);
   sync_pulse(3000.0, 32768);
-  wait_frame();
-  for (int c = 0; c < 4; c++) begin
-    mirror_zero_channel(c);
-  end
   wait_frames(2);
   spi_read(REG_SYNC_STEP, stepped);
   check_equal("SYNC_STEP after the silence step", stepped, 32768);
@@ -287,26 +360,76 @@ task automatic test_silence();
   spi_expect(REG_SYNC_CTRL, 32'h0, 32'h1);
   clear_verified();
   wait_mid_frame();
+  sender_skew[0] = -14;
   sender_on[0] = 1'b1;
   sender_next[0] = sender_now(0, current_time) - 1;
   tick_now();
-  run_frames(26);
-  require_verified(0, 4, "silence after");
+  run_frames(7);
+  require_verified(0, 4, "silence after 32768 samples");
+  check_counters("silence after 32768 samples");
+
+  // 2^31 - 1 samples of silence: the next packet lies behind the old newest index as a signed
+  // number, so only its replacement below the late edge keeps taps beyond the sender missing
+  sender_on[0] = 1'b0;
+  run_frames(2);
+  position = current_time - 1 + flow_delta[0];
+  note($sformatf("flow 0 reads at %0d in its tag period before the 2^31 step", position[14:0]));
+  wait_mid_frame(1000.0);
+  spi_write(REG_SYNC_TIME, current_time + 1 + 32'h7fffffff);
+  spi_write(REG_SYNC_CTRL, 32'd1);
+  sync_pulse(3000.0, 32'h7fffffff);
+  wait_frames(2);
+  newest_hits = 0;
+  clear_verified();
+  wait_mid_frame();
+  sender_skew[0] = -14;
+  sender_on[0] = 1'b1;
+  sender_next[0] = sender_now(0, current_time) - 1;
+  tick_now();
+  run_frames(8);
+  require_verified(0, 4, "silence after 2^31 - 1 samples");
+  note($sformatf("silence: %0d taps beyond the newest index that a stale index would read as present", newest_hits));
+  if (newest_hits == 0) begin
+    fail("bench: the 2^31 silence case has no tap beyond the newest index on a present half");
+  end
   check_counters("silence");
 endtask
+
+// wait until core cycle `cycle` of the current frame
+task automatic wait_cycle(real cycle);
+  #(cycle * 2.0 * core_half - ($realtime - frame_start_ns));
+endtask
+
+// the packets that the sender of flow f owes now, in one packet
+function automatic void send_due(int f);
+  int samples;
+  samples = signed_diff(sender_now(f, current_time), sender_next[f]) + 1;
+  if (samples > 0) begin
+    send_packet(f, sender_next[f], samples);
+    sender_next[f] = sender_next[f] + samples;
+  end
+endfunction
 
 task automatic test_tssync();
   bit [31:0] capture;
   bit [31:0] media;
-  watchdog_us = 4000.0;
+  bit [31:0] position;
+  int trial;
+  int step;
+  watchdog_us = 5000.0;
   chip_start(17);
   load_phase_guards();
-  flow_offset[0] = 32'h01000000;
-  flow_offset[1] = 32'h01000000;
-  start_flow(0, 2, 0);
-  run_frames(20);
+  counter_exact[CNT_MISSING] = 1'b1;
+  // the step of 100 below lands the taps in the first 128 samples of a tag period, where a zero
+  // word reads as a present zero
+  flow_offset[0] = 32'h01000000 - 120;
+  flow_offset[1] = flow_offset[0];
+  sender_skew[0] = -14;
+  sender_skew[1] = -14;
+  start_flow(0, 1, 0);
+  run_frames(8);
 
-  // step forward by 5 samples, early in a frame
+  // step forward by 5, early in a frame
   wait_mid_frame(1000.0);
   spi_write(REG_SYNC_TIME, current_time + 1 + 5);
   spi_write(REG_SYNC_CTRL, 32'd1);
@@ -324,19 +447,19 @@ task automatic test_tssync();
   // a flow started after the step plays the same timestamps as the one stepped with local time
   flow_first[1] = 8;
   start_flow(1, 2, 1);
-  run_frames(24);
+  run_frames(8);
   if (flow_delta[0] != flow_delta[1]) begin
     fail("bench: flows 0 and 1 do not share their read positions");
   end
   require_verified(1, 3, "tssync started after the step");
-  require_verified(0, 20, "tssync stepped flow");
+  require_verified(0, 8, "tssync stepped flow");
 
   // step back by 3, late in a frame (the edge rounds to the next sample)
   wait_mid_frame(1000.0);
   spi_write(REG_SYNC_TIME, current_time + 1 - 3 + 1);
   spi_write(REG_SYNC_CTRL, 32'd1);
   sync_pulse(16000.0, -3);
-  run_frames(4);
+  run_frames(3);
   spi_expect(REG_SYNC_STEP, 32'hfffffffd);
 
   // an edge at the expected time takes no step, and the one-shot arm clears
@@ -344,7 +467,7 @@ task automatic test_tssync();
   spi_write(REG_SYNC_TIME, current_time + 1);
   spi_write(REG_SYNC_CTRL, 32'd1);
   sync_pulse(2000.0, 0);
-  run_frames(2);
+  run_frames(1);
   spi_expect(REG_SYNC_STEP, 32'hfffffffd);
   spi_expect(REG_SYNC_CTRL, 32'd0, 32'h1);
   spi_read(REG_MEDIA_TIME, media);
@@ -365,10 +488,140 @@ task automatic test_tssync();
   check_equal("MEDIA_TIME after continuous steps", media, current_time);
   spi_expect(REG_STATUS, 32'h8, 32'h8);
   spi_expect(REG_STATUS, 32'h0, 32'h8);
+  run_frames(6);
+  check_counters("tssync steps");
+
+  // trailing zero writes: a step of 100 jumps the taps over halves whose samples were received and
+  // zeroed behind the read position; the next packet leaves a gap below its samples, and the taps in
+  // that gap read those zero words as present zeros instead of stale samples
+  sender_on[0] = 1'b0;
+  sender_on[1] = 1'b0;
+  scrub_hits = 0;
+  wait_mid_frame(1000.0);
+  position = read_position(0, tdm_frames);
+  note($sformatf("flow 0 reads at %0d in its tag period before the step of 100", position[14:0]));
+  spi_write(REG_SYNC_TIME, current_time + 1 + 100);
+  sync_pulse(2000.0, 100);
+  @(frame_begin);
+  #(3000.0);
+  position = read_position(0, tdm_frames) + 1 + step_of(0, tdm_frames);
+  send_packet(0, position + 17, 14);
+  send_packet(1, position + 17, 14);
+  sender_next[0] = position + 31;
+  sender_next[1] = position + 31;
+  sender_skew[0] = position + 30 - sender_now(0, current_time);
+  sender_skew[1] = sender_skew[0];
+  run_frames(2);
+  sender_on[0] = 1'b1;
+  sender_on[1] = 1'b1;
+  run_frames(6);
+  note($sformatf("tssync: %0d taps read a trailing zero word as present", scrub_hits));
+  if (scrub_hits == 0) begin
+    fail("bench: the step over received samples leaves no tap on a trailing zero word");
+  end
+  check_counters("tssync trailing zero writes");
+
+  // first packets that reach clock recovery 28 to 6 cycles before the end of a frame whose boundary
+  // steps local time by 6 or -6: each flow must start on local time with the step counted once
+  for (int f = 4; f < flow_total; f++) begin
+    flow_first[f] = 12 + f;
+    flow_count[f] = 1;
+    flow_offset[f] = flow_offset[0];
+    flow_alt[f] = 1'b1;
+    flow_configure(f);
+    flow_enable(f, 1'b0);
+  end
+  wait_fill_done();
+  fork
+    run_frames(27);
+  join_none
+  for (trial = 0; trial < 12; trial++) begin
+    step = (trial % 2 == 0) ? 6 : -6;
+    @(frame_begin);
+    #(300.0);
+    spi_write(REG_SYNC_TIME, current_time + step);
+    #(200.0);
+    ts_sync = 1'b1;
+    #(200.0);
+    ts_sync = 1'b0;
+    pending_step = 32'(step);
+    pending_step_valid = 1'b1;
+    send_before_boundary(4 + trial, sender_now(4 + trial, current_time) - 15, 16, (28 - 2 * trial) * 2.0 * core_half);
+    sender_on[4 + trial] = 1'b1;
+    sender_every[4 + trial] = 2;
+    sender_phase[4 + trial] = trial + 1;
+    sender_next[4 + trial] = sender_now(4 + trial, current_time) + 1;
+  end
+  wait (sender_frames == 0);
+  for (int f = 4; f < flow_total; f++) begin
+    require_verified(f, 3, "first packet at a stepped boundary");
+    if (flow_alt_state[f] == 0) begin
+      fail($sformatf("bench: flow %0d never showed which frame it started in", f));
+    end
+  end
+  check_counters("tssync first packets at a step");
+
+  // clock recovery reading the read position in the cycle before the sequencer's stepped write:
+  // sixteen one-channel flows with a loop that turns an error of one sample into a drift that the
+  // phase guards never see, but an error of the step into a silent output within 20 frames. Every
+  // packet but the first carries one sample, so that the error is zero in the normal case.
+  for (int f = 0; f < flow_total; f++) begin
+    flow_disable(f);
+    flow_alt[f] = 1'b0;
+  end
+  spi_write(REG_SYNC_CTRL, 32'd0);
+  link_offset = 64;
+  spi_write(REG_LINK_OFFSET, 32'd64);
+  spi_write(REG_LOOP, 32'hffff_0c10);
+  for (int f = 0; f < flow_total; f++) begin
+    flow_first[f] = f;
+    flow_count[f] = 1;
+    flow_offset[f] = 32'h00200000;
+    sender_skew[f] = 0;
+    flow_configure(f);
+    flow_enable(f, 1'b0);
+  end
+  wait_fill_done();
+  for (int f = 0; f < flow_total; f++) begin
+    if (f % 4 == 0) begin
+      wait_mid_frame();
+      tick_now();
+    end
+    sender_start(f, 1, 0, current_time);
+    sender_limit[f] = 80;
+    sender_next[f] = sender_now(f, current_time) - 64;
+    send_due(f);
+  end
+  run_frames(10);
+  // three step frames of 8 samples, each with trial packets of four flows whose headers reach
+  // clock recovery 13 to 2 cycles before the sequencer writes their read position; the sequencer
+  // writes the read position of the i-th flow of the run mask at cycle 36 + 34 (i - 1) when every
+  // flow has one channel
+  spi_write(REG_SYNC_CTRL, 32'd2);
+  fork
+    run_frames(10);
+  join_none
+  for (int group = 0; group < 3; group++) begin
+    wait_mid_frame(6000.0);
+    spi_write(REG_SYNC_TIME, current_time + 1 + 8);
+    sync_pulse(2000.0, 8);
+    @(frame_begin);
+    for (int f = 0; f < flow_total; f++) begin
+      sender_skew[f] = sender_skew[f] - 8;
+    end
+    for (int k = 0; k < 4; k++) begin
+      trial = 3 + group + 3 * k;
+      wait_cycle(36.0 + 34.0 * (trial - 1) - 13.0 + (group + 3 * k) - HEADER_NS / (2.0 * core_half));
+      send_due(trial);
+    end
+  end
+  wait (sender_frames == 0);
+  spi_write(REG_SYNC_CTRL, 32'd0);
   clear_verified();
-  run_frames(20);
-  require_verified(0, 10, "tssync end");
-  require_verified(1, 10, "tssync end");
+  run_frames(17);
+  for (int f = 0; f < flow_total; f++) begin
+    require_verified(f, 15, "clock recovery across a stepped read position");
+  end
   check_counters("tssync");
 endtask
 

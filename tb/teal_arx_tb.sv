@@ -77,6 +77,7 @@ module teal_arx_tb;
     fork
       watchdog();
     join_none
+    power_up();
     case (name)
       "workload": test_workload();
       "reorder": test_reorder();
