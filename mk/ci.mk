@@ -1,0 +1,8 @@
+# continuous integration: the README's test command is `make ci`
+
+.PHONY: ci ci-signoff
+
+ci-signoff:
+	signoff run signoff/teal_arx.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff_ci
+
+ci: ci-signoff place early checks check-fails
