@@ -195,7 +195,7 @@ HEADER_FLOWS = [
     FlowConfig(0xEF000104, 5012, 101, 0, 12, 0, 1),
     FlowConfig(0xEF000105, 5014, 102, 0, 62, 4, 1),
     FlowConfig(0xEF000106, 5016, 103, 0, 16, 2, 0),
-]
+] + [FlowConfig(0xEF100000 + 0x01010101 * k, 5100 + 2 * k, 104 + k, 0, 20 + k, 1, 1) for k in range(9)]
 
 
 def header_cases(rng):
@@ -250,6 +250,16 @@ def header_cases(rng):
         ("cut in the rtp header", to(0, truncate=50)),
         ("cut in the csrc list", to(0, csrc=2, truncate=58)),
         ("cut in the extension", to(1, extension_words=[1, 2, 3], truncate=66)),
+        ("ip options of 16 bytes", to(0, ip_options=bytes([0x01] * 16))),
+        ("ip options of 40 bytes", to(1, ip_options=bytes([0x01] * 40))),
+    ] + [
+        (f"flow {f} and its own address", to(f)) for f in range(7, 16)
+    ] + [
+        (f"flow {f} with address byte {f % 4} changed",
+         build_frame(HEADER_FLOWS[f].dest_ip ^ (0x80 << (8 * (3 - f % 4))), HEADER_FLOWS[f].port,
+                     HEADER_FLOWS[f].payload_type, 0, samples(1)))
+        for f in range(7, 16)
+    ] + [
         ("plain again", to(0)),
     ]
     lines = [f"{len(cases):08x}"]

@@ -16,6 +16,9 @@ event frame_begin;
 event frame_done;
 int framing_errors;
 
+int bclk_edges;
+always @(posedge tdm_bclk) bclk_edges++;
+
 bit slot_enable [64];
 bit [5:0] slot_channel [64];
 
@@ -138,7 +141,7 @@ function automatic void check_frame(int frame);
           flow_alt_state[f] = 2;
           flow_delta[f] = flow_delta[f] - 1;
           flow_run_from[f] = flow_run_from[f] + 1;
-          note($sformatf("flow %0d started one frame after its first packet's frame", f));
+          note($sformatf("flow %0d started two frames after its first packet's frame", f));
         end else if (flow_alt_state[f] == 0 && tdm_values[s] == expected) begin
           flow_alt_state[f] = 1;
           note($sformatf("flow %0d started in the frame after its first packet's frame", f));

@@ -26,7 +26,7 @@ task automatic test_headers();
   $readmemh("tests/cases/header_frames.hex", frames);
   chip_start(17);
   load_phase_guards();
-  for (int k = 0; k < 7; k++) begin
+  for (int k = 0; k < flow_total; k++) begin
     flow_ip[k] = flows[4 * k];
     flow_port[k] = flows[4 * k + 1][15:0];
     flow_pt[k] = flows[4 * k + 1][22:16];
@@ -35,7 +35,7 @@ task automatic test_headers();
     flow_offset[k] = 0;
     flow_configure(k);
   end
-  for (int k = 0; k < 7; k++) begin
+  for (int k = 0; k < flow_total; k++) begin
     if (flows[4 * k + 3][0]) begin
       flow_enable(k, 1'b0);
     end
@@ -143,6 +143,63 @@ task automatic test_spi();
   spi_expect(16'h0030, 32'd0);
   spi_expect(16'h0180, 32'd0);
   spi_expect(16'h0800, 32'd0);
+
+  // local time counts frames from rst_n
+  spi_read(REG_MEDIA_TIME, data);
+  if (data > 64) begin
+    fail($sformatf("MEDIA_TIME %0d soon after rst_n", data));
+  end
+
+  // every flow entry written with its own values and read back, and each enable set and cleared
+  for (int f = 0; f < flow_total; f++) begin
+    spi_buffer[0] = mix32(32'(f) + 32'd1000);
+    spi_buffer[1] = mix32(32'(f) + 32'd2000) & 32'h007fffff;
+    spi_buffer[2] = mix32(32'(f) + 32'd3000);
+    spi_buffer[3] = channels_word(f);
+    spi_write_burst(REG_FLOW + 16'(8 * f), 4);
+  end
+  for (int f = 0; f < flow_total; f++) begin
+    spi_read_burst(REG_FLOW + 16'(8 * f), 4);
+    check_equal($sformatf("flow %0d DEST_IP", f), spi_buffer[0], mix32(32'(f) + 32'd1000));
+    check_equal($sformatf("flow %0d PORT_PT", f), spi_buffer[1] & 32'h007fffff, mix32(32'(f) + 32'd2000) & 32'h007fffff);
+    check_equal($sformatf("flow %0d RTP_OFFSET", f), spi_buffer[2], mix32(32'(f) + 32'd3000));
+    check_equal($sformatf("flow %0d CHANNELS", f), spi_buffer[3] & 32'h7f3f, channels_word(f));
+  end
+  for (int f = 0; f < flow_total; f++) begin
+    spi_write(REG_FLOW + 16'(8 * f + 4), 32'd1);
+    spi_expect(REG_FLOW + 16'(8 * f + 4), 32'd1, 32'h1);
+    spi_write(REG_FLOW + 16'(8 * f + 4), 32'd0);
+    spi_expect(REG_FLOW + 16'(8 * f + 4), 32'd0, 32'h1);
+  end
+
+  // coefficient words whose addresses differ in one bit each hold their own data
+  for (int b = 0; b <= 9; b++) begin
+    spi_buffer[0] = mix32(32'(b) + 32'd5000);
+    spi_buffer[1] = mix32(32'(b) + 32'd6000);
+    spi_write_burst(REG_COEF + 16'(2 * (b == 9 ? 20 : (20 ^ (1 << b)))), 2);
+  end
+  for (int b = 0; b <= 9; b++) begin
+    spi_read_burst(REG_COEF + 16'(2 * (b == 9 ? 20 : (20 ^ (1 << b)))), 2);
+    check_equal($sformatf("COEF word %0d low", b == 9 ? 20 : (20 ^ (1 << b))), spi_buffer[0], mix32(32'(b) + 32'd5000));
+    check_equal($sformatf("COEF word %0d high", b == 9 ? 20 : (20 ^ (1 << b))), spi_buffer[1], mix32(32'(b) + 32'd6000));
+  end
+
+  // a packet-side reset with the port idle raises pkt_pause
+  begin
+    bit paused;
+    paused = 1'b0;
+    fork
+      spi_write(REG_RESET, 32'd1);
+    join_none
+    repeat (1000) begin
+      @(posedge core_clk);
+      paused = paused | (pkt_pause === 1'b1);
+    end
+    wait (spi_request == 1'b0);
+    if (!paused) begin
+      fail("pkt_pause never rose during a packet-side reset with the port idle");
+    end
+  end
 
   spi_write(REG_LINK_OFFSET, 32'd5);
   spi_expect(REG_LINK_OFFSET, 32'd5, 32'h7f);
@@ -286,6 +343,13 @@ task automatic test_spi();
   spi_expect(REG_COEF + 16'd40, 32'h11112222);
   spi_expect(REG_SLOT + 16'd3, 32'h100 | 32'((3 * 37) % 64), 32'h13f);
 endtask
+
+// first channel and a channel count of 0 to 64
+function automatic bit [31:0] channels_word(int f);
+  bit [31:0] x;
+  x = mix32(32'(f) + 32'd4000);
+  return {17'd0, 7'(x[15:8] % 65), 2'd0, x[5:0]};
+endfunction
 
 function automatic bit [31:0] coefficients_half(int index);
   bit [31:0] coefficients [0:1023];
@@ -573,7 +637,12 @@ task automatic test_resets();
   check_enable = 1'b0;
   tdm_strict = 1'b0;
   test_mode = 1'b1;
-  core_cycles(40);
+  core_cycles(8);
+  bclk_edges = 0;
+  core_cycles(32);
+  if (bclk_edges < 30) begin
+    fail($sformatf("tdm_bclk rose %0d times in 32 core cycles of scan mode", bclk_edges));
+  end
   rst_n = 1'b0;
   core_cycles(10);
   test_mode = 1'b0;

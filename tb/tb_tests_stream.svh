@@ -251,6 +251,35 @@ task automatic test_restart();
     fail("channels dropped from a flow still play");
   end
 
+  // a first packet whose last sample lies exactly on the early edge of the configured start keeps
+  // that start
+  flow_first[2] = 16;
+  flow_count[2] = 2;
+  flow_offset[2] = 32'h00005555;
+  flow_configure(2);
+  flow_enable(2);
+  wait_mid_frame();
+  send_packet(2, current_time + flow_offset[2] - 17 - 13, 124);
+  if (flow_delta[2] != flow_offset[2] - 17) begin
+    fail("bench: flow 2 did not start from its configured offset");
+  end
+  clear_verified();
+  run_frames(4);
+  require_verified(2, 2, "first packet on the early edge");
+  flow_disable(2);
+
+  // a flow whose channels lie above a running flow's is disabled: its channels go silent
+  wait_mid_frame();
+  flow_disable(1);
+  wait_frames(2);
+  clear_verified();
+  run_frames(5);
+  for (int c = 8; c < 12; c++) begin
+    if (nonzero_frames[c] != 0) begin
+      fail($sformatf("channel %0d of a disabled flow above a running one still plays", c));
+    end
+  end
+
   // RESTART of 0 acts as 1: one packet out of the window restarts the flow, and a packet in the
   // same frame after the fill is not taken as a first packet while the flow is in the run mask
   restart_count = 0;

@@ -46,8 +46,9 @@ Closed:
 
 Open (see signoff/pending and tb/pending for the listed misses):
 
-- Mutants: 17 of 30 caught over all modules (85% needed) in the run on commit 441d233; the
-  survivors are listed in signoff/pending and need better bench cases.
+- Mutants: 22 of 30 caught over all modules (85% needed) and 16 of 20 in control logic (14
+  needed), in a mutant run on this bench; the survivors are listed in signoff/pending and need
+  better bench cases.
 - Clock trees, routing, GDS, IR drop, current density and the whole `signoff run`: not run yet.
 - Global-route overflow of 15,376 on the trial floorplan (run congestion_channel). The middle bank
   rows leave too little north-south capacity for the read buses and the lanes' wiring.
@@ -56,7 +57,8 @@ Open (see signoff/pending and tb/pending for the listed misses):
 - RTL freeze and the core outline at 52% utilization: not declared yet.
 - Scan: four chains of 2,437 flops are stitched at placement; the chain shift simulation and the
   four-state reset simulation are not written yet.
-- Coverage passes (90% of lines and branches) but is not yet part of CI.
+- Coverage passes (98.6% of lines, 97.4% of branches, in a run outside CI) but is not yet part
+  of CI.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone, because whole-sample timestamps move the
   error too slowly for the bench's time budget.
