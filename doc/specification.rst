@@ -692,10 +692,23 @@ clock's), and goes on into the core clock's tree. A falling-edge flop hands over
 rising-edge one half a cycle later, so it needs no latch, but after a rising-edge flop of another
 tree a lockup latch (sg13g2_dllrq_1, open while that tree's clock is low, its reset tied off)
 holds the bit for half a cycle. Every chain ends on a flop that has a reset, so that
-``scan_out`` is known after reset, and the chains are balanced to within one flop.
+``scan_out`` is known after reset, and the chains are balanced to within one flop. The core
+tree's flops are stitched south of the middle of the core first and north of it after, in
+columns walked up and down, so that the chains cross the middle bank rows three times in all
+rather than once in every column.
+
+Synthesis leaves one tie cell of each kind for the whole design (3,711 and 1,507 loads at the
+freeze, most of them the reset pins of flops without a reset). Placement gives each load a tie
+cell of its own beside it, so that no constant net spans the core.
 
 The trees are built behind the test muxes, with clusters of at most eight sinks, because the
-kit's Liberty limits every cell to a fanout of 8. The kit has no falling-edge flop, so each
+kit's Liberty limits every cell to a fanout of 8. The core clock's loads are split at the middle
+of the core between two root buffers (sg13g2_buf_16), one beside the clock pad for the south and
+one at the west edge just north of the middle rows for the north, so that each tree is built on
+one side of the middle bank rows; a single tree had 180 of its nets crossing them. The pad's
+trunk reaches the north root buffer through the west zone. The tree builder balances the two
+halves' levels, and their mean insertion delays came out within 0.1 ns of each other (run
+route_crossing). The kit has no falling-edge flop, so each
 group of falling-edge flops is clocked through an inverter, whose output gets a tree of its own
 before the main trees are built. The SRAM clock pins are kept off the trees while they are
 built and are then joined to the tree net whose arrival at slow_1p08V_125C lies nearest 0.7 ns
@@ -817,26 +830,33 @@ hold buffers, antenna diodes and fillers come on top of the 52%.
            south: clk rst SPI | supplies, test
 
 The banks stand in four rows of two, flush with the east core edge. Two macros side by side
-take 1,568.96 um, or about 1.61 mm with halos, and the four rows take 765.36 um of height. The
-outer rows touch the north and south core edges and the middle rows stand back to back, so every
-pin edge faces one of two bands. Even banks face the north band and odd banks the south band,
-so lanes 0 and 1 of a group never read the same band. Each bank's read and write registers sit
-in its band beside its pins, and a 64-bit read bus runs along each band to its west end.
+take 1,568.96 um, and with the 120 um gap between them a row takes 1,688.96 um; the four rows
+take 765.36 um of height. The outer rows touch the north and south core edges and the middle
+rows stand back to back, so every pin edge faces one of two bands. Even banks face the north
+band and odd banks the south band, so lanes 0 and 1 of a group never read the same band. Each
+bank's read and write registers sit in its band beside its pins, and a 64-bit read bus runs
+along each band to its west end.
 
-The west zone, 569 um wide, holds the packet port at mid-height behind its pads, the FIFO,
+The west zone, 489 um wide, holds the packet port at mid-height behind its pads, the FIFO,
 parser, flow table, writer and clock recovery. The registers and SPI interface sit near the
-south-west pads, and the media clock near ``ts_sync``. The coefficient macro stands rotated at
-the west end of the middle rows with its pins toward the lanes, and the lanes and sequencer sit
-between it and the band ends. The flow-state macro sits at the west end of a band near the
-sequencer, and the frame buffer and playout at the east end of the south band beside the TDM
-pads. Halos are 40 um at pin edges. Macro positions, halos and channel blockages are set by
-query in the floorplan script. The channel between the coefficient macro and the middle rows
-and the gap between the two banks of a row take no cells, so that their tracks stay free for
-the nets that cross the middle rows. Those rows block Metal1 to Metal4 over 1,569 um, so only
-the west zone, the channel and the gaps carry nets from one band to the other on the vertical
-layers. Each band's four-to-one read selection is a module of its own (``band_select``), built
-from the banks of its band alone, so its 256 input wires stay in the band and only its 64-bit
-output crosses to the lane.
+south-west pads, and the media clock near ``ts_sync``. The coefficient macro stands rotated in
+the south-west of the west zone, 30 um from the core's west edge and 100 um above its south
+edge (channels for the pad pins behind it), below the middle rows, with its pins east toward the
+lanes at the west end of the south band. The flow-state macro sits at the west end of the north
+band near the sequencer, and the frame buffer and playout at the east end of the south band
+beside the TDM pads. Halos are 40 um at pin edges. Macro positions, halos and channel blockages
+are set by query in the floorplan script.
+
+The middle rows block Metal1 to Metal4 over 1,689 um, so every net from one band to the other
+crosses them on the vertical layers either in the west zone, whose whole width is left free of
+macros at their height, or in the gap between the two banks of each row, which takes no cells so
+that its tracks stay free. The first plan (a 40 um gap, the coefficient macro at the west end of
+the middle rows with a 160 um channel beside it) left 7,742 global-route overflow on the routed
+clock-tree database, with about 500 nets going round the rows over the pads; the gap of 120 um,
+the coefficient macro in the south-west and the measures under Clocking and scan (run
+route_crossing) bring it to 75. Each band's four-to-one read selection is a module of its own
+(``band_select``), built from the banks of its band alone, so its 256 input wires stay in the
+band and only its 64-bit output crosses to the lane.
 
 Pads are sg13g2_IOPadIn for inputs, sg13g2_IOPadOut16mA for outputs, sg13g2_IOPadVdd and
 sg13g2_IOPadVss for the core supply and sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss for the ring,

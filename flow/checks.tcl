@@ -121,3 +121,13 @@ proc has_reset {inst} {
   set driver [[$pin getNet] getFirstOutput]
   return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
+
+# Global-route adjustments: Metal2 gives up most of its tracks to pin access, the layers above
+# less. (Adjustments by region, for the strips that take no cells, were tried: this OpenROAD
+# then counted Metal2 and Metal4 at three times their tracks, and the overflow tripled.)
+proc routing_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}

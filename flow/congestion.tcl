@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/checks.tcl
 set_thread_count $thread_count
 set out_dir $build_dir/congestion
 file mkdir $out_dir
@@ -8,12 +9,8 @@ foreach lib $corner_libs($slow_corner) {
 }
 read_db $build_dir/place/$design_name.odb
 
-# Metal2 gives up most of its tracks to pin access, the layers above less
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_adjustments
 
 # the clock nets have no tree yet, so they stay out
 tee -variable messages "global_route -allow_congestion -congestion_iterations 30 -skip_large_fanout_nets 500 -congestion_report_file $out_dir/congestion.rpt -verbose"

@@ -28,6 +28,54 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The core clock's loads are split at the middle of the core between a north and a south root
+# buffer, so that each tree is built over one side of the middle bank rows and no branch of it
+# crosses them. The pad's net reaches the north root buffer through the passage west of the rows.
+set core_clock_net [[pad_net core_clk p2c] getNet]
+set core_box [$block getCoreArea]
+set middle [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set middle_rows_north $middle
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] <= $middle && [$box yMax] > $middle_rows_north} {
+    set middle_rows_north [$box yMax]
+  }
+}
+set north_loads {}
+set south_loads {}
+foreach iterm [$core_clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  if {([$box yMin] + [$box yMax]) / 2 >= $middle} {
+    lappend north_loads $iterm
+  } else {
+    lappend south_loads $iterm
+  }
+}
+proc clock_root {net loads name x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_root_buffer] $name]
+  set output [odb::dbNet_create $::block ${name}_clk]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+}
+set dbu [$block getDbUnitsPerMicron]
+set pad_box [[[pad_net core_clk p2c] getInst] getBBox]
+clock_root $core_clock_net $south_loads core_clock_root_south \
+  [$pad_box xMin] [expr {[$core_box yMin] + 20 * $dbu}]
+clock_root $core_clock_net $north_loads core_clock_root_north \
+  [expr {[$core_box xMin] + 20 * $dbu}] [expr {$middle_rows_north + 20 * $dbu}]
+puts "cts: core clock split at y [expr {$middle / $dbu}] um, [llength $north_loads] loads north, [llength $south_loads] south"
+detailed_placement
+
 # The kit has no falling-edge flop, so synthesis put an inverter on the clock of each group of
 # them. The tree builder can stop at such an inverter (the bit clock's, behind its generated
 # clock), so every inverted net is named to a second call, which skips those already built.
@@ -64,8 +112,38 @@ clock_tree_synthesis -clk_nets $inverted_clocks -dont_use_dummy_load {*}$tree_op
 repair_clock_nets
 write_db $out_dir/tree.odb
 
+# the two halves' insertion delay, mean over the registers of each
+proc half_latency {root} {
+  set total 0.0
+  set count 0
+  set pending [list [[$::block findInst $root] findITerm X]]
+  while {[llength $pending]} {
+    set pending [lassign $pending driver]
+    foreach load [[$driver getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+        set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+        incr count
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return [list [expr {$count ? $total / $count : 0.0}] $count]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach root {core_clock_root_north core_clock_root_south} {
+  lassign [half_latency $root] latency registers
+  puts [format "cts: %s %d registers, mean insertion %.3f" $root $registers $latency]
+}
 
 # SRAM clock lead
 # Each SRAM clock pin joins the tree at the net whose arrival lies nearest the lead before the

@@ -65,12 +65,8 @@ detailed_placement
 check_placement -verbose
 
 # global route
-# Metal2 gives up most of its tracks to pin access, the layers above less
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_adjustments
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $out_dir/congestion.rpt -verbose
 write_db $out_dir/$design_name.odb
 

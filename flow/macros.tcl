@@ -117,18 +117,18 @@ foreach row $bank_rows y $row_south {
 set north_band [list [expr {$middle + $bank_height}] [expr {$core_north - $bank_height}]]
 set south_band [list [expr {$core_south + $bank_height}] [expr {$middle - $bank_height}]]
 
-# coefficient macro: rotated at the west end of the middle rows, pins east toward the lanes
+# coefficient macro: rotated in the south-west of the west zone, below the middle rows, pins east
+# toward the lanes at the west end of the south band. It leaves the west zone's whole width at
+# mid-height to the nets between the bands, and channels to the west and south pads' pins.
 set inst [lindex $coefficient 0]
-set width [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 set height [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-set coefficient_east [expr {$west_x - $coefficient_channel}]
-place_at $inst [expr {$coefficient_east - $width}] [expr {$middle - $height / 2.0}] R90
+set coefficient_y [expr {$core_south + [lindex $coefficient_corner_gap 1]}]
+if {$coefficient_y + $height > [lindex $row_south 2]} {
+  error "the coefficient macro reaches above the middle rows' south edge"
+}
+place_at $inst [expr {$core_west + [lindex $coefficient_corner_gap 0]}] $coefficient_y R90
 expect_side $inst east
 pin_halo $inst
-
-# the middle rows and the coefficient macro block Metal1 to Metal4 across the core, so north-south nets pass
-# here, west of the coefficient macro or in the bank gap. this part of the lanes' channel takes no cells.
-blockage $coefficient_east [lindex $row_south 2] $west_x [expr {[lindex $row_south 1] + $bank_height}]
 
 # flow-state macro: west end of the north band, halfway across it, pins south toward the sequencer
 set inst [lindex $flow_state 0]

@@ -23,6 +23,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 write_db $out_dir/global.odb
 
+# Synthesis leaves one tie cell of each kind for the whole design (3,711 and 1,507 loads at the
+# freeze), whose nets would span the core and cross the middle bank rows. Each load gets a tie
+# cell of its own beside it.
+repair_tie_fanout -separation $tie_separation [join $tie_high /]
+repair_tie_fanout -separation $tie_separation [join $tie_low /]
+
 source flow/scan.tcl
 
 # the mission mode holds scan_en and test_mode constant, which would hide their nets from repair

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
-set_thread_count $thread_count
+set_thread_count $route_thread_count
 set out_dir $build_dir/route
 file mkdir $out_dir
 
@@ -30,12 +30,16 @@ detailed_route \
 
 # antennas left on the routed wires get diodes and a second pass of the router
 check_antennas -report_file $out_dir/antenna_first.rpt
-repair_antennas $antenna_cell -iterations 3 -ratio_margin 30
-global_connect
-detailed_route \
-  -output_drc $out_dir/drc.rpt \
-  -droute_end_iter $detail_route_iterations \
-  -verbose 1
+# a second pass of the router only where diodes went in
+if {[repair_antennas $antenna_cell -iterations 3 -ratio_margin 30]} {
+  global_connect
+  detailed_route \
+    -output_drc $out_dir/drc.rpt \
+    -droute_end_iter $detail_route_iterations \
+    -verbose 1
+} else {
+  puts "route: no antenna diodes added"
+}
 write_db $out_dir/$design_name.odb
 
 check_antennas -report_file $out_dir/antenna.rpt

@@ -51,7 +51,21 @@ dict for {tree entries} $other_trees {
   lappend lockups [expr {[llength $risen] > 0}]
 }
 set total [expr {[llength $rising] + [tcl::mathop::+ 0 {*}[lmap lead $leads {llength $lead}]]}]
-set rising [serpentine $rising [expr {4 * $scan_chains}]]
+# The core tree's flops are walked south of the middle bank rows first and north of them after,
+# so that the chains cross the rows once between the halves and not once in every column.
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set south_half {}
+set north_half {}
+foreach entry $rising {
+  if {[lindex $entry 2] < $middle} {
+    lappend south_half $entry
+  } else {
+    lappend north_half $entry
+  }
+}
+set rising [concat \
+  [serpentine $south_half [expr {2 * $scan_chains}]] \
+  [serpentine $north_half [expr {2 * $scan_chains}]]]
 set chains {}
 set chain_lockups {}
 set rising_taken 0

@@ -1,5 +1,7 @@
 set design_name teal_arx
-set thread_count 8
+# threads, pinned so that runs repeat exactly; detailed routing and the ECO round take more
+set thread_count 4
+set route_thread_count 8
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -67,6 +69,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+# distance in um between a tie cell and its load
+set tie_separation 2.0
 
 # floorplan
 # core 2178 um square, where the cells and macros at the RTL freeze fill 52% of it, and 350 um a
@@ -115,9 +119,9 @@ set bank_rows {
   {MX north 5 7}
 }
 set macro_halo 40.0
-set bank_gap 40.0
-# the coefficient macro's pin edge stands this far west of the bank rows, for the lanes
-set coefficient_channel 160.0
+set bank_gap 120.0
+# the coefficient macro's distance from the core's west and south edges, for the pad pins behind it
+set coefficient_corner_gap {30.0 100.0}
 
 # power grid
 set core_ring_width 10.0

@@ -1,6 +1,7 @@
 FLOW_BUILD := $(BUILD)/teal_arx
 LANES ?=
-THREADS := 8
+THREADS := 4
+ROUTE_THREADS := 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -14,6 +15,7 @@ CTS_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/cts.tcl flow/s
 	$(FLOW_BUILD)/place/teal_arx.odb
 GLOBAL_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_BUILD)/cts/teal_arx.odb
 ROUTE_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/global/teal_arx.odb
+ECO_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_BUILD)/route/teal_arx.odb
 
 # A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is
 # rewritten only when those differ, so its date moves only with a change of content.
@@ -33,7 +35,7 @@ define run_stage
 	@echo "flow: $(1) done in $$(cat $(FLOW_BUILD)/$(1)/seconds.txt) s"
 endef
 
-.PHONY: synth floorplan place cts global route timing congestion early checks check-fails flow-ci lanes picture FORCE
+.PHONY: synth floorplan place cts global route eco timing congestion early checks check-fails flow-ci lanes picture FORCE
 
 synth: $(FLOW_BUILD)/synth/teal_arx.v
 floorplan: $(FLOW_BUILD)/floorplan/teal_arx.odb
@@ -62,6 +64,7 @@ $(FLOW_BUILD)/place/teal_arx.odb: $(FLOW_BUILD)/place/inputs.sha
 cts: $(FLOW_BUILD)/cts/teal_arx.odb
 global: $(FLOW_BUILD)/global/teal_arx.odb
 route: $(FLOW_BUILD)/route/teal_arx.odb
+eco: $(FLOW_BUILD)/eco/teal_arx.odb
 
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -79,7 +82,14 @@ $(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/global/teal_arx.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(FLOW_BUILD)/route/teal_arx.odb: $(FLOW_BUILD)/route/inputs.sha
-	$(call run_stage,route,STAGE_SCRIPT=flow/route.tcl openroad -no_init -no_splash -threads $(THREADS) -exit flow/run.tcl)
+	$(call run_stage,route,STAGE_SCRIPT=flow/route.tcl openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/run.tcl)
+
+# the scripted ECO round on the routed database: repair from the routed wires' parasitics
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/teal_arx.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/eco/teal_arx.odb: $(FLOW_BUILD)/eco/inputs.sha
+	$(call run_stage,eco,STAGE_SCRIPT=flow/eco.tcl openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/run.tcl)
 
 $(FLOW_BUILD)/timing/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
 	$(call stamp,$(TIMING_INPUTS))

@@ -1,5 +1,6 @@
 # own sign-off checks
 FINAL_ODB ?= $(BUILD)/teal_arx/final/teal_arx.odb
+FINAL_DEF ?= $(BUILD)/teal_arx/final/teal_arx.def
 WORKLOAD_POWER ?= $(BUILD)/signoff/teal_arx/power/instances.tsv
 OWN_CHECKS := $(BUILD)/own_checks
 OWN_THREADS := 3
@@ -13,7 +14,7 @@ CURRENT_FRACTION ?= 0.6
 DEFAULT_ACTIVITY := 0.2
 POWER_VOLTS := 1.20
 
-.PHONY: own-checks own-check-fails scan-shift four-state current-density
+.PHONY: own-checks own-check-fails scan-shift four-state current-density signal-layers
 
 # netlist of a database and the kit's cell models, with 1 ns on every flop and latch output,
 # because with zero-delay models Icarus lets a flop behind more clock buffers see its
@@ -77,9 +78,16 @@ four-state:
 current-density:
 	$(call current_density,$(FINAL_ODB),$(OWN_CHECKS)/current_density)
 
-# all three run, and any failure fails the target
+# signal wiring on Metal1 to Metal5 only; the ports on the bond pads are listed apart
+signal-layers:
+	@test -f $(FINAL_DEF) || { echo "no DEF $(FINAL_DEF)"; exit 1; }
+	@mkdir -p $(OWN_CHECKS)/signal_layers
+	python3 scripts/check_signal_layers.py --def $(FINAL_DEF) --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --top-layer Metal5 --report $(OWN_CHECKS)/signal_layers/signal_layers.rpt
+
+# all four run, and any failure fails the target
 own-checks:
-	@status=0; for check in scan-shift four-state current-density; do \
+	@status=0; for check in scan-shift four-state current-density signal-layers; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own checks: $$check failed"; status=1; }; \
 	done; exit $$status
 
@@ -106,4 +114,8 @@ own-check-fails:
 	@awk -F'\t' '$$1 != "clock" && ($$3 == "wire" || $$3 == "via") { judged++; if ($$7 > 1) over++ } \
 	  END { printf "at a limit of 0.2%%: %d of %d rail layers over\n", over, judged; exit !(judged > 0 && over == judged) }' \
 	  $(OWN_CASES)/fraction/current_density/current_density.tsv
+	python3 tests/cases/high_signal_wire.py $(FINAL_DEF) $(OWN_CASES)/high_signal_wire.def
+	@if $(MAKE) --no-print-directory signal-layers FINAL_DEF=$(OWN_CASES)/high_signal_wire.def OWN_CHECKS=$(OWN_CASES)/high_signal_wire \
+	  > $(OWN_CASES)/high_signal_wire.log 2>&1; then echo "signal-layers passed a TopMetal1 wire"; exit 1; fi
+	@grep -E "^FAIL [0-9]+ signal nets have wires or vias above Metal5" $(OWN_CASES)/high_signal_wire.log
 	@echo "own checks: each rejected its broken input"

@@ -22,3 +22,10 @@ runF,global route,1,55522,-0.792,-4.414,1.141,4908,not run,not recorded
 runG,global route,1,55522,-0.430,-0.996,1.349,3073,not run,not recorded
 cts_first,clock tree,1,55522,0.03,0.0,-2.920,not run,not run,2652212
 route_global,global route,1,not recorded,-8.345,not recorded,not run,7742,not run,not recorded
+exp1,global route,1,55522,0.04,0.0,-2.75,6832,not run,not recorded
+exp2,global route,1,55522,0.07,not recorded,not recorded,19490,not run,not recorded
+exp3,global route,1,55522,0.03,not recorded,not recorded,21965,not run,not recorded
+exp4,global route,1,55522,0.03,not recorded,not recorded,6691,not run,not recorded
+exp5,global route,1,55522,0.06,not recorded,not recorded,3873,not run,not recorded
+exp6,global route,1,55522,-0.05,not recorded,-3.17,75,not run,2665324
+exp7,global route,1,55522,0.08,0.0,-3.29,75,not run,2665468

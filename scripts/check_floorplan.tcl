@@ -136,8 +136,8 @@ verdict bank_rows [expr {$r1_high == [$core yMax] && $r4_low == [$core yMin] && 
 
 set box [$coefficient getBBox]
 verdict coefficient [expr {[$coefficient getOrient] in {R90 R270 MXR90 MYR90} && [pin_side $coefficient] eq "east"
-  && [$box xMax] < [[[dict get $banks 4] getBBox] xMin] && [$box yMin] < $middle && [$box yMax] > $middle}] \
-  "[$coefficient getOrient], pins [pin_side $coefficient], west of the middle rows"
+  && [$box xMax] < [[[dict get $banks 5] getBBox] xMin] && [$box yMax] <= $r3_low}] \
+  "[$coefficient getOrient], pins [pin_side $coefficient], west of the bank rows and below the middle rows"
 set box [$flow_state getBBox]
 verdict flow_state [expr {[$box yMin] >= $r2_high && [$box yMax] <= $r1_low && [$box xMin] <= [[[dict get $banks 0] getBBox] xMin]}] \
   "[$flow_state getOrient], pins [pin_side $flow_state], west end of the north band"
@@ -181,7 +181,7 @@ foreach inst [concat [dict values $banks] [list $coefficient $flow_state $frame_
     "[expr {$covered ? "blocked" : "not blocked"}] $macro_halo um at the [pin_side $inst] edge, $intruders cells inside"
 }
 
-# north-south routing: the gap in each bank row, and the lanes' channel between the coefficient macro and the middle rows
+# north-south routing: the gap in each bank row takes no cells
 foreach row $bank_rows {
   lassign $row orient side west east
   set west_box [[dict get $banks $west] getBBox]
@@ -190,11 +190,17 @@ foreach row $bank_rows {
   verdict channel_$west$east [expr {$covered && $intruders == 0}] \
     "gap of [um [expr {[$east_box xMin] - [$west_box xMax]}]] um [expr {$covered ? "blocked" : "not blocked"}], $intruders cells inside"
 }
-set x1 [[$coefficient getBBox] xMax]
-set x2 [[[dict get $banks 4] getBBox] xMin]
-lassign [zone $x1 $r3_low $x2 $r2_high] covered intruders
-verdict channel_middle [expr {$x2 > $x1 && $covered && $intruders == 0}] \
-  "[um [expr {$x2 - $x1}]] um between the coefficient macro and the middle rows [expr {$covered ? "blocked" : "not blocked"}], $intruders cells inside"
+# the west zone's whole width at mid-height: no macro between the core's west edge and the middle rows
+set crossing_macros 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMax] < [[[dict get $banks 4] getBBox] xMin]
+      && [$box yMin] < $r2_high && [$box yMax] > $r3_low} {
+    incr crossing_macros
+  }
+}
+verdict west_passage [expr {$crossing_macros == 0}] \
+  "$crossing_macros macros west of the middle rows at their height"
 
 # grid: Metal5 only over the SRAMs, the bands keep their tracks
 set stray 0
