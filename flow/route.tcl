@@ -18,19 +18,17 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# fillers before the router, so that it sees them; no decap cells on this kit
-filler_placement $filler_cells
-global_connect
+# no fillers yet, so that antenna repair finds room for its diodes beside the gates
 check_placement -verbose
 
 detailed_route \
   -output_drc $out_dir/drc.rpt \
   -droute_end_iter $detail_route_iterations \
   -verbose 1
+write_db $out_dir/detailed.odb
 
-# antennas left on the routed wires get diodes and a second pass of the router
+# antennas left on the routed wires get diodes and a second pass of the router where they went in
 check_antennas -report_file $out_dir/antenna_first.rpt
-# a second pass of the router only where diodes went in
 if {[repair_antennas $antenna_cell -iterations 3 -ratio_margin 30]} {
   global_connect
   detailed_route \
@@ -40,6 +38,11 @@ if {[repair_antennas $antenna_cell -iterations 3 -ratio_margin 30]} {
 } else {
   puts "route: no antenna diodes added"
 }
+
+# fillers last: they carry only the Metal1 rails, which the router left free (no decap cells on this kit)
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
 write_db $out_dir/$design_name.odb
 
 check_antennas -report_file $out_dir/antenna.rpt

@@ -1,7 +1,7 @@
 set design_name teal_arx
 # threads, pinned so that runs repeat exactly; detailed routing and the ECO round take more
 set thread_count 4
-set route_thread_count 8
+set route_thread_count 12
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

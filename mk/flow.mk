@@ -1,7 +1,7 @@
 FLOW_BUILD := $(BUILD)/teal_arx
 LANES ?=
 THREADS := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
