@@ -34,7 +34,7 @@ def lef_layers_and_vias(path):
                 layer_type = words[1].rstrip(";").strip()
                 if layer_type in ("ROUTING", "CUT"):
                     layers.append((name, layer_type))
-            elif block is None and line.startswith("VIA ") and len(words) in (2, 3):
+            elif block is None and words[0].upper() == "VIA" and len(words) in (2, 3):
                 block = "via"
                 name = words[1]
                 vias[name] = []
@@ -134,6 +134,10 @@ def main():
                 if not words:
                     continue
                 layer = words[0]
+                # patches and masks carry numbers that are no route points
+                piece = re.sub(r"\bRECT\s*\([^)]*\)", " ", piece)
+                piece = re.sub(r"\bVIRTUAL\s*\([^)]*\)", " ", piece)
+                piece = re.sub(r"\bMASK\s+\d+", " ", piece)
                 if layer not in order:
                     unreadable.append(f"{net}: layer {layer}")
                     continue
