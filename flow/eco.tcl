@@ -61,7 +61,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# Sizing and pin swaps only for setup. On the first routed database this call still stopped
+# with RSZ-0074 ('failed to build tree from global routes'), as the full repair had: the guides
+# that global_route -start_incremental restores do not cover every pin (GRT-0304), so the round
+# does not finish yet (run signoff_first).
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 
