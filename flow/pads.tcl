@@ -106,8 +106,26 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 # connect_by_abutment puts the ring pins on nets of its own; they join the chip's supplies, so that
 # the core ring can reach the supply pads
 global_connect -force
+
+# The bond pads of the supply pads stay on those ring nets (place_bondpad joins each bond pad to
+# its pad pin's net), so every pin left on a ring net moves to the supply that the ring carries.
+set ring_supplies {vdd_RING VDD vss_RING VSS iovdd_RING IOVDD iovss_RING IOVSS}
 foreach net [$block getNets] {
-  if {[string match *_RING [$net getName]] && [llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
+  if {![string match *_RING [$net getName]]} {
+    continue
   }
+  set supply ""
+  dict for {suffix target} $ring_supplies {
+    if {[string match *.$suffix [$net getName]] || [$net getName] eq $suffix} {
+      set supply [$block findNet $target]
+    }
+  }
+  if {$supply eq "" || $supply eq "NULL"} {
+    error "ring net [$net getName] carries no known supply"
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $supply
+  }
+  odb::dbNet_destroy $net
 }
