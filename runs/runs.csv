@@ -29,3 +29,4 @@ exp4,global route,1,55522,0.03,not recorded,not recorded,6691,not run,not record
 exp5,global route,1,55522,0.06,not recorded,not recorded,3873,not run,not recorded
 exp6,global route,1,55522,-0.05,not recorded,-3.17,75,not run,2665324
 exp7,global route,1,55522,0.08,0.0,-3.29,75,not run,2665468
+signoff_first,sign-off,1,55495,-11.374,not recorded,-1.705,75,1,not recorded

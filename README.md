@@ -7,27 +7,28 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Placed layout](runs/place_outline52.png)
+![Routed layout](runs/signoff_first.png)
 
-The design is not signed off. The RTL is frozen at commit 5b87759, and the chip is placed on its
-freeze outline (a 2,178 um core in a 2,878 um die) with clock trees built. Routing, the GDS and
-the whole `signoff run` are in progress; the figures below name the run behind each.
+The design is not signed off. The RTL is frozen at commit 5b87759. The chip is placed on its
+freeze outline (a 2,178 um core in a 2,878 um die), with scan, clock trees, a global route of
+75 overflow, a detailed route with one short left, and a GDS with seal ring and fill. The first
+whole `make signoff` ran on that layout (run signoff_first); what it failed is listed in
+signoff/pending and below. The figures name the run behind each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | after the clock trees, placement parasitics: clk_core WNS +0.03 ns; at placement -0.063 ns (target -0.41 ns met); not routed | runs cts_first, runA of congestion_units, commit f5b7efe |
-| Hold at the slow and fast corners | after the trees: -2.92 ns at `tdm_fsync`'s register, in the flow's two-corner session (see cts_first); not signed off | run cts_first |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `signoff run --early` passes `sdc` | `make ci` on commit 6d8925c |
-| Packet port input 6.5 ns | after the trees: +0.94 ns slack | run cts_first |
-| `pkt_pause` output 6.5 ns against `pkt_pause_clk` | not judged yet on one corner (the flow's two-corner figure is not valid, see cts_first) | open |
-| TDM outputs 35 ns against `tdm_bclk` | not judged yet on one corner | open |
-| SPI input and output 18 ns | at placement: input +16.8 ns, output +14.5 ns slack | runA of congestion_units |
-| Starting utilization 52% | 52% at freeze by construction (core 2,178 um); 53.7% placed with scan and repair buffers | specification, Floorplan; `make ci` on commit 6d8925c |
+| Core clock 122.88 MHz (8.138 ns), setup | routed, not repaired: clk_core WNS -11.374 ns at slow (func), 1,056 of 11,122 endpoints; -3.079 ns at typical. After the trees (placement parasitics) +0.08 ns | run signoff_first; run route_crossing (exp7) |
+| Hold at the slow and fast corners | routed: -1.71 ns at slow and -0.60 ns at fast (func), -2.71 ns in scan_shift at slow | run signoff_first |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` fails on the port budgets (below), the rest of it passes | run signoff_first |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | the budgets are written against the mean clock arrival, and sign-off judges pad ports against the pin edge, so `sdc` rejects them ([2.075, 8.575] ns); func slack on these ports is not yet meaningful | run signoff_first |
+| TDM outputs 35 ns against `tdm_bclk` | func: see slack; scan_shift output setup -4.55 ns at `tdm_data[4]` | run signoff_first |
+| SPI input and output 18 ns | `sdc` rejects the budgets as above; SPI port-register skew 1.246 ns (limit 1.2) | run signoff_first |
+| Starting utilization 52% | 52% at freeze by construction (core 2,178 um); 54.5% placed with scan, tie cells and repair buffers | specification, Floorplan; `make ci` on commit 345b7e9 |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | not run on the routed layout; an estimate on the placed layout (default activity) read 3.7% on VDD and 9.9% on VSS before the supply pads were joined to the ring | `make current-density` on the placed database (estimate) |
-| Current density 60% of the DC limit at 1.25 x peak power | not run on the routed layout; the same estimate read up to 3.5 times the limit on Metal1 rails and TopVia stacks | same estimate |
+| Static IR drop 2% at 1.25 x peak power | 0.45% on VDD and 0.47% on VSS at the peak workload's 66.9 mW, against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_first |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via and rail segment within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.43 of it, Metal1 on VSS); fails because no grid wire joins the twelve core supply pads' pins to the ring | run signoff_first |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at freeze, with the units kept as modules for placement | runs synth_lanes, congestion_units |
 
 ## What is closed and what is open
@@ -38,35 +39,47 @@ Closed:
   (`make model`) and the reference model (model/)
 - the RTL of every unit at full size, with LANES = 1, frozen at commit 5b87759
 - the self-checking bench, all 12 runs passing, with coverage (98.6% of lines, 97.4% of
-  branches) and mutants (27 of 30 over all modules, 18 of 20 in control logic) passing in CI
+  branches) and mutants passing in CI
 - constraints for the modes `func` and `scan_shift`, arranged by clock and interface, and the
   crossings listed for sign-off
-- the flow through placement and clock trees: pad ring with the supply pads joined to the core
-  ring, macro placement, power grid, scan flops and four chains with lockup latches, the clock
-  trees with the SRAM clock lead (review finding R15) and the trunk rule
-- the GDS stage (stream, seal ring, fill), the own checks (scan shift, four-state, current
-  density) and `make signoff`, each check seen to fail on a bad input
+- the flow from synthesis to GDS: pad ring with the supply pads joined to the core ring, macro
+  placement, power grid, scan flops and four chains with lockup latches, a tie cell per load,
+  the core clock's tree in a north and a south half, the SRAM clock lead (review finding R15),
+  the trunk rule, global routing (75 overflow), detailed routing, antenna repair, fillers, and
+  the GDS with seal ring and fill
+- the own checks (scan shift, four-state, current density, signal layers) and `make signoff`,
+  each own check seen to fail on a bad input
+- `make ci` passes on a clean clone in about 27 minutes
 
-Open (see signoff/pending for the listed misses):
+Open (signoff/pending lists every miss of run signoff_first with its figure):
 
-- Global routing of the clock-tree database leaves 7,742 overflow: about 500 nets, a fifth of
-  them clock nets, go round the middle bank rows over the pads, because the rows leave 418 um of
-  the core's width for north-south nets on the lower metals. Detailed routing, the GDS and the
-  whole `signoff run` of this database are not finished.
-- The forwarded outputs and hold at the fast corner are judged only by sign-off, one corner at a
-  time; the flow's two-corner session misreads them.
-- The scan shift, four-state and current-density checks ran on the placed database only (scan
-  shift passes; four-state failed on two chain ends without reset, since fixed in the stitching;
-  current density failed on an estimate).
-- The ECO stage is not written.
-- CI takes about 45 minutes on a clean clone (mutants 17 minutes, bench and coverage 5), over
-  the 20-minute aim.
+- Timing and electrical: no repair ran after the clock-tree stage. Routed nets are far longer
+  than the placement estimate in the north of the west zone, so setup misses by up to 11.4 ns
+  and 568 pins break the slew limit at slow. The ECO round (flow/eco.tcl) is written and was run
+  twice on the routed database; both times `repair_timing` stopped with RSZ-0074 (guides not
+  restored for every pin), so the GDS comes from the unrepaired route.
+- Port budgets: written against the mean clock arrival; sign-off judges pad ports against the
+  pin edge (`sdc`).
+- The SPI chain's lead ends on a synchronizer's first stage, which then also feeds the lockup
+  latch (`crossings`).
+- Routing and LVS: five shorts, four of them the pad ring's corner nets against the supplies
+  (fixed in commit 0d5f7ae, not yet rerun) and one Metal5 short left by the router; 18 nets
+  over the antenna ratio.
+- `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
+  of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
+  Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
+  limit that misstates the requirement for a chip with bond pads.
+- IOVDD and IOVSS have no feed points in `power.sources` (`grid`).
+- The core supply pads are not joined to the core ring by any grid wire (own current-density
+  check); sign-off's IR analysis, fed at points on the ring in front of the pads, passes.
+- `drc` was still running when this was written (see run signoff_first).
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - A known weakness found by reading the RTL: the sequencer writes a flow's new read position
   before its groups run but releases the trailing zero writes after them, so a forward
   `ts_sync` step of two or more samples can zero one early-edge sample. No bench case shows it.
 - Mutant 107 (parser division start) survives; it only delays a header by up to 7 cycles.
+- CI takes about 27 minutes on a clean clone, over the 20-minute aim.
 
 ## Tools
 
@@ -82,8 +95,8 @@ nothing of either is copied into the repository.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, and the floorplan and scan rule check with its bad-input cases |
 | `make signoff` | every stage to the GDS, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
-| `make cts`, `make route`, `make gds` | the clock trees, routing, and the GDS with seal ring and fill |
-| `make own-checks`, `make signoff-check-fails` | the scan shift, four-state and current-density checks, and each check on its bad input |
+| `make cts`, `make global`, `make route`, `make eco`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, and the GDS with seal ring and fill |
+| `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density and signal-layer checks, and each check on its bad input |
 | `make place` | synthesis, floorplan, pad ring, macros, grid, scan and placement under build/teal_arx/ |
 | `make timing` | slow-corner timing of the placed design |
 | `make congestion` | global route of the placed design and its congestion map |
