@@ -22,8 +22,10 @@ Global route of the clock-tree database: 75 overflow (table in route_crossing). 
    [INFO ANT-0002] Found 236 net violations.
    [INFO GRT-0015] Inserted 577 diodes.
    [INFO GRT-0302] Inserted 10 jumpers for 8 nets.
-   ... second router pass ...
-   [INFO DRT-0199]   Number of violations = 1.
+   [INFO GRT-0015] Inserted 7 diodes.
+   [INFO GRT-0015] Inserted 8 diodes.
+   [INFO DRT-0199]   Number of violations = 7330.    (second pass, pass 0)
+   [INFO DRT-0199]   Number of violations = 1.       (second pass, pass 21)
    [INFO ANT-0002] Found 18 net violations.
 
 The first attempt of this stage placed the fillers before routing, and antenna repair then
