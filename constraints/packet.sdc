@@ -10,10 +10,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_pkt_fwd]
 # insertion delay of the forwarded clock within one period
 set_output_delay 0.0 -clock clk_pkt [get_ports pkt_pause_clk]
 
-# switch to port registers
+# switch to port registers, against the edge at the pkt_clk pin
 set packet_inputs [get_ports {pkt_data[*] pkt_valid pkt_last}]
-set_input_delay {*}[at_mean_arrival clk_pkt] -max 6.5 $packet_inputs
-set_input_delay {*}[at_mean_arrival clk_pkt] -min 0.0 $packet_inputs
+set_input_delay -clock clk_pkt -max 6.5 $packet_inputs
+set_input_delay -clock clk_pkt -min 0.0 $packet_inputs
 
 # pause
 set_output_delay {*}[at_mean_arrival clk_pkt_fwd] -max 6.5 [get_ports pkt_pause]

@@ -1,8 +1,8 @@
 # tester
-set_input_delay {*}[at_mean_arrival clk_core] -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk_core -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_core -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 
 if {$sdc_mode eq "func"} {
   # scan enable is held low in mission mode, so no scan data pin is selected; the timer keeps the scan flops'

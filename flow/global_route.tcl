@@ -68,5 +68,38 @@ check_placement -verbose
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 routing_adjustments
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $out_dir/congestion.rpt -verbose
+write_db $out_dir/routed_first.odb
+
+# repair against the routes
+# Nets that go round a macro or through the gaps between the bank rows are far longer than the
+# placement's estimate, so slew, load and timing are repaired again with the global routes' parasitics.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before.rpt
+unset_case_analysis [get_ports scan_en]
+set_false_path -to [get_ports $forwarded_outputs]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_design.rpt
+
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -global_routing
+check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $out_dir/hold.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
 write_db $out_dir/$design_name.odb
 

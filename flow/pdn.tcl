@@ -24,18 +24,19 @@ add_pdn_stripe -grid bank_rows -layer Metal5 -width $sram_stripe_width -pitch $s
 add_pdn_connect -grid bank_rows -layers {Metal4 Metal5}
 add_pdn_connect -grid bank_rows -layers {Metal5 TopMetal1}
 
-# flow-state macro and frame buffer, each with a grid of its own
-foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  define_pdn_grid -name $master -macro -cells $master -grid_over_boundary
-  add_pdn_stripe -grid $master -layer Metal5 -width $sram_stripe_width -pitch $sram_stripe_pitch -offset [expr {$sram_stripe_pitch / 2.0}]
-  add_pdn_connect -grid $master -layers {Metal4 Metal5}
-  add_pdn_connect -grid $master -layers {Metal5 TopMetal1}
-}
+# frame buffer, with a grid of its own
+set master RM_IHPSG13_1P_256x32_c2_bm_bist
+define_pdn_grid -name $master -macro -cells $master -grid_over_boundary
+add_pdn_stripe -grid $master -layer Metal5 -width $sram_stripe_width -pitch $sram_stripe_pitch -offset [expr {$sram_stripe_pitch / 2.0}]
+add_pdn_connect -grid $master -layers {Metal4 Metal5}
+add_pdn_connect -grid $master -layers {Metal5 TopMetal1}
 
-# rotated coefficient macro: its Metal4 pins run east-west, so TopMetal1 stacks cross them
-define_pdn_grid -name coefficients -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
-add_pdn_stripe -grid coefficients -layer TopMetal1 -width $sram_stripe_width -pitch $sram_stripe_pitch -offset [expr {$sram_stripe_pitch / 2.0}]
-add_pdn_connect -grid coefficients -layers {Metal4 TopMetal1}
-add_pdn_connect -grid coefficients -layers {TopMetal1 TopMetal2}
+# rotated coefficient and flow-state macros: their Metal4 pins run east-west, so TopMetal1 stacks cross them
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  define_pdn_grid -name rotated_$master -macro -cells $master -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+  add_pdn_stripe -grid rotated_$master -layer TopMetal1 -width $sram_stripe_width -pitch $sram_stripe_pitch -offset [expr {$sram_stripe_pitch / 2.0}]
+  add_pdn_connect -grid rotated_$master -layers {Metal4 TopMetal1}
+  add_pdn_connect -grid rotated_$master -layers {TopMetal1 TopMetal2}
+}
 
 pdngen

@@ -47,7 +47,17 @@ set lockups {}
 dict for {tree entries} $other_trees {
   set falling [lmap entry [lsearch -all -inline -index 0 $entries 1] {lrange $entry 1 end}]
   set risen [lmap entry [lsearch -all -inline -index 0 $entries 0] {lrange $entry 1 end}]
-  lappend leads [concat [serpentine $falling 1] [serpentine $risen 1]]
+  set lead [concat [serpentine $falling 1] [serpentine $risen 1]]
+
+  # the lead's last flop feeds the next tree, so it is never a synchronizer's first stage
+  set last [expr {[llength $lead] - 1}]
+  while {$last > 0 && [regexp $sync_first_stage_pattern [string map {\\ ""} [[lindex $lead $last 0] getName]]]} {
+    incr last -1
+  }
+  if {$last > 0} {
+    set lead [concat [lrange $lead 0 $last-1] [lrange $lead $last+1 end] [list [lindex $lead $last]]]
+  }
+  lappend leads $lead
   lappend lockups [expr {[llength $risen] > 0}]
 }
 set total [expr {[llength $rising] + [tcl::mathop::+ 0 {*}[lmap lead $leads {llength $lead}]]}]
