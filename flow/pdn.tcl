@@ -31,10 +31,12 @@ add_pdn_stripe -grid $master -layer Metal5 -width $sram_stripe_width -pitch $sra
 add_pdn_connect -grid $master -layers {Metal4 Metal5}
 add_pdn_connect -grid $master -layers {Metal5 TopMetal1}
 
-# rotated coefficient and flow-state macros: their Metal4 pins run east-west, so TopMetal1 stacks cross them
-foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+# rotated coefficient and flow-state macros: their Metal4 pins run east-west, so TopMetal1 stacks cross them.
+# The flow-state macro's array supply (VDDARRAY!) lies within 19 um of its west edge, so its stacks
+# start 5 um in, where both nets land on it.
+foreach {master offset} {RM_IHPSG13_1P_512x64_c2_bm_bist 10.0 RM_IHPSG13_1P_64x64_c2_bm_bist 5.0} {
   define_pdn_grid -name rotated_$master -macro -cells $master -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
-  add_pdn_stripe -grid rotated_$master -layer TopMetal1 -width $sram_stripe_width -pitch $sram_stripe_pitch -offset [expr {$sram_stripe_pitch / 2.0}]
+  add_pdn_stripe -grid rotated_$master -layer TopMetal1 -width $sram_stripe_width -pitch $sram_stripe_pitch -offset $offset
   add_pdn_connect -grid rotated_$master -layers {Metal4 TopMetal1}
   add_pdn_connect -grid rotated_$master -layers {TopMetal1 TopMetal2}
 }
