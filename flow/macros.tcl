@@ -133,18 +133,12 @@ pin_halo $inst
 # the channel to the pads behind it carries their pins' wires and takes no cells
 blockage $core_west $coefficient_y [expr {$core_west + [lindex $coefficient_corner_gap 0]}] [expr {$coefficient_y + $height}]
 
-# flow-state macro: rotated in the north-west of the west zone, above the middle rows, pins east.
-# Halfway across the north band it split the band's logic, and 264 nets went round it.
+# flow-state macro: west end of the north band, halfway across it, pins south toward the sequencer
 set inst [lindex $flow_state 0]
-set height [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-set flow_state_y [expr {$core_north - [lindex $flow_state_corner_gap 1] - $height}]
-if {$flow_state_y < $middle + $bank_height} {
-  error "the flow-state macro reaches below the middle rows' north edge"
-}
-place_at $inst [expr {$core_west + [lindex $flow_state_corner_gap 0]}] $flow_state_y R90
-expect_side $inst east
+set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+place_at $inst $west_x [expr {([lindex $north_band 0] + [lindex $north_band 1] - $height) / 2.0}] R0
+expect_side $inst south
 pin_halo $inst
-blockage $core_west $flow_state_y [expr {$core_west + [lindex $flow_state_corner_gap 0]}] [expr {$flow_state_y + $height}]
 
 # frame buffer: east end of the south band beside the TDM pads, pins north toward playout
 set inst [lindex $frame_buffer 0]

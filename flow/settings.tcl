@@ -122,8 +122,6 @@ set macro_halo 40.0
 set bank_gap 120.0
 # the coefficient macro's distance from the core's west and south edges, for the pad pins behind it
 set coefficient_corner_gap {30.0 100.0}
-# the flow-state macro's distance from the core's west and north edges
-set flow_state_corner_gap {30.0 30.0}
 
 # power grid
 set core_ring_width 10.0

@@ -139,9 +139,8 @@ verdict coefficient [expr {[$coefficient getOrient] in {R90 R270 MXR90 MYR90} &&
   && [$box xMax] < [[[dict get $banks 5] getBBox] xMin] && [$box yMax] <= $r3_low}] \
   "[$coefficient getOrient], pins [pin_side $coefficient], west of the bank rows and below the middle rows"
 set box [$flow_state getBBox]
-verdict flow_state [expr {[$flow_state getOrient] in {R90 R270 MXR90 MYR90} && [pin_side $flow_state] eq "east"
-  && [$box xMax] < [[[dict get $banks 0] getBBox] xMin] && [$box yMin] >= $r2_high}] \
-  "[$flow_state getOrient], pins [pin_side $flow_state], west of the bank rows and above the middle rows"
+verdict flow_state [expr {[$box yMin] >= $r2_high && [$box yMax] <= $r1_low && [$box xMin] <= [[[dict get $banks 0] getBBox] xMin]}] \
+  "[$flow_state getOrient], pins [pin_side $flow_state], west end of the north band"
 set box [$frame_buffer getBBox]
 verdict frame_buffer [expr {[$box yMin] >= $r4_high && [$box yMax] <= $r3_low && [$box xMax] == [$core xMax]}] \
   "[$frame_buffer getOrient], pins [pin_side $frame_buffer], east end of the south band"
@@ -205,7 +204,7 @@ verdict west_passage [expr {$crossing_macros == 0}] \
 
 # grid: Metal5 only over the SRAMs, the bands keep their tracks
 set stray 0
-set sram_boxes [lmap inst [concat [dict values $banks] [list $frame_buffer]] {$inst getBBox}]
+set sram_boxes [lmap inst [concat [dict values $banks] [list $flow_state $frame_buffer]] {$inst getBBox}]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue

@@ -1,4 +1,5 @@
-# prints power.sources for signoff/teal_arx.toml: one point a supply pad, on the core ring in front of it
+# prints power.sources for signoff/teal_arx.toml: one point a core supply pad, on the core ring in front
+# of it, and one an I/O supply pad, on its bond pad
 source flow/settings.tcl
 read_db [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/place/$design_name.odb"}]
 set block [ord::get_db_block]
@@ -45,5 +46,28 @@ foreach {net master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
     }
     lappend points [format {["%s", %.2f, %.2f]} {*}$point]
   }
+  puts "$net = \[[join $points {, }]\]"
+}
+
+# the I/O supplies have no grid of their own, so each point is the centre of a bond pad on the net
+foreach net {IOVDD IOVSS} {
+  set points {}
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "COVER"} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      if {[$layer getName] eq "TopMetal2"} {
+        lappend points [list [$box xCenter] [$box yCenter]]
+      }
+    }
+  }
+  if {$points eq ""} {
+    error "no bond pad on $net"
+  }
+  set points [lmap point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
+    format {["TopMetal2", %.2f, %.2f]} [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]
+  }]
   puts "$net = \[[join $points {, }]\]"
 }

@@ -70,6 +70,13 @@ name = ["pkt_pause", "pkt_pause_clk", "spi_miso", "tdm_bclk", "tdm_fsync", "tdm_
 modes = ["scan_shift"]
 output_ns = [0.0, 16.0]
 
+# In the shift mode the TDM output registers take the core clock through the bit clock's mux and the
+# inverter of their falling edge, about 1.9 ns after the other port registers, and the tester strobes
+# them against the falling edge (the shift mode's constraints).
+[[timing.offset]]
+name = ["u_core.u_tdm_tx.tdm_data*", "u_core.u_tdm_tx.tdm_fsync*"]
+reason = "TDM output registers, clocked on the falling edge of the divided bit clock, and in the shift mode behind the bit clock's mux and inverter; their outputs are timed against the forwarded bit clock in the mission mode and against the falling edge in the shift mode"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -141,7 +148,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the packet or SPI clock tree into the core clock tree, open while the clock of the tree they leave is low"
 
-# feed points on the core ring in front of each supply pad (scripts/power_sources.tcl prints them from the placed database)
+# feed points on the core ring in front of each core supply pad, and on the bond pads of the I/O supply pads
+# (scripts/power_sources.tcl prints them from the placed database)
 [power.sources]
 VDD = [["TopMetal1", 2549.18, 2282.00], ["TopMetal2", 666.00, 2546.54], ["TopMetal2", 1824.00, 2546.54], ["TopMetal2", 1050.00, 330.04], ["TopMetal2", 2370.00, 330.04], ["TopMetal1", 328.90, 920.00]]
 VSS = [["TopMetal1", 2537.18, 588.00], ["TopMetal2", 1052.00, 2534.54], ["TopMetal2", 2210.00, 2534.54], ["TopMetal2", 1160.00, 342.04], ["TopMetal2", 2480.00, 342.04], ["TopMetal1", 340.90, 792.00]]
+IOVDD = [["TopMetal2", 2773.00, 2436.00], ["TopMetal2", 105.00, 2456.00]]
+IOVSS = [["TopMetal2", 105.00, 408.00], ["TopMetal2", 2773.00, 434.00]]
