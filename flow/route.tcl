@@ -39,6 +39,16 @@ if {[repair_antennas $antenna_cell -iterations 3 -ratio_margin 30]} {
   puts "route: no antenna diodes added"
 }
 
+# The second pass reroutes some nets round the new diodes, and in run signoff_first 18 of them broke
+# the rule again, so a last round protects them with a wider margin.
+if {[repair_antennas $antenna_cell -iterations 1 -ratio_margin 50]} {
+  global_connect
+  detailed_route \
+    -output_drc $out_dir/drc.rpt \
+    -droute_end_iter $detail_route_iterations \
+    -verbose 1
+}
+
 # fillers last: they carry only the Metal1 rails, which the router left free (no decap cells on this kit)
 filler_placement $filler_cells
 global_connect

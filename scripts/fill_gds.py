@@ -33,13 +33,20 @@ def note(text):
 # fill-to-fill spacing or more from the footprint's edge, so that abutting footprints keep the
 # kit's spacing. A footprint must clear the cells that draw its layer and the design's own
 # wiring by the margins below, which with the half spacing give: Activ and GatPoly filler 1.8 um
-# from any cell (AFil.c, AFil.d and GFil.d ask 1.1), metal filler 0.8 um from wiring and 1.3 um
-# from cells (MFil.c asks 0.42), TopMetal filler 3.2 um (TM1Fil.c asks 3.0).
-# tile: (footprint width, height, [(layer, datatype, (left, bottom, right, top))])
+# from any cell (AFil.c, AFil.d and GFil.d ask 1.1), metal filler at least 0.46 um from wiring
+# (Metal1 0.8 um) and 1.21 um from cells (MFil.c asks 0.42), TopMetal filler 3.2 um (TM1Fil.c
+# asks 3.0).
+# tile: (footprint width, height, [(layer, datatype, (left, bottom, right, top))], grid shift)
 
 
 def plain(number, width, height, space):
-    return (width + space, height + space, [(number, FILL, (space / 2, space / 2, space / 2 + width, space / 2 + height))])
+    shape = (space / 2, space / 2, space / 2 + width, space / 2 + height)
+    return (width + space, height + space, [(number, FILL, shape)], (0, 0))
+
+
+def shifted(tile, shifts):
+    """The tile on grids moved by the given fractions of its footprint."""
+    return [(*tile[0:3], (tile[0] * across, tile[1] * along)) for across, along in shifts]
 
 
 # an Activ square beside an L of GatPoly, 0.4 um apart and never overlapping: 36% Activ, 28% GatPoly
@@ -47,20 +54,28 @@ FRONT_TILE = (5.0, 5.0, [
     (1, FILL, (0.3, 0.3, 3.3, 3.3)),
     (5, FILL, (3.7, 0.7, 4.7, 4.7)),
     (5, FILL, (0.7, 3.7, 3.7, 4.7)),
-])
+], (0, 0))
 FRONT_MARGIN = 1.5
 
-# long sides along each layer's routing direction, then small squares where those do not fit
+# long sides along each layer's routing direction, then strips and squares where those do not fit.
+# These keep the kit's least fill spacing (MFil.b, 0.42 um) and each also runs on grids shifted by
+# half a footprint, which reach the gaps between wires that the first grid straddles. The large
+# Metal2 tile is denser than the others, since Metal2 is otherwise short of its global minimum (M2.j).
+HALVES = ((0, 0), (0.5, 0), (0, 0.5), (0.5, 0.5))
 METALS = {
     "Metal1": (8, [plain(8, 4.0, 4.0, 1.0), plain(8, 1.0, 1.0, 0.6)]),
-    "Metal2": (10, [plain(10, 2.0, 5.0, 1.2), plain(10, 1.0, 1.0, 0.6)]),
-    "Metal3": (30, [plain(30, 5.0, 2.0, 1.2), plain(30, 1.0, 1.0, 0.6)]),
-    "Metal4": (50, [plain(50, 2.0, 5.0, 1.2), plain(50, 1.0, 1.0, 0.6)]),
-    "Metal5": (67, [plain(67, 5.0, 2.0, 1.2), plain(67, 1.0, 1.0, 0.6)]),
+    "Metal2": (10, [plain(10, 2.0, 5.0, 0.6), *shifted(plain(10, 1.0, 5.0, 0.42), HALVES),
+                    *shifted(plain(10, 1.0, 2.0, 0.42), HALVES), *shifted(plain(10, 1.0, 1.0, 0.42), HALVES)]),
+    "Metal3": (30, [plain(30, 5.0, 2.0, 1.2), *shifted(plain(30, 5.0, 1.0, 0.42), HALVES),
+                    *shifted(plain(30, 2.0, 1.0, 0.42), HALVES), *shifted(plain(30, 1.0, 1.0, 0.42), HALVES)]),
+    "Metal4": (50, [plain(50, 2.0, 5.0, 1.2), *shifted(plain(50, 1.0, 5.0, 0.42), HALVES),
+                    *shifted(plain(50, 1.0, 1.0, 0.42), HALVES)]),
+    "Metal5": (67, [plain(67, 5.0, 2.0, 1.2), *shifted(plain(67, 5.0, 1.0, 0.42), HALVES),
+                    *shifted(plain(67, 1.0, 1.0, 0.42), HALVES)]),
     "TopMetal1": (126, [plain(126, 5.0, 10.0, 3.2)]),
     "TopMetal2": (134, [plain(134, 10.0, 5.0, 3.2)]),
 }
-WIRE_MARGIN = {number: 0.5 for number in (8, 10, 30, 50, 67)} | {126: 1.6, 134: 1.6}
+WIRE_MARGIN = {8: 0.5, 10: 0.25, 30: 0.25, 50: 0.25, 67: 0.25, 126: 1.6, 134: 1.6}
 CELL_MARGIN = {number: 1.0 for number in (8, 10, 30, 50, 67)} | {126: 1.6, 134: 1.6}
 SEAL_MARGIN = 5.0
 
@@ -126,9 +141,9 @@ def as_array(boxes, margin=0):
 class Grid:
     """Footprints of one tile over the die; a footprint is free until a blocking box overlaps it."""
 
-    def __init__(self, width, height):
+    def __init__(self, width, height, shift=(0, 0)):
         self.pitch = np.array([um(width), um(height)])
-        self.origin = np.array([die.left, die.bottom])
+        self.origin = np.array([die.left + um(shift[0]), die.bottom + um(shift[1])])
         self.columns, self.rows = -(-np.array([die.width(), die.height()]) // self.pitch)
         self.count = np.zeros((self.rows + 1, self.columns + 1), dtype=np.int32)
 
@@ -166,7 +181,7 @@ class Grid:
 
 
 def tile_cell(name, tile):
-    width, height, shapes = tile
+    width, height, shapes, _ = tile
     cell = layout.create_cell(name)
     for number, datatype, (left, bottom, right, upper) in shapes:
         cell.shapes(layout.layer(number, datatype)).insert(db.DBox(left, bottom, right, upper))
@@ -178,7 +193,7 @@ def place(name, tiles, blocked):
     placed = []
     for at, tile in enumerate(tiles):
         cell = tile_cell(f"{name}_{at}", tile)
-        grid = Grid(tile[0], tile[1])
+        grid = Grid(*tile[0:2], tile[3])
         grid.block(blocked)
         for earlier in placed:
             grid.block(earlier)
