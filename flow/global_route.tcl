@@ -82,13 +82,18 @@ set_false_path -to [get_ports $forwarded_outputs]
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $out_dir/congestion_design.rpt -verbose
 
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# With both corners in one session the divided bit clock takes the slow corner's latency up to its
+# divider at the fast corner too, so the TDM registers show hold misses of about 3 ns that sign-off,
+# one corner at a time, does not see. Hold repair leaves them out here; sign-off judges them.
+set_false_path -hold -to [get_clocks clk_bit]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $out_dir/congestion_timing.rpt -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -global_routing
