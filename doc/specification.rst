@@ -752,7 +752,7 @@ Timing budgets
      - 21 ns for clock pad, tree, flop and output pad
    * - Every signal port in scan_shift
      - Input and output delay 0.0 to 16 ns against ``core_clk``, 40% of the 40 ns shift
-       period
+       period, against its falling edge for ``tdm_data[7:0]`` and ``tdm_fsync``
      - 24 ns less 0.25 ns uncertainty for pads, wire and the flop
 
 The read margin leaves no room for logic, so every macro output is captured by a register placed
@@ -762,7 +762,15 @@ delay cells on each of the 1,344 data and mask pins, about 2,700 cells. Capturin
 inputs on the rising edge would leave 20 - 18 - 1.0 = 1 ns, which is why the falling edge is
 used. The output pads' Liberty load limit lies below 10 pF, so their outside pins are timed as
 macro pins and held to the port budgets. In scan_shift the tester holds the mission ports
-within the window of the scan ports, so the scan window applies to them as well.
+within the window of the scan ports, so the scan window applies to them as well. The TDM data
+registers change on the falling edge, so the tester strobes them against that edge.
+
+Every budget counts from the edge at the clock's pad. The port registers' clock insertion delay
+therefore adds to the setup margin of an input and takes the same from its hold margin, which
+the flow restores with delay on the input's path. The registers of one port must lie within
+sign-off's port skew of each other. In scan_shift the TDM output registers take the core clock
+through the bit clock's mux and inverter, about 1.9 ns behind the other port registers, and are
+listed as registers clocked apart.
 
 Constraints
 ~~~~~~~~~~~
@@ -782,10 +790,12 @@ below has its reason.
      - The clocks are asynchronous and every crossing goes through a synchronizer, a
        Gray-coded pointer or a held word behind a toggle. 8 ns keeps the skew between the bits
        of a pointer or word below one core period.
-   * - Maximum delay 8 ns from the pin, no hold check
+   * - Maximum delay 8 ns from the pin, no hold check, func only
      - ``rst_n``, ``ts_sync``
      - Both are asynchronous and meet an asynchronous reset or a synchronizer first, so they
-       are bounded from the pin instead of timed against an edge.
+       are bounded from the pin instead of timed against an edge. In scan_shift the reset
+       bypass takes ``rst_n`` to every register, and the tester holds both inputs in the scan
+       window, so there they are timed as tester inputs.
    * - Recovery with a multicycle of two rising edges (hold one)
      - ``spi_cs_n`` to the SPI registers clocked on the rising edge
      - ``spi_cs_n`` is constrained against the falling SCLK edge, but the first rising edge
@@ -891,7 +901,9 @@ Power grid
 ----------
 
 Core power enters through six VDD and six VSS pads into a core ring on TopMetal1 and TopMetal2.
-Cells use Metal1 rails. TopMetal1 straps run north to south and TopMetal2 straps east to west
+Each supply pad's core-side pin is strapped to the ring segment in front of it at the pad's own
+width, VDD on TopMetal2 and VSS on TopMetal1, rising to TopMetal2 where it must cross the outer
+VDD ring. Cells use Metal1 rails. TopMetal1 straps run north to south and TopMetal2 straps east to west
 over the whole core. Over the bank rows, Metal5 stripes join the macros' Metal4 supply pins
 (VDD!, VDDARRAY!, VSS!) to TopMetal1. The bands get no Metal5 straps, because the read buses and
 clock trunks need those tracks. Every SRAM outside the rows has a grid of its own: Metal5 stripes
