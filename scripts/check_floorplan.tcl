@@ -250,7 +250,7 @@ proc pad_pin_net {port pin} {
   }
   return NULL
 }
-# the net a buffered net comes from, through the buffers that repair added and a lockup latch
+# the net a buffered net comes from, through the buffers and delay cells that repair added and a lockup latch
 proc source_net {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -258,7 +258,7 @@ proc source_net {net} {
       break
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [[[$driver getInst] findITerm A] getNet]
     } elseif {$master eq $::lockup_latch} {
       incr ::latches_passed
@@ -357,10 +357,20 @@ foreach inst [$block getInsts] {
     continue
   }
   incr gates
+  # registers behind the gate, through its clock tree's buffers
   set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      incr sinks
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
     }
   }
   if {[source_net [[$inst findITerm SCE] getNet]] ne $test_mode || $sinks == 0} {

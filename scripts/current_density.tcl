@@ -206,7 +206,8 @@ foreach net {VDD VSS} {
   }
   close $vsrc
 
-  # an instance whose supply pin is on no rail would draw nothing in the analysis
+  # an instance that draws power but whose supply pin is on no rail would draw nothing in the analysis;
+  # the bond pads draw none and have no supply pin
   set unpowered [open $out/$net.unpowered.tsv w]
   puts $unpowered "instance\ttotal_w"
   foreach entry $drawn {
@@ -217,7 +218,7 @@ foreach net {VDD VSS} {
         set joined 1
       }
     }
-    if {!$joined} {
+    if {!$joined && $watts > 0} {
       puts $unpowered "[$inst getName]\t$watts"
     }
   }

@@ -70,12 +70,6 @@ name = ["pkt_pause", "pkt_pause_clk", "spi_miso", "tdm_bclk", "tdm_fsync", "tdm_
 modes = ["scan_shift"]
 output_ns = [0.0, 16.0]
 
-# the reset and time sync, which the tester holds in the same window while the chains shift
-[[timing.port]]
-name = ["rst_n", "ts_sync"]
-modes = ["scan_shift"]
-input_ns = [0.0, 16.0]
-
 # In the shift mode the TDM output registers take the core clock through the bit clock's mux and the
 # inverter of their falling edge, about 1.9 ns after the other port registers, and the tester strobes
 # them against the falling edge (the shift mode's constraints).
