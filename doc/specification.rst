@@ -790,12 +790,12 @@ below has its reason.
      - The clocks are asynchronous and every crossing goes through a synchronizer, a
        Gray-coded pointer or a held word behind a toggle. 8 ns keeps the skew between the bits
        of a pointer or word below one core period.
-   * - Maximum delay 8 ns from the pin, no hold check, func only
+   * - Maximum delay 8 ns from the pin in func and 16 ns in scan_shift, no hold check
      - ``rst_n``, ``ts_sync``
      - Both are asynchronous and meet an asynchronous reset or a synchronizer first, so they
        are bounded from the pin instead of timed against an edge. In scan_shift the reset
-       bypass takes ``rst_n`` to every register, and the tester holds both inputs in the scan
-       window, so there they are timed as tester inputs.
+       bypass takes ``rst_n`` to every register, and the tester holds both inputs within the
+       scan window, so the bound there is that window.
    * - Recovery with a multicycle of two rising edges (hold one)
      - ``spi_cs_n`` to the SPI registers clocked on the rising edge
      - ``spi_cs_n`` is constrained against the falling SCLK edge, but the first rising edge

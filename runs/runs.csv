@@ -30,3 +30,6 @@ exp5,global route,1,55522,0.06,not recorded,not recorded,3873,not run,not record
 exp6,global route,1,55522,-0.05,not recorded,-3.17,75,not run,2665324
 exp7,global route,1,55522,0.08,0.0,-3.29,75,not run,2665468
 signoff_first,sign-off,1,55495,-11.374,not recorded,-1.705,75,1,not recorded
+expA,global route,1,not recorded,-9.65,not recorded,-3.34,1242,not run,not recorded
+expB,global route,1,not recorded,-6.35,not recorded,-3.37,58,not run,not recorded
+signoff_second,sign-off,1,55495,-2.693,-245.5,-0.600,74,not run,2697446

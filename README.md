@@ -7,28 +7,30 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_first.png)
+![Routed layout](runs/signoff_second.png)
 
 The design is not signed off. The RTL is frozen at commit 5b87759. The chip is placed on its
-freeze outline (a 2,178 um core in a 2,878 um die), with scan, clock trees, a global route of
-75 overflow, a detailed route with one short left, and a GDS with seal ring and fill. The first
-whole `make signoff` ran on that layout (run signoff_first); what it failed is listed in
-signoff/pending and below. The figures name the run behind each.
+freeze outline (a 2,178 um core in a 2,878 um die), with scan, clock trees, repair against the
+global routes (74 overflow), a detailed route with no router violation and one antenna net left,
+and a GDS with seal ring and fill. The latest layout was judged by `signoff run` with every
+check but `drc` (run signoff_second); `drc` ran on the GDS of the run before it (run
+signoff_first), where it failed only the density rules that the present fill meets. What
+fails is listed in signoff/pending and below. The figures name the run behind each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed, not repaired: clk_core WNS -11.374 ns at slow (func), 1,056 of 11,122 endpoints; -3.079 ns at typical. After the trees (placement parasitics) +0.08 ns | run signoff_first; run route_crossing (exp7) |
-| Hold at the slow and fast corners | routed: -1.71 ns at slow and -0.60 ns at fast (func), -2.71 ns in scan_shift at slow | run signoff_first |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` fails on the port budgets (below), the rest of it passes | run signoff_first |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | the budgets are written against the mean clock arrival, and sign-off judges pad ports against the pin edge, so `sdc` rejects them ([2.075, 8.575] ns); func slack on these ports is not yet meaningful | run signoff_first |
-| TDM outputs 35 ns against `tdm_bclk` | func: see slack; scan_shift output setup -4.55 ns at `tdm_data[4]` | run signoff_first |
-| SPI input and output 18 ns | `sdc` rejects the budgets as above; SPI port-register skew 1.246 ns (limit 1.2) | run signoff_first |
-| Starting utilization 52% | 52% at freeze by construction (core 2,178 um); 54.5% placed with scan, tie cells and repair buffers | specification, Floorplan; `make ci` on commit 345b7e9 |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: clk_core WNS -2.693 ns at slow (func), 536 of 11,122 endpoints, on nets that the router took round the flow-state macro; +0.051 ns after repair at global route (routes' parasitics), -0.47 ns after its reroute | run signoff_second |
+| Hold at the slow and fast corners | func: -0.60 ns at slow, -0.27 ns at fast (25 and 36 endpoints), worst from playout into the TDM shift register, whose hold the flow's repair leaves out; scan_shift: -3.68 ns at slow on shift paths, which the flow never sees (the mission mode disables the scan-data checks) | run signoff_second |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_second |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.47 ns on the inputs (`pkt_last`) and +0.04 ns on `pkt_pause` at slow | run signoff_second |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.19 ns at slow; the shift mode strobes them on the falling edge | run signoff_second |
+| SPI input and output 18 ns | budgets pass `sdc`; slack +6.76 ns at slow; SPI port registers within the port skew | run signoff_second |
+| Starting utilization 52% | 52% at freeze by construction (core 2,178 um); 56.6% on the routed database with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_second |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.45% on VDD and 0.47% on VSS at the peak workload's 66.9 mW, against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_first |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via and rail segment within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.43 of it, Metal1 on VSS); fails because no grid wire joins the twelve core supply pads' pins to the ring | run signoff_first |
+| Static IR drop 2% at 1.25 x peak power | 0.46% on VDD and 0.43% on VSS at the peak workload's 67.4 mW on the core supply (84.9 mW with the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_second |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.34 of that allowance, Metal1 on VDD; pads 0.07); the own check passes | run signoff_second |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at freeze, with the units kept as modules for placement | runs synth_lanes, congestion_units |
 
 ## What is closed and what is open
@@ -40,39 +42,45 @@ Closed:
 - the RTL of every unit at full size, with LANES = 1, frozen at commit 5b87759
 - the self-checking bench, all 12 runs passing, with coverage (98.6% of lines, 97.4% of
   branches) and mutants passing in CI
-- constraints for the modes `func` and `scan_shift`, arranged by clock and interface, and the
-  crossings listed for sign-off
-- the flow from synthesis to GDS: pad ring with the supply pads joined to the core ring, macro
+- constraints for the modes `func` and `scan_shift`, arranged by clock and interface, with the
+  pad-port budgets counted from the clock pin (`sdc` passes), and the crossings listed for
+  sign-off (`crossings` passes)
+- the flow from synthesis to GDS: pad ring with the supply pads strapped to the core ring, macro
   placement, power grid, scan flops and four chains with lockup latches, a tie cell per load,
   the core clock's tree in a north and a south half, the SRAM clock lead (review finding R15),
-  the trunk rule, global routing (75 overflow), detailed routing, antenna repair, fillers, and
-  the GDS with seal ring and fill
+  the trunk rule, global routing with repair against the routes, detailed routing with three
+  antenna rounds, fillers, and the GDS with seal ring and fill that meets the kit's density deck
+- sign-off's `grid`, `macros`, `ir`, `power`, `lvs`, `crossings`, `sdc` and `routing` apart from
+  its top-layer row
 - the own checks (scan shift, four-state, current density, signal layers) and `make signoff`,
   each own check seen to fail on a bad input
 - `make ci` passes on a clean clone in about 27 minutes
 
-Open (signoff/pending lists every miss of run signoff_first with its figure):
+Open (signoff/pending lists every miss of run signoff_second with its figure):
 
-- Timing and electrical: no repair ran after the clock-tree stage. Routed nets are far longer
-  than the placement estimate in the north of the west zone, so setup misses by up to 11.4 ns
-  and 568 pins break the slew limit at slow. The ECO round (flow/eco.tcl) is written and was run
-  twice on the routed database; both times `repair_timing` stopped with RSZ-0074 (guides not
-  restored for every pin), so the GDS comes from the unrepaired route.
-- Port budgets: written against the mean clock arrival; sign-off judges pad ports against the
-  pin edge (`sdc`).
-- The SPI chain's lead ends on a synchronizer's first stage, which then also feeds the lockup
-  latch (`crossings`).
-- Routing and LVS: five shorts, four of them the pad ring's corner nets against the supplies
-  (fixed in commit 0d5f7ae, not yet rerun) and one Metal5 short left by the router; 18 nets
-  over the antenna ratio.
+- Setup and electrical after routing: -2.69 ns at slow, 182 pins over the slew limit and 110
+  over the load limit at slow. The misses sit on nets that go round the flow-state macro, which
+  stands halfway across the north band, and on nets through the gaps of the middle bank rows;
+  the router made them longer than the global routes the repair saw. Moving the macro into the
+  west zone raised global-route overflow from 58 to 1,242 (runs expA and expB), so it stayed.
+  The ECO round on the routed database (flow/eco.tcl) still stops in `repair_timing`
+  (RSZ-0074), so no repair follows detailed routing.
+- Hold: the TDM shift register's inputs (-0.60 ns at slow), left out of the flow's two-corner
+  repair because that session gives the divided bit clock the slow corner's latency at the fast
+  corner too; and the shift paths of scan_shift (-3.68 ns at `scan_in[0]`), whose scan-data
+  checks the mission constraints switch off in the flow's repair.
+- `clocks`: clock-pin slew 391 ps at typical at 11 pins (a lockup latch's GATE_N among them,
+  limit 150 ps); in scan_shift the packet port registers spread 1.279 ns from the core tree's
+  mean (limit 1.2).
+- scan_shift output setup: the forwarded clock outputs carry the core clock in that mode, and
+  their falling edge is judged against the rising strobe (-4.81 ns at `pkt_pause_clk`).
+- One antenna net (`u_core.local_time[6]`, ratio 236 against 200).
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- IOVDD and IOVSS have no feed points in `power.sources` (`grid`).
-- The core supply pads are not joined to the core ring by any grid wire (own current-density
-  check); sign-off's IR analysis, fed at points on the ring in front of the pads, passes.
-- `drc` was still running when this was written (see run signoff_first).
+- `drc` was not run on this GDS (about two hours); on the previous GDS only the metal density
+  rules failed, and the new fill passes the kit's density deck on that layout.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - A known weakness found by reading the RTL: the sequencer writes a flow's new read position
