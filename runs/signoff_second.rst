@@ -179,8 +179,10 @@ The kit's DRC deck, run by sign-off on the GDS of signoff_first (``--only drc``,
 three cores), failed only M2.j (global Metal2 density 35%), M2Fil.h (nine 800 um windows) and
 M3Fil.h (five). The fill script was changed for this run and, on the unfilled stream of that
 layout, the kit's density deck passed and a scratch deck with the kit's filler width and
-spacing rules found nothing. The full deck has not been run on this GDS; the new supply-pad
-straps in particular are unchecked by it.
+spacing rules found nothing. Sign-off's drc run on this GDS (``--only drc --out build/drc_new``, three cores) was
+started beside the other checks; its density deck ended with no marker, and the rest of the
+deck had not ended when this record was written, so the supply-pad straps in particular are
+unchecked.
 
 Own checks
 ----------
