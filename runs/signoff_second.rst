@@ -172,7 +172,7 @@ gatesim      pass     24 of 24 items, synthesised and final netlists
 lvs          items    26 of 27 items pass, no short; failed only on its stale pending row, now
                       removed
 mutants      pass     the five survivors of signoff_first, each listed
-drc          not run  about two hours on this die; see below
+drc          stopped  about two hours on this die; stopped before its verdict, see below
 ============ ======== ======================================================================
 
 The kit's DRC deck, run by sign-off on the GDS of signoff_first (``--only drc``, 7,268 s on
@@ -180,9 +180,13 @@ three cores), failed only M2.j (global Metal2 density 35%), M2Fil.h (nine 800 um
 M3Fil.h (five). The fill script was changed for this run and, on the unfilled stream of that
 layout, the kit's density deck passed and a scratch deck with the kit's filler width and
 spacing rules found nothing. Sign-off's drc run on this GDS (``--only drc --out build/drc_new``, three cores) was
-started beside the other checks; its density deck ended with no marker, and the rest of the
-deck had not ended when this record was written, so the supply-pad straps in particular are
-unchecked.
+started beside the other checks and stopped after 1 h 40 min, before its verdict, so that the
+session could end with nothing running. Of its rule files, the density deck and four of the
+six extra decks had ended with no marker, and the wells deck with 516 NW.b1 markers, all at
+y = 1,292 um inside the middle-south bank row's SRAMs (in signoff_first the same markers lay
+inside the SRAM black boxes and sign-off did not count them). The main deck (extra0), one
+extra deck and the tiled deck had not ended, so the supply-pad straps in particular are
+unchecked, and drc stays without a verdict for this GDS.
 
 Own checks
 ----------

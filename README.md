@@ -13,8 +13,8 @@ The design is not signed off. The RTL is frozen at commit 5b87759. The chip is p
 freeze outline (a 2,178 um core in a 2,878 um die), with scan, clock trees, repair against the
 global routes (74 overflow), a detailed route with no router violation and one antenna net left,
 and a GDS with seal ring and fill. The latest layout was judged by `signoff run` with every
-check but `drc` (run signoff_second); `drc` ran on the GDS of the run before it (run
-signoff_first), where it failed only the density rules that the present fill meets. What
+check but `drc` (run signoff_second); `drc` ran to the end only on the GDS of the run before it
+(run signoff_first), where it failed only the density rules that the present fill meets. What
 fails is listed in signoff/pending and below. The figures name the run behind each.
 
 ## Targets and results
@@ -79,8 +79,9 @@ Open (signoff/pending lists every miss of run signoff_second with its figure):
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- `drc` was not run on this GDS (about two hours); on the previous GDS only the metal density
-  rules failed, and the new fill passes the kit's density deck on that layout.
+- `drc` has no verdict on this GDS: its run was stopped after 1 h 40 min with the main deck
+  still running (the density deck and four extra decks had ended clean). On the previous GDS
+  only the metal density rules failed, and the new fill passes the kit's density deck.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - A known weakness found by reading the RTL: the sequencer writes a flow's new read position
