@@ -131,3 +131,13 @@ proc routing_adjustments {} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 }
+
+# Legalization after a repair. A repair buffer put deep inside a blocked area can have no legal
+# site within the default search (DPL-0036 on one long-wire buffer at global route), so such a
+# failure is logged and legalization runs again with a search of 1 mm each way.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalize: $message, again with a wider search"
+    detailed_placement -max_displacement {1000 1000}
+  }
+}

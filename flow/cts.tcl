@@ -15,6 +15,9 @@ foreach lib $corner_libs($fast_corner) {
 read_db $build_dir/place/$design_name.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
+# wire values fitted to sign-off's extraction (Metal5 capacitance, wire and via resistance)
+source flow/rc.tcl
+apply_fitted_rc {slow fast}
 set_dont_use $dont_use_cells
 read_constraints constraints/func.sdc
 
@@ -74,7 +77,7 @@ clock_root $core_clock_net $south_loads core_clock_root_south \
 clock_root $core_clock_net $north_loads core_clock_root_north \
   [expr {[$core_box xMin] + 20 * $dbu}] [expr {$middle_rows_north + 20 * $dbu}]
 puts "cts: core clock split at y [expr {$middle / $dbu}] um, [llength $north_loads] loads north, [llength $south_loads] south"
-detailed_placement
+legalize
 
 # The kit has no falling-edge flop, so synthesis put an inverter on the clock of each group of
 # them. The tree builder can stop at such an inverter (the bit clock's, behind its generated
@@ -110,6 +113,49 @@ clock_tree_synthesis -balance_levels {*}$tree_options
 # the second call crashes while it places dummy loads, so it places none
 clock_tree_synthesis -clk_nets $inverted_clocks -dont_use_dummy_load {*}$tree_options
 repair_clock_nets
+
+# Clock cells that are not buffers (clock gates, clock muxes, clock inverters) drive the root
+# buffer of the tree below them, which the tree builder puts amid the sinks, far from the cell. In
+# run signoff_second a bank's clock gate drove 382 fF at 2.4 ns of slew and the packet clock's mux
+# 394 fF at 1.0 ns (its registers then sat 1.28 ns from the core tree's mean in the shift mode).
+# Each such cell with a long output net gets a strong buffer beside it.
+proc clock_loads {net} {
+  set count 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set name [[$load getMTerm] getName]
+    if {[string match clkbuf_* [[$load getInst] getName]] || $name in {CLK GATE_N}} {
+      incr count
+    }
+  }
+  return $count
+}
+set clock_drivers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_slgcp_* $master] && ![string match sg13g2_lgcp_* $master] &&
+      ![string match sg13g2_mux2_* $master] && ![string match sg13g2_inv_* $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {[clock_loads $net] > 0 && $span > $clock_driver_span} {
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      lassign [$inst getLocation] x y
+      clock_root $net $loads clock_driver_[llength $clock_drivers] $x $y
+      lappend clock_drivers "[$inst getName] ([format %.0f $span] um)"
+    }
+  }
+}
+puts "cts: [llength $clock_drivers] clock cells buffered: [join $clock_drivers {, }]"
+legalize
 write_db $out_dir/tree.odb
 
 # the two halves' insertion delay, mean over the registers of each
@@ -178,10 +224,15 @@ unset_case_analysis [get_ports scan_en]
 # fast strobe), so repair leaves the forwarded outputs alone; they are timed one corner at a time.
 set_false_path -to [get_ports $forwarded_outputs]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# For the same reason the divided bit clock's hold misses here are not real (-3.57 ns at the fast
+# corner against -0.60 ns seen by sign-off in run signoff_second); flow/hold.tcl repairs them one
+# corner at a time.
+set_false_path -hold -to [get_clocks clk_bit]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 
-detailed_placement
+legalize
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
@@ -195,4 +246,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_design_area
 
-write_db $out_dir/$design_name.odb
+# the hold sessions of flow/hold.tcl follow, one corner or mode at a time
+write_db $out_dir/repaired.odb

@@ -14,6 +14,9 @@ foreach lib $corner_libs($fast_corner) {
 read_db $build_dir/cts/$design_name.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
+# wire values fitted to sign-off's extraction (Metal5 capacitance, wire and via resistance)
+source flow/rc.tcl
+apply_fitted_rc {slow fast}
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -61,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 puts "route: $diodes diodes at the SRAM edges"
 global_connect
-detailed_placement
+legalize
 check_placement -verbose
 
 # global route
@@ -81,7 +84,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports $forwarded_outputs]
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $out_dir/congestion_design.rpt -verbose
 
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -92,7 +95,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_false_path -hold -to [get_clocks clk_bit]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $out_dir/congestion_timing.rpt -verbose
 set_case_analysis 0 [get_ports scan_en]
 

@@ -91,14 +91,16 @@ proc expect_side {inst side} {
 }
 
 # bank rows along the east edge: the outer rows touch the north and south core edges, the middle two stand back to back
+# A macro's n-well reaches its north and south edges, and two abutting banks broke the kit's
+# n-well rule (NW.b1, 516 markers in run signoff_second), so the middle rows stand a gap apart.
 set bank_master [[[dict get $banks 0] getMaster] getName]
 set bank_width [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]
 set middle [expr {($core_south + $core_north) / 2.0}]
 set row_south [list \
   [expr {$core_north - $bank_height}] \
-  $middle \
-  [expr {$middle - $bank_height}] \
+  [expr {$middle + $middle_row_gap / 2.0}] \
+  [expr {$middle - $middle_row_gap / 2.0 - $bank_height}] \
   $core_south]
 set east_x [expr {$core_east - $bank_width}]
 set west_x [expr {$east_x - $bank_gap - $bank_width}]
@@ -114,8 +116,10 @@ foreach row $bank_rows y $row_south {
   # the channel between the two banks of a row takes no cells
   blockage [expr {$west_x + $bank_width}] $y $east_x [expr {$y + $bank_height}]
 }
-set north_band [list [expr {$middle + $bank_height}] [expr {$core_north - $bank_height}]]
-set south_band [list [expr {$core_south + $bank_height}] [expr {$middle - $bank_height}]]
+set north_band [list [expr {$middle + $middle_row_gap / 2.0 + $bank_height}] [expr {$core_north - $bank_height}]]
+set south_band [list [expr {$core_south + $bank_height}] [expr {$middle - $middle_row_gap / 2.0 - $bank_height}]]
+# the gap between the middle rows takes no cells
+blockage $west_x [expr {$middle - $middle_row_gap / 2.0}] $core_east [expr {$middle + $middle_row_gap / 2.0}]
 
 # coefficient macro: rotated in the south-west of the west zone, below the middle rows, pins east
 # toward the lanes at the west end of the south band. It leaves the west zone's whole width at

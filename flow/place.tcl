@@ -9,6 +9,9 @@ foreach lib $corner_libs($slow_corner) {
 }
 read_db $build_dir/floorplan/$design_name.odb
 source $platform_dir/setRC.tcl
+# wire values fitted to sign-off's extraction (Metal5 capacitance, wire and via resistance)
+source flow/rc.tcl
+apply_fitted_rc {}
 
 # scan flops go in before the grid, on which scan_replace fails, and before the constraints, which name their pins
 scan_replace

@@ -13,6 +13,9 @@ foreach lib $corner_libs($fast_corner) {
 }
 read_db $build_dir/global/$design_name.odb
 source $platform_dir/setRC.tcl
+# wire values fitted to sign-off's extraction (Metal5 capacitance, wire and via resistance)
+source flow/rc.tcl
+apply_fitted_rc {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]

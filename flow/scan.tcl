@@ -106,7 +106,9 @@ set tie_master [[ord::get_db] findMaster [lindex $tie_high 0]]
 proc lockup {from to index} {
   set latch [odb::dbInst_create $::block $::latch_master scan_lockup_$index]
   set tie [odb::dbInst_create $::block $::tie_master scan_lockup_tie_$index]
-  lassign [$to getLocation] x y
+  # beside the last flop of the tree it leaves, so that its clock pin is one more leaf of that tree
+  # (placed beside the next chain's flop, it hung 1.1 mm from its clock buffer in run signoff_second)
+  lassign [$from getLocation] x y
   foreach inst [list $latch $tie] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED

@@ -120,6 +120,8 @@ set bank_rows {
 }
 set macro_halo 40.0
 set bank_gap 120.0
+# n-well to n-well across the middle rows, above the kit's 1.8 um (two rows of cells)
+set middle_row_gap 7.56
 # the coefficient macro's distance from the core's west and south edges, for the pad pins behind it
 set coefficient_corner_gap {30.0 100.0}
 
@@ -155,6 +157,8 @@ set clock_wire_unit 20
 # the SRAM clock pins lead the registers beside them, for the macros' input hold
 set sram_clock_lead 0.7
 set clock_trunk_layers {Metal2 Metal3 Metal4 Metal5}
+# a clock gate, clock mux or clock inverter whose output net spans more (um) gets a buffer beside it
+set clock_driver_span 60.0
 set clock_trunk_width 1.2
 set clock_trunk_spacing 0.6
 

@@ -9,6 +9,9 @@ foreach lib $corner_libs($slow_corner) {
 read_db $build_dir/place/$design_name.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+# wire values fitted to sign-off's extraction (Metal5 capacitance, wire and via resistance)
+source flow/rc.tcl
+apply_fitted_rc {}
 estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out_dir/setup.rpt

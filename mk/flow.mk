@@ -8,14 +8,14 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 SYNTH_INPUTS := design.json $(RTL_FILES) flow/settings.tcl flow/synth.tcl
 FLOORPLAN_INPUTS := flow/run.tcl flow/settings.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl $(FLOW_BUILD)/synth/teal_arx.v
-PLACE_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/place.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILES) \
+PLACE_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/place.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILES) \
 	$(FLOW_BUILD)/floorplan/teal_arx.odb
-TIMING_INPUTS := flow/run.tcl flow/settings.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_BUILD)/place/teal_arx.odb
-CTS_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/cts.tcl flow/sram_clock.tcl $(SDC_FILES) \
+TIMING_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_BUILD)/place/teal_arx.odb
+CTS_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/cts.tcl flow/hold.tcl flow/sram_clock.tcl $(SDC_FILES) \
 	$(FLOW_BUILD)/place/teal_arx.odb
-GLOBAL_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_BUILD)/cts/teal_arx.odb
-ROUTE_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/global/teal_arx.odb
-ECO_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_BUILD)/route/teal_arx.odb
+GLOBAL_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_BUILD)/cts/teal_arx.odb
+ROUTE_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/global/teal_arx.odb
+ECO_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_BUILD)/route/teal_arx.odb
 
 # A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is
 # rewritten only when those differ, so its date moves only with a change of content.
@@ -26,13 +26,14 @@ define stamp
 endef
 
 # runs a tool with its log and wall time beside the stage's database
+# (a third argument names a further step of the stage, with its own log and time)
 define run_stage
-	@echo "flow: $(1)"
+	@echo "flow: $(or $(3),$(1))"
 	@start=$$(date +%s); \
-	BUILD_DIR=$(FLOW_BUILD) LANES=$(LANES) $(2) > $(FLOW_BUILD)/$(1)/$(1).log 2>&1; status=$$?; \
-	echo "$$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/$(1)/seconds.txt; \
-	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/$(1)/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/$(1)/$(1).log"; exit 1; fi
-	@echo "flow: $(1) done in $$(cat $(FLOW_BUILD)/$(1)/seconds.txt) s"
+	BUILD_DIR=$(FLOW_BUILD) LANES=$(LANES) $(2) > $(FLOW_BUILD)/$(1)/$(or $(3),$(1)).log 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/$(1)/$(or $(3),seconds)$(if $(3),_seconds).txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/$(1)/$(or $(3),$(1)).log; echo "flow: $(or $(3),$(1)) failed, see $(FLOW_BUILD)/$(1)/$(or $(3),$(1)).log"; exit 1; fi
+	@echo "flow: $(or $(3),$(1)) done in $$(cat $(FLOW_BUILD)/$(1)/$(or $(3),seconds)$(if $(3),_seconds).txt) s"
 endef
 
 .PHONY: synth floorplan place cts global route eco timing congestion early checks check-fails flow-ci lanes picture FORCE
@@ -69,8 +70,15 @@ eco: $(FLOW_BUILD)/eco/teal_arx.odb
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
 	$(call stamp,$(CTS_INPUTS))
 
+# the tree and its two-corner repair, then hold repair one corner or mode at a time (flow/hold.tcl)
 $(FLOW_BUILD)/cts/teal_arx.odb: $(FLOW_BUILD)/cts/inputs.sha
 	$(call run_stage,cts,STAGE_SCRIPT=flow/cts.tcl openroad -no_init -no_splash -threads $(THREADS) -exit flow/run.tcl)
+	$(call run_stage,cts,HOLD_SESSION=bit_slow HOLD_INPUT=$(FLOW_BUILD)/cts/repaired.odb HOLD_OUTPUT=$(FLOW_BUILD)/cts/hold_bit_slow.odb \
+	  STAGE_SCRIPT=flow/hold.tcl openroad -no_init -no_splash -threads $(THREADS) -exit flow/run.tcl,hold_bit_slow)
+	$(call run_stage,cts,HOLD_SESSION=bit_fast HOLD_INPUT=$(FLOW_BUILD)/cts/hold_bit_slow.odb HOLD_OUTPUT=$(FLOW_BUILD)/cts/hold_bit_fast.odb \
+	  STAGE_SCRIPT=flow/hold.tcl openroad -no_init -no_splash -threads $(THREADS) -exit flow/run.tcl,hold_bit_fast)
+	$(call run_stage,cts,HOLD_SESSION=shift HOLD_INPUT=$(FLOW_BUILD)/cts/hold_bit_fast.odb HOLD_OUTPUT=$(FLOW_BUILD)/cts/teal_arx.odb \
+	  STAGE_SCRIPT=flow/hold.tcl openroad -no_init -no_splash -threads $(THREADS) -exit flow/run.tcl,hold_shift)
 
 $(FLOW_BUILD)/global/inputs.sha: $(FLOW_BUILD)/cts/teal_arx.odb FORCE
 	$(call stamp,$(GLOBAL_INPUTS))

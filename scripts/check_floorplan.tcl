@@ -131,8 +131,8 @@ foreach row $bank_rows {
   lappend row_tops [$west_box yMin] [$west_box yMax]
 }
 lassign $row_tops r1_low r1_high r2_low r2_high r3_low r3_high r4_low r4_high
-verdict bank_rows [expr {$r1_high == [$core yMax] && $r4_low == [$core yMin] && $r2_low == $r3_high}] \
-  "outer rows on the north and south core edges, middle rows back to back"
+verdict bank_rows [expr {$r1_high == [$core yMax] && $r4_low == [$core yMin] && $r2_low - $r3_high == round($middle_row_gap * $dbu)}] \
+  "outer rows on the north and south core edges, middle rows back to back [um [expr {$r2_low - $r3_high}]] um apart"
 
 set box [$coefficient getBBox]
 verdict coefficient [expr {[$coefficient getOrient] in {R90 R270 MXR90 MYR90} && [pin_side $coefficient] eq "east"
