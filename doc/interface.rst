@@ -205,6 +205,13 @@ A frame whose last byte comes before its headers are complete is rejected. Every
 passes the checks, and so matches a flow, counts in CNT_ACCEPTED, whatever the state of its
 flow. Clock recovery may still drop it (specification, Clock recovery).
 
+Clock recovery takes the header of an accepted frame in a core cycle that begins at most
+42.6 ns (one ``pkt_clk`` period and four core cycles) after the ``pkt_clk`` edge that takes the
+header's last byte at the pin, and a first packet takes its read position from the local time of
+that cycle (specification, Clock recovery). An RTP header extension adds 11 core cycles, for
+132.1 ns in all, and the CSRC list adds nothing. The bound holds unless the writer has left
+earlier bytes waiting in the FIFO (specification, Packet receiver).
+
 The payload holds L24 samples, big endian and interleaved by channel. With a flow of C
 channels, sample i of flow channel j starts at payload byte 3 x (i x C + j), and the packet
 carries floor(payload / (3 x C)) samples per channel. Remaining bytes are ignored. A packet of

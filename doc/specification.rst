@@ -206,6 +206,15 @@ take one write in every odd cycle, 61.44 million per second, so the queue drains
 traffic. The stream format, header checks and counters are given in the interface, Packet
 port.
 
+Unless a writer stall has left earlier bytes waiting in the FIFO, the parser reads each byte
+within four core cycles of its write (two synchronizer stages, the FIFO's output register and
+the read). Without an RTP header extension the parser hands a header to clock recovery in the
+cycle after it reads the header's last byte, whatever the CSRC count, because the samples per
+channel are divided out while the rest of the header arrives. An extension delays the
+hand-over by 11 cycles, or by 2 for a flow with no channels, because the division can start
+only once the extension's length is known. Clock recovery takes T and A in the hand-over cycle
+(see Clock recovery), and the interface, Packet port, gives the resulting bound at the pins.
+
 Flow table
 ----------
 
@@ -691,7 +700,8 @@ falling-edge flops, the SPI clock's flops with the falling-edge ones first, or t
 clock's), and goes on into the core clock's tree. A falling-edge flop hands over to a
 rising-edge one half a cycle later, so it needs no latch, but after a rising-edge flop of another
 tree a lockup latch (sg13g2_dllrq_1, open while that tree's clock is low, its reset tied off)
-holds the bit for half a cycle. Every chain ends on a flop that has a reset, so that
+holds the bit for half a cycle. The latch is placed beside the last flop of the tree it leaves,
+so that its clock pin is a leaf of that tree. Every chain ends on a flop that has a reset, so that
 ``scan_out`` is known after reset, and the chains are balanced to within one flop. The core
 tree's flops are stitched south of the middle of the core first and north of it after, in
 columns walked up and down, so that the chains cross the middle bank rows three times in all
@@ -763,7 +773,9 @@ inputs on the rising edge would leave 20 - 18 - 1.0 = 1 ns, which is why the fal
 used. The output pads' Liberty load limit lies below 10 pF, so their outside pins are timed as
 macro pins and held to the port budgets. In scan_shift the tester holds the mission ports
 within the window of the scan ports, so the scan window applies to them as well. The TDM data
-registers change on the falling edge, so the tester strobes them against that edge.
+registers change on the falling edge, so the tester strobes them against that edge. The
+forwarded clocks ``pkt_pause_clk`` and ``tdm_bclk`` carry the shift clock in that mode, so each
+of their edges is strobed against the same edge of ``core_clk``.
 
 Every budget counts from the edge at the clock's pad. The port registers' clock insertion delay
 therefore adds to the setup margin of an input and takes the same from its hold margin, which
@@ -812,6 +824,19 @@ below has its reason.
      - To ``scan_out[3:0]``
      - In func the scan outputs only show the last register of each chain.
 
+The flow repairs the mission mode at the slow and fast corners together, with three
+exceptions. With both corners loaded the divided bit clock takes the slow corner's latency up
+to its divider at the fast corner too, so the paths into the bit clock's registers are repaired
+for hold in sessions of one corner each. The scan data checks, which func switches off, are
+repaired for hold in a scan_shift session of their own, with every other hold check left out.
+The forwarded outputs are judged one corner at a time by sign-off alone.
+
+The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
+sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5
+less than half the capacitance that sign-off extracts (0.086 against 0.205 fF/um at the slow
+corner), and on the long Metal5 routes round the macros the repairs then saw loads of about half
+their real value.
+
 Floorplan
 ---------
 
@@ -842,7 +867,9 @@ hold buffers, antenna diodes and fillers come on top of the 52%.
 The banks stand in four rows of two, flush with the east core edge. Two macros side by side
 take 1,568.96 um, and with the 120 um gap between them a row takes 1,688.96 um; the four rows
 take 765.36 um of height. The outer rows touch the north and south core edges and the middle
-rows stand back to back, so every pin edge faces one of two bands. Even banks face the north
+rows stand back to back, so every pin edge faces one of two bands. A macro's n-well reaches its
+north and south edges, and two abutting macros break the kit's rule of 1.8 um between n-wells,
+so the middle rows stand 7.56 um (two cell rows) apart and the gap takes no cells. Even banks face the north
 band and odd banks the south band, so lanes 0 and 1 of a group never read the same band. Each
 bank's read and write registers sit in its band beside its pins, and a 64-bit read bus runs
 along each band to its west end.
@@ -952,7 +979,10 @@ run passes when it ends with BENCH PASS.
        CNT_EARLY and CNT_MISSING
    * - offsets
      - Per-flow RTP offsets and the link offset, a first packet outside the configured
-       offset's window, and a delayed first packet that the averaged set point absorbs
+       offset's window, a delayed first packet that the averaged set point absorbs, and first
+       packets with no CSRC entry, with one or two, and with a header extension, each placed so
+       that the latest hand-over to clock recovery that Packet receiver allows falls in the last
+       cycles of a frame
    * - restart
      - A sender restart with a new timestamp base whose first taps fall on old halves with the
        same tag (M1), CNT_RESTART, flows disabled, re-enabled and shrunk while streaming, and
@@ -983,6 +1013,37 @@ run passes when it ends with BENCH PASS.
    * - filter
      - The resampler's arithmetic with mixed coefficients and phases, compared output by output
        with the reference model
+
+The hand-over check in the offsets run places each header's last byte on the 10 ns grid of
+``pkt_clk``, so the latest allowed hand-over falls 1 to 11 ns before the frame boundary. A
+hand-over later than the bound is therefore caught only when it is late by more than that
+margin, which one extra core cycle may not be.
+
+Four mutants of sign-off's draw survive the bench because none of them changes a port. A
+one-off trace of every output at both clock edges over the twelve runs, made outside the
+project's scripts, gave each of them the same outputs as the unmutated design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Why no port shows it
+   * - ``rs_sequencer.sv`` line 64: bit 4 of the owned range's end inverted in the compare for
+       channel 31
+     - The compare 31 < end holds exactly when the end is 32 or more, which bits 6 and 5 of the
+       7-bit end decide alone.
+   * - ``sram_64x64.sv`` line 12: read enable of the flow-state macro stuck at 1
+     - A write then also drives the macro's outputs. The sequencer and clock recovery take the
+       outputs only in the fixed cycle after each of their own reads, before a later write can
+       reach them.
+   * - ``pi_loop.sv`` line 372: bit 2 of clock recovery's write mask inverted where it is held
+     - The bit then toggles only in states that do not use the mask. Every path from a state
+       that sets the mask to the write state passes through none or ten such states, so the
+       write state sees the mask as it was set.
+   * - ``pkt_parser.sv`` line 324: total-length check held as passed
+     - The UDP-length check (UDP length at most the total length less IHL x 4) and the payload
+       check (UDP length at least 20) together imply a total length of at least IHL x 4 + 20.
 
 Besides the bench and the sign-off command, project scripts cover scan shift through every
 chain, a four-state Icarus run in which no control output is unknown after reset, current

@@ -623,7 +623,8 @@ function automatic void write_packet(int f, bit [31:0] ts, int samples, bit [31:
 endfunction
 
 // build, queue and predict one packet of flow f with samples ts .. ts+samples-1
-function automatic void send_packet(int f, bit [31:0] ts, int samples, int salt = -1, bit vlan = 1'b0);
+function automatic void send_packet(int f, bit [31:0] ts, int samples, int salt = -1, bit vlan = 1'b0, int csrc = 0,
+                                    int extension_words = -1);
   if (salt < 0) begin
     salt = sender_salt[f];
   end
@@ -632,7 +633,7 @@ function automatic void send_packet(int f, bit [31:0] ts, int samples, int salt 
       payload[i * flow_count[f] + j] = sample_value(flow_first[f] + j, ts + i, salt);
     end
   end
-  build_frame(flow_ip[f], flow_port[f], flow_pt[f], ts, samples * flow_count[f], vlan, 0, -1);
+  build_frame(flow_ip[f], flow_port[f], flow_pt[f], ts, samples * flow_count[f], vlan, csrc, extension_words);
   queue_frame();
   packets_sent++;
   if (trace) begin

@@ -16,6 +16,21 @@ int pkt_frames_queued;
 int bytes_since_idle;
 int pause_first_fill;
 
+// pin time of one byte of the next frame: the pkt_clk edge that takes byte pin_mark
+int pin_byte;
+int pin_mark;
+real pin_mark_ns;
+
+always @(posedge pkt_clk) begin
+  if (pkt_valid === 1'b1) begin
+    if (pin_byte == pin_mark) begin
+      pin_mark_ns = $realtime;
+      pin_mark = -1;
+    end
+    pin_byte = (pkt_last === 1'b1) ? 0 : pin_byte + 1;
+  end
+end
+
 byte unsigned frame_bytes [0:4095];
 int frame_length;
 bit [23:0] payload [0:4095];
@@ -34,6 +49,9 @@ function automatic void packet_init();
   pkt_frames_queued = 0;
   bytes_since_idle = 0;
   pause_first_fill = -1;
+  pin_byte = 0;
+  pin_mark = -1;
+  pin_mark_ns = 0.0;
   pkt_queue.delete();
 endfunction
 

@@ -176,6 +176,65 @@ task automatic test_offsets();
   if (flow_delta[4] != flow_offset[4] - 32) begin
     fail("flow 4 did not start at its link offset");
   end
+  first_packets_at_boundary();
+endtask
+
+// First packets whose last header byte reaches the pin just early enough for the latest hand-over
+// to clock recovery that the specification allows to fall in the last cycles of a frame. Each must
+// take the local time of that frame, which shows in the read position of its first output.
+task automatic first_packets_at_boundary();
+  int csrc [4];
+  int extension [4];
+  int f;
+  int header_bytes;
+  real bound_ns;
+  real boundary_ns;
+  real lead_ns;
+  csrc = '{0, 1, 2, 1};
+  extension = '{-1, -1, -1, 2};
+  for (int i = 0; i < 4; i++) begin
+    f = 5 + i;
+    flow_count[f] = 1;
+    flow_alt[f] = 1'b1;
+    flow_configure(f);
+    flow_enable(f, 1'b0);
+  end
+  wait_fill_done();
+
+  for (int i = 0; i < 4; i++) begin
+    f = 5 + i;
+    header_bytes = 54 + 4 * csrc[i] + (extension[i] >= 0 ? 4 + 4 * extension[i] : 0);
+    bound_ns = 2.0 * pkt_half + (extension[i] >= 0 ? 15.0 : 4.0) * 2.0 * core_half;
+    @(frame_begin);
+    boundary_ns = frame_start_ns + 2560.0 * 2.0 * core_half;
+
+    // the driver takes the frame on the pkt_clk edge after the one that queues it, and the pin
+    // takes each byte one edge after it is driven
+    #(boundary_ns - bound_ns - 1.0 - 2.0 * pkt_half * (header_bytes + 2) - $realtime);
+    @(posedge pkt_clk);
+    #1.0;
+    pin_mark = header_bytes - 1;
+
+    // samples T - 40 to T hold the first read position T - 32 that the link offset of 32 gives,
+    // and its neighbours, so that a hand-over one frame late shows as a shifted output
+    send_packet(f, sender_now(f, current_time) - 40, 41, -1, 1'b0, csrc[i], extension[i]);
+    wait (pin_mark < 0);
+    lead_ns = boundary_ns - pin_mark_ns - bound_ns;
+    note($sformatf("flow %0d (%0d CSRC, %0d extension words): latest hand-over %0.1f ns before the frame boundary", f,
+                   csrc[i], extension[i] < 0 ? 0 : extension[i] + 1, lead_ns));
+    if (lead_ns < 0.5 || lead_ns > 1.5 + 2.0 * pkt_half) begin
+      fail($sformatf("bench: last header byte of flow %0d placed %0.1f ns off its target", f, lead_ns));
+    end
+  end
+  wait_frames(5);
+  for (int i = 0; i < 4; i++) begin
+    f = 5 + i;
+    require_verified(f, 2, "first packet at the latest hand-over");
+    if (flow_alt_state[f] == 0) begin
+      fail($sformatf("bench: flow %0d never showed which frame it started in", f));
+    end
+  end
+  check_counters("offsets first packets at a frame boundary");
 endtask
 
 task automatic test_restart();
