@@ -820,6 +820,12 @@ below has its reason.
      - ``scan_en`` is held at 0 in func, but the timer keeps the scan-data setup check
        whatever the scan enable holds, although the Liberty conditions it on the scan enable.
        A false path would also remove the bound on the clock crossings that the chains make.
+   * - Check arcs from CLK to D disabled, scan_shift only
+     - Every scan flop
+     - ``scan_en`` is held at 1 while the chains shift, so every scan flop takes SCD, and the
+       Liberty conditions the D checks on the scan enable. The timer keeps them whatever the
+       scan enable holds, and in run signoff_third they gave hold misses of up to -0.76 ns from
+       the packet inputs, which the tester does not drive during a shift.
    * - False path, func only
      - To ``scan_out[3:0]``
      - In func the scan outputs only show the last register of each chain.

@@ -86,7 +86,12 @@ if {$mode eq "func"} {
 }
 
 report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+if {$mode eq "func"} {
+  set margin $hold_margin
+} else {
+  set margin $shift_hold_margin
+}
+repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
 report_worst_slack -min
 report_worst_slack -max
 legalize

@@ -77,6 +77,10 @@ output_ns = [0.0, 16.0]
 name = ["u_core.u_tdm_tx.tdm_data*", "u_core.u_tdm_tx.tdm_fsync*"]
 reason = "TDM output registers, clocked on the falling edge of the divided bit clock, and in the shift mode behind the bit clock's mux and inverter; their outputs are timed against the forwarded bit clock in the mission mode and against the falling edge in the shift mode"
 
+[[timing.offset]]
+name = ["u_core.u_tdm_tx.shift_q*"]
+reason = "TDM shift register, clocked on the falling edge of the divided bit clock, and in the shift mode behind the bit clock's mux and inverter; a scan chain that starts in the bit clock's tree takes scan_in at one of these registers, about 1.35 ns behind the core tree's mean arrival at slow (run signoff_third)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
