@@ -7,30 +7,31 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_second.png)
+![Routed layout](runs/signoff_third.png)
 
 The design is not signed off. The RTL is frozen at commit 5b87759. The chip is placed on its
 freeze outline (a 2,178 um core in a 2,878 um die), with scan, clock trees, repair against the
-global routes (74 overflow), a detailed route with no router violation and one antenna net left,
-and a GDS with seal ring and fill. The latest layout was judged by `signoff run` with every
-check but `drc` (run signoff_second); `drc` ran to the end only on the GDS of the run before it
-(run signoff_first), where it failed only the density rules that the present fill meets. What
-fails is listed in signoff/pending and below. The figures name the run behind each.
+global routes (87 overflow), a detailed route with no router violation and six antenna nets
+left, and a GDS with seal ring and fill. The latest layout (run signoff_third, flow of commit
+64be98f) was judged by `signoff run` with every check but `drc`, and then re-timed with the
+shift-mode constraints of commit a090dd0; `drc` ran on its own on the same GDS (see the run
+record). What fails is listed in signoff/pending and below. The figures name the run behind
+each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: clk_core WNS -2.693 ns at slow (func), 536 of 11,122 endpoints, on nets that the router took round the flow-state macro; +0.051 ns after repair at global route (routes' parasitics), -0.47 ns after its reroute | run signoff_second |
-| Hold at the slow and fast corners | func: -0.60 ns at slow, -0.27 ns at fast (25 and 36 endpoints), worst from playout into the TDM shift register, whose hold the flow's repair leaves out; scan_shift: -3.68 ns at slow on shift paths, which the flow never sees (the mission mode disables the scan-data checks) | run signoff_second |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_second |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.47 ns on the inputs (`pkt_last`) and +0.04 ns on `pkt_pause` at slow | run signoff_second |
-| TDM outputs 35 ns against `tdm_bclk` | slack +2.19 ns at slow; the shift mode strobes them on the falling edge | run signoff_second |
-| SPI input and output 18 ns | budgets pass `sdc`; slack +6.76 ns at slow; SPI port registers within the port skew | run signoff_second |
-| Starting utilization 52% | 52% at freeze by construction (core 2,178 um); 56.6% on the routed database with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_second |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: clk_core WNS -0.605 ns at slow (func), 62 of 11,131 endpoints, TNS -14.9 ns; -0.37 ns after repair at global route by the flow's estimate | run signoff_third |
+| Hold at the slow and fast corners | func: passes at slow, typical and fast (worst +0.007 ns at fast, an SRAM data input); scan_shift: -0.259 ns at fast on 23 scan data pins | run signoff_third |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_third |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.72 ns on the inputs (`pkt_data[4]`) and +0.45 ns on `pkt_pause` at slow | run signoff_third |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.16 ns at slow; the shift mode strobes them on the falling edge | run signoff_third |
+| SPI input and output 18 ns | budgets pass `sdc`; slack +17.9 ns on the inputs and +14.2 ns on `spi_miso` at slow; SPI port registers within the port skew | run signoff_third |
+| Starting utilization 52% | 52% at freeze by construction (core 2,178 um); 56.7% on the routed database with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_third |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.46% on VDD and 0.43% on VSS at the peak workload's 67.4 mW on the core supply (84.9 mW with the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_second |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.34 of that allowance, Metal1 on VDD; pads 0.07); the own check passes | run signoff_second |
+| Static IR drop 2% at 1.25 x peak power | 0.42% on VDD and 0.43% on VSS at the peak workload's 67.9 mW on the core supply (82.7 mW with the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_third |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.345 of that allowance, Metal1 on VDD; pads 0.074); the own check passes | run signoff_third |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at freeze, with the units kept as modules for placement | runs synth_lanes, congestion_units |
 
 ## What is closed and what is open
@@ -41,53 +42,49 @@ Closed:
   (`make model`) and the reference model (model/)
 - the RTL of every unit at full size, with LANES = 1, frozen at commit 5b87759
 - the self-checking bench, all 12 runs passing, with coverage (98.6% of lines, 97.4% of
-  branches) and mutants passing in CI
+  branches) and mutants (27 of 30 and 19 of 20 caught, the four survivors equivalent at the
+  ports) passing in CI
 - constraints for the modes `func` and `scan_shift`, arranged by clock and interface, with the
-  pad-port budgets counted from the clock pin (`sdc` passes), and the crossings listed for
-  sign-off (`crossings` passes)
+  pad-port budgets counted from the clock pin; `sdc`, `constrained`, `exceptions` and
+  `crossings` pass
 - the flow from synthesis to GDS: pad ring with the supply pads strapped to the core ring, macro
   placement, power grid, scan flops and four chains with lockup latches, a tie cell per load,
-  the core clock's tree in a north and a south half, the SRAM clock lead (review finding R15),
-  the trunk rule, global routing with repair against the routes, detailed routing with three
-  antenna rounds, fillers, and the GDS with seal ring and fill that meets the kit's density deck
-- sign-off's `grid`, `macros`, `ir`, `power`, `lvs`, `crossings`, `sdc` and `routing` apart from
-  its top-layer row
-- the own checks (scan shift, four-state, current density, signal layers) and `make signoff`,
-  each own check seen to fail on a bad input
-- `make ci` passes on a clean clone in about 27 minutes
+  the core clock's tree in a north and a south half, buffered clock gates and muxes, the SRAM
+  clock lead (review finding R15), the trunk rule, hold repair one corner or mode at a time,
+  global routing with repair against the routes, detailed routing with three antenna rounds,
+  fillers, and the GDS with seal ring and fill that meets the kit's density deck
+- wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
+- sign-off's `grid`, `macros`, `ir`, `power`, `lvs`, `crossings`, `gatesim`, `rtl`, `equiv`
+  and `routing` apart from its top-layer row
+- the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
+  rules) and `make signoff`, each own check seen to fail on a bad input
 
-Open (signoff/pending lists every miss of run signoff_second with its figure):
+Open (signoff/pending lists every miss of run signoff_third with its figure):
 
-- Setup and electrical after routing: -2.69 ns at slow, 182 pins over the slew limit and 110
-  over the load limit at slow. The misses sit on nets that go round the flow-state macro, which
-  stands halfway across the north band, and on nets through the gaps of the middle bank rows;
-  the router made them longer than the global routes the repair saw. Moving the macro into the
-  west zone raised global-route overflow from 58 to 1,242 (runs expA and expB), so it stayed.
-  The ECO round on the routed database (flow/eco.tcl) still stops in `repair_timing`
-  (RSZ-0074), so no repair follows detailed routing.
-- Hold: the TDM shift register's inputs (-0.60 ns at slow), left out of the flow's two-corner
-  repair because that session gives the divided bit clock the slow corner's latency at the fast
-  corner too; and the shift paths of scan_shift (-3.68 ns at `scan_in[0]`), whose scan-data
-  checks the mission constraints switch off in the flow's repair.
-- `clocks`: clock-pin slew 391 ps at typical at 11 pins (a lockup latch's GATE_N among them,
-  limit 150 ps); in scan_shift the packet port registers spread 1.279 ns from the core tree's
-  mean (limit 1.2).
-- scan_shift output setup: the forwarded clock outputs carry the core clock in that mode, and
-  their falling edge is judged against the rising strobe (-4.81 ns at `pkt_pause_clk`).
-- One antenna net (`u_core.local_time[6]`, ratio 236 against 200).
+- Setup after routing: -0.605 ns at slow on 62 endpoints, clock recovery into the sequencer's
+  flow-state write data through single-strength cells on long wires. The ECO round on the
+  routed database (`make eco`) now runs to the end; on the layout of run signoff_second it
+  took the miss from -2.69 to -0.88 ns by its own extraction, but it is not yet part of the
+  GDS build and sign-off has not judged its output.
+- Electrical: 125 slew and 12 load misses at slow, 4 load misses at typical.
+- Shift-mode hold: -0.259 ns at fast on 23 scan data pins, which lost up to 0.31 ns between
+  the clock-tree stage's repair and sign-off. The repair now keeps 0.35 ns there (commit
+  a090dd0), which has not been through a run.
+- `clocks`: clock-pin slew 564 ps at typical on 43 registers of the flow-table entries, whose
+  gated trees' leaf nets span up to 430 um (limit 150 ps).
+- Six antenna nets after three rounds (worst ratio 710 against 200).
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- `drc` has no verdict on this GDS: its run was stopped after 1 h 40 min with the main deck
-  still running (the density deck and four extra decks had ended clean). On the previous GDS
-  only the metal density rules failed, and the new fill passes the kit's density deck.
+- `drc`: see run signoff_third for the verdict on this GDS.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - A known weakness found by reading the RTL: the sequencer writes a flow's new read position
   before its groups run but releases the trailing zero writes after them, so a forward
   `ts_sync` step of two or more samples can zero one early-edge sample. No bench case shows it.
-- Mutant 107 (parser division start) survives; it only delays a header by up to 7 cycles.
+- The bench's twelve runs took 45 s in sign-off's run on a loaded machine (the aim is 40 s; 35 s
+  when the machine was quieter).
 - CI takes about 27 minutes on a clean clone, over the 20-minute aim.
 
 ## Tools
