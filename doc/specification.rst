@@ -874,8 +874,8 @@ The banks stand in four rows of two, flush with the east core edge. Two macros s
 take 1,568.96 um, and with the 120 um gap between them a row takes 1,688.96 um; the four rows
 take 765.36 um of height. The outer rows touch the north and south core edges and the middle
 rows stand back to back, so every pin edge faces one of two bands. A macro's n-well reaches its
-north and south edges, and two abutting macros break the kit's rule of 1.8 um between n-wells,
-so the middle rows stand 7.56 um (two cell rows) apart and the gap takes no cells. Even banks face the north
+north and south edges, so the middle rows stand 7.56 um (two cell rows) apart, more than the
+kit's 1.8 um between n-wells of different nets, and the gap takes no cells. Even banks face the north
 band and odd banks the south band, so lanes 0 and 1 of a group never read the same band. Each
 bank's read and write registers sit in its band beside its pins, and a 64-bit read bus runs
 along each band to its west end.

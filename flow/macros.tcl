@@ -91,8 +91,8 @@ proc expect_side {inst side} {
 }
 
 # bank rows along the east edge: the outer rows touch the north and south core edges, the middle two stand back to back
-# A macro's n-well reaches its north and south edges, and two abutting banks broke the kit's
-# n-well rule (NW.b1, 516 markers in run signoff_second), so the middle rows stand a gap apart.
+# A macro's n-well reaches its north and south edges, so the middle rows stand a gap apart and
+# their n-wells never touch (the kit's n-well spacing between different nets is 1.8 um).
 set bank_master [[[dict get $banks 0] getMaster] getName]
 set bank_width [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[dict get $banks 0] getMaster] getHeight] / double($dbu)}]

@@ -23,8 +23,10 @@ Changes
 - A buffer beside each clock gate, clock mux and clock inverter whose output net spans more
   than 60 um (30 of them, the packet clock's mux at 828 um).
 - Lockup latches beside the flop whose clock they take.
-- The middle bank rows 7.56 um apart, for the kit's n-well rule (516 NW.b1 markers in the
-  wells deck on the GDS of signoff_second, where the rows abutted).
+- The middle bank rows 7.56 um apart. The wells deck on the GDS of signoff_second had 516
+  NW.b1 markers across the two abutting rows; the gap was meant to remove them, but the deck
+  on this GDS found 520 such markers inside the flow-state and frame-buffer macros instead
+  (see drc below), so the abutment was not their cause.
 - Shift-mode strobes of the forwarded clocks edge for edge.
 - Legalization retries with a wider search; at global route two long-wire buffers in the
   channel between banks needed it (DPL-0036 stopped the stage once).
@@ -159,12 +161,31 @@ Review findings in this run
   inputs; their worst slack is +0.073 ns at slow, +0.039 ns at typical and +0.007 ns at fast,
   all at ``u_core.g_bank[2].u_bank.u_sram.u_macro/A_DIN[9]``.
 
+ECO trial on this layout
+------------------------
+
+The ECO round of commit 7d0f96f (``flow/eco.tcl``, eight threads, about 32 minutes) was run on
+this run's routed database in a folder of its own, and sign-off's slack, electrical and clocks
+checks were run on its output (``--only slack,electrical,clocks``, from a copy of the checkout
+whose build folder held that database). Its own extraction read the same figures as sign-off
+before the round (-0.605 ns, 62 endpoints), and sign-off read what it predicted after it:
+
+=============================== ====================== ======================
+Figure                          signoff_third          after the ECO round
+=============================== ====================== ======================
+Setup, slow, func               -0.605 ns, 62, -14.87  -0.285 ns, 53, -7.08
+Hold, func, every corner        met                    met
+Slew / load misses, slow        125 / 12               22 / 7
+Router violations               0                      0
+Antenna nets                    6                      6
+=============================== ====================== ======================
+
+No GDS was built from it, so drc, lvs and the other checks have not seen it, and it is not the
+layout of this run.
+
 Not done
 --------
 
-- No repair after detailed routing in the GDS build. The ECO round (``make eco``) now runs to
-  the end: on the routed layout of signoff_second it read -2.693 ns before and -0.882 ns after
-  in its own extraction, with 0 router violations and 7 antenna nets in 3,299 s on four
-  threads. It was not run on this layout, and sign-off has not judged an ECO output.
+- No repair after detailed routing in the GDS build; the ECO round above is a trial outside it.
 - The shift hold margin of commit a090dd0 (0.35 ns) and the flow-table clock slew have not
   been through a run.

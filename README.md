@@ -63,9 +63,9 @@ Open (signoff/pending lists every miss of run signoff_third with its figure):
 
 - Setup after routing: -0.605 ns at slow on 62 endpoints, clock recovery into the sequencer's
   flow-state write data through single-strength cells on long wires. The ECO round on the
-  routed database (`make eco`) now runs to the end; on the layout of run signoff_second it
-  took the miss from -2.69 to -0.88 ns by its own extraction, but it is not yet part of the
-  GDS build and sign-off has not judged its output.
+  routed database (`make eco`) now runs to the end; run on this layout as a trial it took the
+  miss to -0.285 ns on 53 endpoints and the slow slew and load misses to 22 and 7, as
+  sign-off's slack and electrical checks read it, but it is not yet part of the GDS build.
 - Electrical: 125 slew and 12 load misses at slow, 4 load misses at typical.
 - Shift-mode hold: -0.259 ns at fast on 23 scan data pins, which lost up to 0.31 ns between
   the clock-tree stage's repair and sign-off. The repair now keeps 0.35 ns there (commit
