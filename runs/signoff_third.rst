@@ -118,8 +118,30 @@ lvs          pass     232,320 instances, 75,406 nets and 40 ports compared
 mutants      pass     27 of 30 and 19 of 20 caught; the four survivors are equivalent at the
                       ports (specification, Verification)
 goals        pass
-drc          see below
+drc          open     no verdict when recorded; the decks that ended are below
 ============ ======== ======================================================================
+
+drc ran on its own on this GDS (``--only drc --out build/drc_third``, three cores, started
+with the other checks). When this record was written, after two hours, every rule file but
+the main deck had ended:
+
+================ ========= ===============================================================
+Rule file        Markers   Where
+================ ========= ===============================================================
+density          0
+front end        0
+extra 1 to 4     0
+extra 5          10        Slt.c.TM1 (4) and Slt.c.TM2 (6): the supply pads' straps to the
+                           core ring, as wide as the pads' pins (34 to 68 um), where the kit
+                           wants a slit in any TopMetal1 or TopMetal2 wider than 30 um
+wells            520       NW.b1, all inside the flow-state macro (y 1,997 to 2,016 um) and the
+                           frame buffer (y 832 to 907 um)
+main             not ended
+================ ========= ===============================================================
+
+The straps came in with run signoff_second, whose drc was stopped before its extra decks
+ended; they need to be cut into fingers of at most 30 um. The NW.b1 markers lie in the kit's
+own macro layouts; whether sign-off counts them inside the black boxes is left to its verdict.
 
 Worst setup path, slow_1p08V_125C, func (-0.605 ns): clock recovery's write step into the
 sequencer's flow-state write data, through single-strength cells on long wires that the

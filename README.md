@@ -77,14 +77,18 @@ Open (signoff/pending lists every miss of run signoff_third with its figure):
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- `drc`: see run signoff_third for the verdict on this GDS.
+- `drc` on this GDS: no verdict when recorded (the main deck had not ended after two hours).
+  The extra rules mark 10 Slt.c places on the supply pads' straps to the core ring, which are
+  wider than the 30 um that TopMetal1 and TopMetal2 may be without a slit; the wells deck marks
+  520 NW.b1 places inside the flow-state and frame-buffer macros.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - A known weakness found by reading the RTL: the sequencer writes a flow's new read position
   before its groups run but releases the trailing zero writes after them, so a forward
   `ts_sync` step of two or more samples can zero one early-edge sample. No bench case shows it.
-- The bench's twelve runs took 45 s in sign-off's run on a loaded machine (the aim is 40 s; 35 s
-  when the machine was quieter).
+- The bench's twelve runs take over the 40 s aim: 43.4 s by their own wall times in a run beside
+  drc (three cores busy), against 34.6 s before the header hand-over check, which took the
+  offsets run from 1.9 to 3.6 s. A measurement on an idle machine has not been made.
 - CI takes about 27 minutes on a clean clone, over the 20-minute aim.
 
 ## Tools
