@@ -130,6 +130,9 @@ Rule file        Markers   Where
 ================ ========= ===============================================================
 density          0
 front end        0
+back end         1,114     188 TV2.a and 227 TV2.b (TopVia2 size and spacing), all at the supply
+                           pads' straps where they meet the core ring; 699 Pad.fR at the bond
+                           pads, which sign-off notes and does not count
 extra 1 to 4     0
 extra 5          10        Slt.c.TM1 (4) and Slt.c.TM2 (6): the supply pads' straps to the
                            core ring, as wide as the pads' pins (34 to 68 um), where the kit
@@ -139,8 +142,9 @@ wells            520       NW.b1, all inside the flow-state macro (y 1,997 to 2,
 main             not ended
 ================ ========= ===============================================================
 
-The straps came in with run signoff_second, whose drc was stopped before its extra decks
-ended; they need to be cut into fingers of at most 30 um. The NW.b1 markers lie in the kit's
+The straps came in with run signoff_second, whose drc was stopped before these decks ended.
+They need to be cut into fingers of at most 30 um, and their TopVia2 cuts drawn at the kit's
+0.9 um size and 1.06 um spacing. The NW.b1 markers lie in the kit's
 own macro layouts; whether sign-off counts them inside the black boxes is left to its verdict.
 
 Worst setup path, slow_1p08V_125C, func (-0.605 ns): clock recovery's write step into the

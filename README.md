@@ -78,8 +78,9 @@ Open (signoff/pending lists every miss of run signoff_third with its figure):
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
 - `drc` on this GDS: no verdict when recorded (the main deck had not ended after two hours).
-  The extra rules mark 10 Slt.c places on the supply pads' straps to the core ring, which are
-  wider than the 30 um that TopMetal1 and TopMetal2 may be without a slit; the wells deck marks
+  The supply pads' straps to the core ring break TV2.a and TV2.b (415 TopVia2 markers) and
+  Slt.c (10 places wider than the 30 um that TopMetal1 and TopMetal2 may be without a slit);
+  the wells deck marks
   520 NW.b1 places inside the flow-state and frame-buffer macros.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
