@@ -24,9 +24,9 @@ Changes
   than 60 um (30 of them, the packet clock's mux at 828 um).
 - Lockup latches beside the flop whose clock they take.
 - The middle bank rows 7.56 um apart. The wells deck on the GDS of signoff_second had 516
-  NW.b1 markers across the two abutting rows; the gap was meant to remove them, but the deck
-  on this GDS found 520 such markers inside the flow-state and frame-buffer macros instead
-  (see drc below), so the abutment was not their cause.
+  NW.b1 markers across the two abutting rows. The gap removed them there, but the deck on this
+  GDS found such markers at the frame buffer and inside the flow-state macro instead (see drc
+  below).
 - Shift-mode strobes of the forwarded clocks edge for edge.
 - Legalization retries with a wider search; at global route two long-wire buffers in the
   channel between banks needed it (DPL-0036 stopped the stage once).
@@ -118,34 +118,34 @@ lvs          pass     232,320 instances, 75,406 nets and 40 ports compared
 mutants      pass     27 of 30 and 19 of 20 caught; the four survivors are equivalent at the
                       ports (specification, Verification)
 goals        pass
-drc          open     no verdict when recorded; the decks that ended are below
+drc          fail     543 markers in five rules, below
 ============ ======== ======================================================================
 
-drc ran on its own on this GDS (``--only drc --out build/drc_third``, three cores, started
-with the other checks). When this record was written, after two hours, every rule file but
-the main deck had ended:
+drc ran on its own on this GDS (``--only drc --out build/drc_third``, three cores, 8,415 s).
+The GDS holds every shape and cell of the database, and of the kit's 863 rules five fail:
 
-================ ========= ===============================================================
-Rule file        Markers   Where
-================ ========= ===============================================================
-density          0
-front end        0
-back end         1,114     188 TV2.a and 227 TV2.b (TopVia2 size and spacing), all at the supply
-                           pads' straps where they meet the core ring; 699 Pad.fR at the bond
-                           pads, which sign-off notes and does not count
-extra 1 to 4     0
-extra 5          10        Slt.c.TM1 (4) and Slt.c.TM2 (6): the supply pads' straps to the
-                           core ring, as wide as the pads' pins (34 to 68 um), where the kit
-                           wants a slit in any TopMetal1 or TopMetal2 wider than 30 um
-wells            520       NW.b1, all inside the flow-state macro (y 1,997 to 2,016 um) and the
-                           frame buffer (y 832 to 907 um)
-main             not ended
-================ ========= ===============================================================
+.. code-block:: text
 
-The straps came in with run signoff_second, whose drc was stopped before these decks ended.
-They need to be cut into fingers of at most 30 um, and their TopVia2 cuts drawn at the kit's
-0.9 um size and 1.06 um spacing. The NW.b1 markers lie in the kit's
-own macro layouts; whether sign-off counts them inside the black boxes is left to its verdict.
+   FAIL  drc          3 of 8 items passed, 8415 s
+         fail rule/NW.b1: 132 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+         fail rule/Slt.c.TM1: 4 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+         fail rule/Slt.c.TM2: 6 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+         fail rule/TV2.a: 188 of '5.24. TV2.a : Min. and max. TopVia2 width: 0.9 µm'
+         fail rule/TV2.b: 213 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm'
+         note: not counted: 699 markers inside black boxes, where a bond pad meets its I/O cell
+
+- TV2.a, TV2.b and Slt.c lie on the supply pads' straps to the core ring, added in run
+  signoff_second (whose drc was stopped before these decks ended). The straps are as wide as
+  the pads' pins (34 to 68 um), where the kit wants a slit above 30 um, and their TopVia2 cuts
+  are off the kit's 0.9 um size and 1.06 um spacing. They need fingers of at most 30 um and
+  cuts drawn by the kit's via rule.
+- The 132 counted NW.b1 markers lie at y = 832.8 um along the frame buffer's south edge, the
+  side without a keep-out, where the macro's n-well meets the n-well of the cell row below it.
+  That edge needs a gap of at least 1.8 um to the rows. The wells deck also found 388 markers
+  inside the flow-state macro and the frame buffer, which sign-off does not count inside the
+  black boxes; in signoff_second the same kind of markers lay across the two abutting middle
+  rows.
+- Every other rule file ended with no marker, the density deck among them.
 
 Worst setup path, slow_1p08V_125C, func (-0.605 ns): clock recovery's write step into the
 sequencer's flow-state write data, through single-strength cells on long wires that the

@@ -77,11 +77,11 @@ Open (signoff/pending lists every miss of run signoff_third with its figure):
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- `drc` on this GDS: no verdict when recorded (the main deck had not ended after two hours).
-  The supply pads' straps to the core ring break TV2.a and TV2.b (415 TopVia2 markers) and
-  Slt.c (10 places wider than the 30 um that TopMetal1 and TopMetal2 may be without a slit);
-  the wells deck marks
-  520 NW.b1 places inside the flow-state and frame-buffer macros.
+- `drc` fails on this GDS with 543 markers in five rules (8,415 s): the supply pads' straps to
+  the core ring break TV2.a and TV2.b (401 TopVia2 size and spacing markers) and Slt.c (10
+  places wider than the 30 um that TopMetal1 and TopMetal2 may be without a slit), and the
+  frame buffer's south edge, which has no keep-out, breaks NW.b1 against the cell row below
+  it (132). Every other rule passes, the density rules among them.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - A known weakness found by reading the RTL: the sequencer writes a flow's new read position
