@@ -712,7 +712,13 @@ freeze, most of them the reset pins of flops without a reset). Placement gives e
 cell of its own beside it, so that no constant net spans the core.
 
 The trees are built behind the test muxes, with clusters of at most eight sinks, because the
-kit's Liberty limits every cell to a fanout of 8. The core clock's loads are split at the middle
+kit's Liberty limits every cell to a fanout of 8. The tree builder stops dividing a tree once a
+region holds no more sinks than that, and a flow-table entry's 101 registers spread over about
+840 x 960 um, so the leaf nets of the entries' gated trees reached 650 um; in run signoff_third
+one of them carried 0.41 pF to a clock pin slewing 564 ps at the typical corner, against the
+limit of 150 ps. Every leaf net whose registers span more than 200 um (x plus y) is therefore
+split at the widest gap across its longer side until each group spans less, and each group gets a buffer
+(sg13g2_buf_4) at its centre, so all registers of that leaf keep the same number of stages. The core clock's loads are split at the middle
 of the core between two root buffers (sg13g2_buf_16), one beside the clock pad for the south and
 one at the west edge just north of the middle rows for the north, so that each tree is built on
 one side of the middle bank rows; a single tree had 180 of its nets crossing them. The pad's
@@ -887,7 +893,10 @@ the south-west of the west zone, 30 um from the core's west edge and 100 um abov
 edge (channels for the pad pins behind it), below the middle rows, with its pins east toward the
 lanes at the west end of the south band. The flow-state macro sits at the west end of the north
 band near the sequencer, and the frame buffer and playout at the east end of the south band
-beside the TDM pads. Halos are 40 um at pin edges. Macro positions, halos and channel blockages
+beside the TDM pads. Halos are 40 um at pin edges. On every edge, rows stop at least 2 um from a
+macro, because a macro's n-well reaches its edges and the kit wants 1.8 um between n-wells of
+different nets (rule NW.b1; in run signoff_third the frame buffer's south edge, which had no
+keep-out, met the row below it in 132 places). Macro positions, halos and channel blockages
 are set by query in the floorplan script.
 
 The middle rows block Metal1 to Metal4 over 1,689 um, so every net from one band to the other
@@ -934,9 +943,14 @@ Power grid
 ----------
 
 Core power enters through six VDD and six VSS pads into a core ring on TopMetal1 and TopMetal2.
-Each supply pad's core-side pin is strapped to the ring segment in front of it at the pad's own
-width, VDD on TopMetal2 and VSS on TopMetal1, rising to TopMetal2 where it must cross the outer
-VDD ring. Cells use Metal1 rails. TopMetal1 straps run north to south and TopMetal2 straps east to west
+Each supply pad's core-side pin is strapped to the ring segment in front of it across the pad's
+own width, VDD on TopMetal2 and VSS on TopMetal1, rising to TopMetal2 where it must cross the
+outer VDD ring. The strap is drawn as fingers at most 22 um wide and 5 um apart, since the kit
+wants a slit in top metal wider than 30 um and 5 um between wide TopMetal2 shapes, and no slit
+falls on a core strap of the same net. Its TopVia2 arrays (0.9 um cuts at a 1.96 um pitch) leave
+out the places where the grid generator's own vias join a core strap to the ring, so that no two
+arrays overlap or stand closer than the kit's 1.06 um (run signoff_third had 401 such TopVia2
+markers and ten slit markers on the straps drawn at the pins' full width). Cells use Metal1 rails. TopMetal1 straps run north to south and TopMetal2 straps east to west
 over the whole core. Over the bank rows, Metal5 stripes join the macros' Metal4 supply pins
 (VDD!, VDDARRAY!, VSS!) to TopMetal1. The bands get no Metal5 straps, because the read buses and
 clock trunks need those tracks. Every SRAM outside the rows has a grid of its own: Metal5 stripes

@@ -155,6 +155,82 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $clock_drivers] clock cells buffered: [join $clock_drivers {, }]"
+
+# Long leaf nets
+# The tree builder stops dividing a tree once a region holds no more sinks than its cluster size.
+# A flow-table entry's 101 registers spread over 840 x 960 um, so the leaf nets of its gated tree
+# reached 650 um, and routed with detours one carried 0.41 pF to a clock pin slewing 564 ps at the
+# typical corner (run signoff_third; the limit is 150 ps). Each leaf net whose registers span more
+# than $clock_leaf_span is split at the widest gap across its longer side until every group spans
+# less, and each group gets a buffer at its centre, so that every register of the net keeps one
+# more stage than before and the groups stay balanced with each other.
+proc clock_pin_box {iterms} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+proc leaf_groups {iterms} {
+  lassign [clock_pin_box $iterms] x0 y0 x1 y1
+  if {[llength $iterms] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $::clock_leaf_span * $::dbu} {
+    return [list $iterms]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
+  }} $axis] $iterms]
+  # cut at the widest gap between neighbours along that side
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex [[lindex $sorted $i] getAvgXY] $axis] - [lindex [[lindex $sorted [expr {$i - 1}]] getAvgXY] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]]] [leaf_groups [lrange $sorted $cut end]]]
+}
+set leaf_nets 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set registers [lmap iterm $loads {
+    expr {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL" ? $iterm : [continue]}
+  }]
+  if {[llength $registers] != [llength $loads]} {
+    continue
+  }
+  set groups [leaf_groups $registers]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  foreach group $groups {
+    lassign [clock_pin_box $group] x0 y0 x1 y1
+    set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/CLK"}]
+    insert_buffer -load_pins $pins -buffer_cell $clock_leaf_buffer \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name clkbuf_leaf_split -net_name clknet_leaf_split
+    incr leaf_buffers
+  }
+  incr leaf_nets
+}
+puts "cts: $leaf_nets leaf nets over $clock_leaf_span um split by $leaf_buffers buffers"
 legalize
 write_db $out_dir/tree.odb
 

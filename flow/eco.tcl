@@ -6,7 +6,10 @@ if {[info exists ::env(ECO_THREADS)]} {
 } else {
   set_thread_count $route_thread_count
 }
-set out_dir $build_dir/eco
+# ECO_ROUND 1 works on the routed database and writes eco/, round 2 on that and writes eco2/
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [dict get {1 route 2 eco} $eco_round]
+set out_dir $build_dir/[dict get {1 eco 2 eco2} $eco_round]
 file mkdir $out_dir
 
 # ECO round on the routed database: timing from the routed wires, setup, hold, slew and load
@@ -18,7 +21,7 @@ foreach lib $corner_libs($slow_corner) {
 foreach lib $corner_libs($fast_corner) {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/route/$design_name.odb
+read_db $build_dir/$eco_input/$design_name.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 # wire values fitted to sign-off's extraction (Metal5 capacitance, wire and via resistance)
@@ -251,9 +254,15 @@ detailed_route \
   -droute_end_iter $detail_route_iterations \
   -verbose 1
 
-# antennas on the new wires, and a second pass of the router where diodes went in
-if {[check_antennas -report_file $out_dir/antenna_first.rpt]} {
-  repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
+# antennas on the new wires and those left by the routing stage: diodes and a pass of the router
+# where they went in, round after round while nets still break a rule and diodes still go in
+# (run signoff_third ended its routing stage with 23 such nets, six of them seen by sign-off)
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+  set antenna_nets [check_antennas -report_file $out_dir/antenna_$round.rpt]
+  puts "eco: antenna round $round, $antenna_nets nets break a rule"
+  if {$antenna_nets == 0 || ![repair_antennas $antenna_cell -iterations 1 -ratio_margin 30]} {
+    break
+  }
   global_connect
   detailed_route \
     -output_drc $out_dir/drc.rpt \

@@ -152,5 +152,5 @@ place_at $inst [expr {$core_east - $width}] [expr {([lindex $south_band 0] + [li
 expect_side $inst north
 pin_halo $inst
 
-# no rows under the macros
-cut_rows
+# no rows under the macros, nor within the n-well spacing of their edges
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo

@@ -91,6 +91,115 @@ proc net_shapes {net layer} {
   return $shapes
 }
 
+# TopVia2 cuts of the net's vias that pdngen drew (where its straps meet the ring)
+proc topvia2_boxes {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "TopVia2"} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          break
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# parts of an interval {a b} that stay clear of the intervals in a list
+proc interval_minus {span cuts} {
+  set spans [list $span]
+  foreach cut $cuts {
+    lassign $cut c0 c1
+    set kept {}
+    foreach piece $spans {
+      lassign $piece a b
+      if {$c1 <= $a || $c0 >= $b} {
+        lappend kept $piece
+        continue
+      }
+      if {$c0 > $a} {
+        lappend kept [list $a $c0]
+      }
+      if {$c1 < $b} {
+        lappend kept [list $c1 $b]
+      }
+    }
+    set spans $kept
+  }
+  return $spans
+}
+
+# TopVia2 arrays over a box, left out along the ring wherever pdngen's own vias of the net lie
+# (their arrays and ours would overlap or stand closer than the kit's 1.06 um cut spacing)
+proc via_arrays {swire net box along_x} {
+  lassign $box x0 y0 x1 y1
+  set clearance [expr {round(1.06 * $::dbu)}]
+  set cuts {}
+  foreach via [topvia2_boxes $net] {
+    if {[overlap $via [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]] eq ""} {
+      continue
+    }
+    lassign $via vx0 vy0 vx1 vy1
+    lappend cuts [expr {$along_x ? [list [expr {$vx0 - $clearance}] [expr {$vx1 + $clearance}]] : [list [expr {$vy0 - $clearance}] [expr {$vy1 + $clearance}]]}]
+  }
+  set minimum [expr {round(1.9 * $::dbu)}]
+  set arrays 0
+  foreach span [interval_minus [expr {$along_x ? [list $x0 $x1] : [list $y0 $y1]}] $cuts] {
+    lassign $span a b
+    if {$b - $a < $minimum} {
+      continue
+    }
+    via_array $swire [expr {$along_x ? [list $a $y0 $b $y1] : [list $x0 $a $x1 $b]}]
+    incr arrays
+  }
+  if {$arrays == 0} {
+    error "no room for TopVia2 cuts in ($x0, $y0) - ($x1, $y1) beside the net's own vias"
+  }
+}
+
+# fingers across a strap's width {a b}: at most $pad_strap_finger wide, $pad_strap_slit apart, and
+# no slit over a shape of the net on that layer (a core strap that ends on the ring), which then
+# lies inside a finger
+# The kit wants a slit in TopMetal1 and TopMetal2 wider than 30 um, and 5 um between wide
+# TopMetal2 shapes.
+proc fingers {span keep_out} {
+  lassign $span a b
+  set finger [expr {round($::pad_strap_finger * $::dbu)}]
+  set slit [expr {round($::pad_strap_slit * $::dbu)}]
+  set count [expr {int(ceil(double($b - $a + $slit) / ($finger + $slit)))}]
+  set width [expr {($b - $a - ($count - 1) * $slit) / double($count)}]
+  set edges [list $a]
+  for {set i 1} {$i < $count} {incr i} {
+    set s0 [expr {round($a + $i * $width + ($i - 1) * $slit)}]
+    # move the slit off any shape of the net, to whichever side is nearer
+    foreach zone $keep_out {
+      lassign $zone z0 z1
+      if {$s0 + $slit > $z0 && $s0 < $z1} {
+        set s0 [expr {$z1 - $s0 < $s0 + $slit - $z0 ? $z1 : $z0 - $slit}]
+      }
+    }
+    lappend edges $s0 [expr {$s0 + $slit}]
+  }
+  lappend edges $b
+  set pieces {}
+  foreach {f0 f1} $edges {
+    if {$f1 - $f0 < 3 * $::dbu || $f1 - $f0 > 29 * $::dbu} {
+      error "strap finger [expr {($f1 - $f0) / double($::dbu)}] um wide in ([expr {$a / double($::dbu)}], [expr {$b / double($::dbu)}])"
+    }
+    lappend pieces [list $f0 $f1]
+  }
+  return $pieces
+}
+
 # TopVia2 array filling a box, cuts of 0.9 um at a 1.96 um pitch, 0.5 um inside both metals
 proc via_array {swire box} {
   lassign $box x0 y0 x1 y1
@@ -133,6 +242,7 @@ set top_metal2 [$tech findLayer TopMetal2]
 set ring_width [expr {round($core_ring_width * $dbu)}]
 set pad_keepout [expr {round(5.0 * $dbu)}]
 set joined_pads 0
+set fingers_drawn 0
 foreach inst [$block getInsts] {
   set net_name [lindex [dict filter $supply_pad_masters value [[$inst getMaster] getName]] 0]
   if {$net_name ni {VDD VSS}} {
@@ -232,20 +342,38 @@ foreach inst [$block getInsts] {
     error "no room for a $net_name strap from [$inst getName] to the ring"
   }
 
+  # the net's own shapes on the strap layer across the strap, which no slit may cut
+  set spacing [expr {round(($strap_layer eq $top_metal1 ? 1.64 : 2.0) * $dbu)}]
+  set keep_out {}
+  foreach shape [net_shapes $net $strap_layer] {
+    if {[overlap $shape $strap] eq ""} {
+      continue
+    }
+    lassign $shape nx0 ny0 nx1 ny1
+    # the ring itself runs across the whole strap
+    if {$vertical ? $nx0 <= $sx0 && $nx1 >= $sx1 : $ny0 <= $sy0 && $ny1 >= $sy1} {
+      continue
+    }
+    lappend keep_out [expr {$vertical ? [list [expr {$nx0 - $spacing}] [expr {$nx1 + $spacing}]] : [list [expr {$ny0 - $spacing}] [expr {$ny1 + $spacing}]]}]
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   foreach span $spans {
-    lassign $span a b
-    set piece [expr {$vertical ? [list $a $sy0 $b $sy1] : [list $sx0 $a $sx1 $b]}]
-    odb::dbSBox_create $swire $strap_layer {*}$piece STRIPE
-    if {$ring_layer ne $strap_layer} {
-      via_array $swire [overlap $piece $ring]
-    }
-    if {$pin_layer ne $strap_layer} {
-      set landing [overlap $piece $pin]
-      odb::dbSBox_create $swire $pin_layer {*}$landing STRIPE
-      via_array $swire $landing
+    foreach finger [fingers $span $keep_out] {
+      lassign $finger a b
+      set piece [expr {$vertical ? [list $a $sy0 $b $sy1] : [list $sx0 $a $sx1 $b]}]
+      odb::dbSBox_create $swire $strap_layer {*}$piece STRIPE
+      if {$ring_layer ne $strap_layer} {
+        via_arrays $swire $net [overlap $piece $ring] $vertical
+      }
+      if {$pin_layer ne $strap_layer} {
+        set landing [overlap $piece $pin]
+        odb::dbSBox_create $swire $pin_layer {*}$landing STRIPE
+        via_arrays $swire $net $landing $vertical
+      }
+      incr fingers_drawn
     }
   }
   incr joined_pads
 }
-puts "supply pads joined to the core ring: $joined_pads"
+puts "supply pads joined to the core ring: $joined_pads, by $fingers_drawn strap fingers"

@@ -119,6 +119,9 @@ set bank_rows {
   {MX north 5 7}
 }
 set macro_halo 40.0
+# rows stay this far from every macro edge: a macro's n-well reaches its edges, and the kit wants
+# 1.8 um between n-wells of different nets (NW.b1 in the kit's rules)
+set macro_row_halo 2.0
 set bank_gap 120.0
 # n-well to n-well across the middle rows, above the kit's 1.8 um (two rows of cells)
 set middle_row_gap 7.56
@@ -132,6 +135,10 @@ set core_ring_offset 4.5
 set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 13.6
+# supply-pad straps to the core ring in fingers: the kit wants a slit in top metal wider than 30 um
+# and 5 um between wide TopMetal2 shapes
+set pad_strap_finger 22.0
+set pad_strap_slit 5.0
 set sram_stripe_width 2.2
 set sram_stripe_pitch 20.0
 
@@ -159,6 +166,9 @@ set sram_clock_lead 0.7
 set clock_trunk_layers {Metal2 Metal3 Metal4 Metal5}
 # a clock gate, clock mux or clock inverter whose output net spans more (um) gets a buffer beside it
 set clock_driver_span 60.0
+# a leaf net's registers span at most this much (x plus y); longer leaves are split and buffered
+set clock_leaf_span 200.0
+set clock_leaf_buffer sg13g2_buf_4
 set clock_trunk_width 1.2
 set clock_trunk_spacing 0.6
 
@@ -172,5 +182,7 @@ set shift_hold_margin 0.35
 
 # routing
 set antenna_cell sg13g2_antennanp
+# rounds of antenna check, diodes and routing at the end of an ECO round
+set eco_antenna_rounds 3
 set detail_route_iterations 24
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
