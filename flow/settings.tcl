@@ -176,9 +176,10 @@ set clock_trunk_spacing 0.6
 set forwarded_outputs {pkt_pause tdm_data[*] tdm_fsync}
 set setup_margin 0.05
 set hold_margin 0.05
-# the shift mode's scan data pins lost up to 0.31 ns of hold from the clock-tree stage to sign-off
-# in run signoff_third, so their repair keeps this much
-set shift_hold_margin 0.35
+# The shift mode's scan data pins lost up to 0.31 ns of hold from the clock-tree stage to sign-off
+# in run signoff_third, behind the long leaf nets that are now split. Repair to 0.35 ns put 10,481
+# delay buffers on nearly every chain link, so it keeps 0.1 ns.
+set shift_hold_margin 0.1
 
 # routing
 set antenna_cell sg13g2_antennanp
