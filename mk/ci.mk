@@ -5,4 +5,7 @@
 ci-signoff:
 	signoff run signoff/teal_arx.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff_ci
 
-ci: ci-signoff place early checks check-fails
+# the sign-off checks beside the flow to placement, then the checks on the placed design
+ci:
+	$(MAKE) -j2 --output-sync=target ci-signoff place
+	$(MAKE) -j3 --output-sync=target early checks check-fails
