@@ -27,7 +27,9 @@ source $platform_dir/setRC.tcl
 # wire values fitted to sign-off's extraction (Metal5 capacitance, wire and via resistance)
 source flow/rc.tcl
 apply_fitted_rc {slow fast}
-set_dont_use $dont_use_cells
+# Buffers that the round adds drive routed wires, which run up to several times their placement
+# estimate, so the two weakest buffers are barred here.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -140,6 +142,18 @@ proc design_is_routed {args} {
   return 0
 }
 repair_design
+
+# The resizer counts antenna diodes as loads, which sign-off's fanout check leaves out, so
+# repair_design split nets that sign-off passes with eight loads or fewer. In run signoff_fourth
+# those fanout buffers (sg13g2_buf_1) then drove routed wires at 2.1 to 2.2 ns a stage and took
+# the bank data registers to -1.91 ns, so those that this round added are taken out again.
+set fanout_buffers [lmap cell [get_cells -quiet fanout*] {
+  expr {[dict exists $place_before [get_full_name $cell]] ? [continue] : [get_full_name $cell]}
+}]
+if {[llength $fanout_buffers]} {
+  remove_buffers {*}$fanout_buffers
+}
+puts "eco: [llength $fanout_buffers] fanout buffers removed"
 
 # slew and load misses on detoured nets
 # Some routed nets run several times their placement length (0.28 pF over 180 um in run
