@@ -209,8 +209,9 @@ Clock recovery takes the header of an accepted frame in a core cycle that begins
 42.6 ns (one ``pkt_clk`` period and four core cycles) after the ``pkt_clk`` edge that takes the
 header's last byte at the pin, and a first packet takes its read position from the local time of
 that cycle (specification, Clock recovery). An RTP header extension adds 11 core cycles, for
-132.1 ns in all, and the CSRC list adds nothing. The bound holds unless the writer has left
-earlier bytes waiting in the FIFO (specification, Packet receiver).
+132.1 ns in all, and the CSRC list adds nothing. The bound holds unless the writer, or clock
+recovery holding back an earlier header after a ``ts_sync`` step, has left earlier bytes
+waiting in the FIFO (specification, Packet receiver and Jitter buffer).
 
 The payload holds L24 samples, big endian and interleaved by channel. With a flow of C
 channels, sample i of flow channel j starts at payload byte 3 x (i x C + j), and the packet
@@ -637,6 +638,9 @@ state.
    * - Writer queue and a zero fill on a bank
      - The queue has priority, and the fill takes the odd cycles that the queue leaves free.
        Fills of several flows run one after another, in an order that is free.
+   * - Trailing zero writes and the writer queue on a bank
+     - The zero writes go first, and no sample is written while a flow's request waits behind
+       another flow's zero writes.
    * - SPI coefficient write and a group read on the coefficient macro
      - Group reads use even cycles and SPI accesses odd cycles. The word is written whole, so
        a read returns the old or the new word, never one half of each. An output can take some
@@ -648,6 +652,10 @@ state.
        read, before or after that write. The order is free and shifts the loop's error by one
        frame's advance at most. The ratio, read position and newest index that the sequencer
        reads hold for the flow's outputs of that frame, whenever clock recovery writes them.
+       When the advance is 3 samples or more (a ``ts_sync`` step of 2 or more), a header that
+       clock recovery decides between that write and the sequencer's release of the flow's
+       trailing zero writes passes its window to the writer only after the release, so its
+       samples land behind the zero writes.
    * - Clock recovery's first packet and the sequencer
      - A first packet is taken only while its flow is outside the current frame's run mask,
        and is otherwise dropped without being counted. So only one of the two writes the read

@@ -206,9 +206,10 @@ take one write in every odd cycle, 61.44 million per second, so the queue drains
 traffic. The stream format, header checks and counters are given in the interface, Packet
 port.
 
-Unless a writer stall has left earlier bytes waiting in the FIFO, the parser reads each byte
-within four core cycles of its write (two synchronizer stages, the FIFO's output register and
-the read). Without an RTP header extension the parser hands a header to clock recovery in the
+Unless a writer stall, or a header that clock recovery holds back after a ``ts_sync`` step (see
+Jitter buffer), has left earlier bytes waiting in the FIFO, the parser reads each byte within
+four core cycles of its write (two synchronizer stages, the FIFO's output register and the
+read). Without an RTP header extension the parser hands a header to clock recovery in the
 cycle after it reads the header's last byte, whatever the CSRC count, because the samples per
 channel are divided out while the rest of the header arrives. An extension delays the
 hand-over by 11 cycles, or by 2 for a flow with no channels, because the division can start
@@ -315,6 +316,17 @@ full fill of the flow's channels. These writes go ahead of every sample that was
 I1. Without them, a slot whose later samples were all lost while other samples kept arriving
 would return its old sample with a matching tag after 32,768 samples.
 
+The order matters after a forward ``ts_sync`` step of n >= 2 samples. The advance is then n + 1
+samples, and the cleared slots also hold samples I1 + 112 - n to I1 + 110 of the new window.
+The sequencer writes I1 while the groups of the flow before run, but releases the zero writes
+only when the flow's own last group has issued its final bank read, because they clear taps of
+that frame. For an advance of 3 or more, clock recovery holds back the window of every header
+of the flow that it decides in between, once the header's own writes are done, and passes it
+to the writer only after the zero writes have been released. The writer takes no sample while a
+request waits or its zero writes are under way, so every sample decided with I1 lands behind
+them. A hold lasts at most 64 groups (17.7 us). An advance of 1 or 2 clears no slot of the new
+window and holds nothing.
+
 The silence count is an 8-bit counter per flow that saturates at 128 and counts only while the
 flow runs. It adds 1 each frame and n at a ``ts_sync`` step of n > 0, at the boundary after
 the step frame, because that frame still reads the taps of the old read position. A backward
@@ -332,7 +344,8 @@ Clock recovery runs once for each accepted packet, when its RTP header completes
 local media time T and the accumulated step A (see Media clock) of that cycle. It takes one
 header at a time. It reads the flow's four state words in odd cycles, decides, and writes back
 in odd cycles before it reads for the next header, so its own read-modify-write needs no
-bypass.
+bypass. After a ``ts_sync`` step a header may wait for the flow's trailing zero writes before
+its window goes to the writer (see Jitter buffer).
 
 .. list-table:: Flow-state words, address 4f + k
    :header-rows: 1
@@ -503,9 +516,11 @@ banks c and c + 2, which face the same band, so each band then carries two read 
 
 A group therefore takes 34 cycles. The state of each flow is read and its read
 position written while the groups of the flow before it run, so flows follow one another
-without a gap. The frame adds 35 cycles at LANES = 1 to fetch the first flow's state and to
-drain the last group through the pipeline into the frame buffer. The worst frame has the most
-groups:
+without a gap. When the flow's own last group issues its final bank read, its trailing zero
+writes go to the writer, and the hold on its headers that an advance of 3 or more sets at the
+write ends (see Jitter buffer). The frame adds 35 cycles at LANES = 1 to fetch the first flow's
+state and to drain the last group through the pipeline into the frame buffer. The worst frame
+has the most groups:
 
 .. list-table::
    :header-rows: 1
@@ -1022,8 +1037,10 @@ run passes when it ends with BENCH PASS.
        abort
    * - tssync
      - Armed and continuous alignment, step sign and rounding, a step applied to running flows
-       with flows started after it, trailing zero writes after a step (M2), and first packets
-       and reads of the read position around a step (M6 to M8)
+       with flows started after it, trailing zero writes after a step (M2), first packets and
+       reads of the read position around a step (M6 to M8), and forward steps of 1, 2, 3 and 5
+       samples at the largest link offset, whose step frame's headers come between the
+       sequencer's read position write and its release of the trailing zero writes
    * - loop
      - Convergence from a sender frequency offset, the ratio limit and the integrator clamp
    * - resets
@@ -1049,7 +1066,7 @@ project's scripts, gave each of them the same outputs as the unmutated design.
 
    * - Mutant
      - Why no port shows it
-   * - ``rs_sequencer.sv`` line 64: bit 4 of the owned range's end inverted in the compare for
+   * - ``rs_sequencer.sv`` line 65: bit 4 of the owned range's end inverted in the compare for
        channel 31
      - The compare 31 < end holds exactly when the end is 32 or more, which bits 6 and 5 of the
        7-bit end decide alone.
@@ -1057,7 +1074,7 @@ project's scripts, gave each of them the same outputs as the unmutated design.
      - A write then also drives the macro's outputs. The sequencer and clock recovery take the
        outputs only in the fixed cycle after each of their own reads, before a later write can
        reach them.
-   * - ``pi_loop.sv`` line 372: bit 2 of clock recovery's write mask inverted where it is held
+   * - ``pi_loop.sv`` line 375: bit 2 of clock recovery's write mask inverted where it is held
      - The bit then toggles only in states that do not use the mask. Every path from a state
        that sets the mask to the write state passes through none or ten such states, so the
        write state sees the mask as it was set.

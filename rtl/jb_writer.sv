@@ -186,7 +186,7 @@ module jb_writer (
   assign head_write  = head.owned & ~head.late & ~head.early
                      & cfg_enable[head.flow] & running[head.flow] & ~filling[head.flow];
   assign output_free = ~wr_valid | ~odd_cycle;
-  assign sample_take = head_valid & head_write & output_free & ~scrub_busy;
+  assign sample_take = head_valid & head_write & output_free & ~scrub_busy & ~(|scrub_pending);
   assign queue_pop   = head_valid & (~head_write | sample_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,7 +200,9 @@ module jb_writer (
   end
 
   // odd-slot write request
-  // Trailing zero writes go ahead of samples, and samples ahead of the zero fill.
+  // Trailing zero writes go ahead of samples, and samples ahead of the zero fill. Samples also
+  // wait while a request is pending behind another flow's zero writes, because a sample decided
+  // with the new read position may lie in the slots that the request clears.
   assign scrub_busy = scrub_active & (scrub_channel < scrub_end);
   assign scrub_take = scrub_busy & output_free;
   assign fill_take  = fill_active & output_free & ~scrub_busy & ~(head_valid & head_write);

@@ -21,6 +21,7 @@ module pi_loop (
   input  logic [15:0]       filling,
   input  logic [15:0]       run_mask,
   input  logic [15:0]       step_clear,
+  input  logic [15:0]       scrub_hold,
   output logic              fs_req,
   output logic              fs_we,
   output logic [5:0]        fs_addr,
@@ -73,6 +74,7 @@ module pi_loop (
     LOOP_BOUND,
     LOOP_CLAMP,
     WRITE,
+    SCRUB_WAIT,
     FINISH
   } state_t;
 
@@ -92,6 +94,7 @@ module pi_loop (
   logic        drop;
   logic        restart;
   logic        average_done;
+  logic        held;
   logic [6:0]  link;
   logic [15:0] one_less_link;
   logic [31:0] start_alt;
@@ -376,7 +379,14 @@ module pi_loop (
           if (write_issue) begin
             write_mask[write_word] <= 1'b0;
           end
-          if (write_last) begin
+          if (write_last && held) begin
+            state <= SCRUB_WAIT;
+          end else if (write_last) begin
+            state <= FINISH;
+          end
+        end
+        SCRUB_WAIT: begin
+          if (!held) begin
             state <= FINISH;
           end
         end
@@ -402,6 +412,18 @@ module pi_loop (
       step_valid_q <= 1'b0;
     end else begin
       step_valid_q <= step_valid;
+    end
+  end
+
+  // window hold
+  // A header that may have read a read position whose trailing zero writes are still to come
+  // passes its window on only after the sequencer has released them, so that every sample
+  // decided with that window reaches the writer behind them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= scrub_hold[flow];
     end
   end
 

@@ -48,6 +48,7 @@ module rs_sequencer #(
   output logic [3:0]             scrub_flow,
   output logic [6:0]             scrub_start,
   output logic [7:0]             scrub_count,
+  output logic [15:0]            scrub_hold,
   output logic [1:0]             cnt_missing_inc,
   output logic [11:0]            frame_cycles,
   output logic                   frame_done
@@ -552,6 +553,26 @@ module rs_sequencer #(
       scrub_flow  <= current_scrub_flow;
       scrub_start <= current_scrub_start;
       scrub_count <= current_scrub_count;
+    end
+  end
+
+  // flows whose new read position is written while their zero writes still wait
+  // After a step of two or more samples the zero writes also clear slots of the new window, so
+  // clock recovery holds back a header of such a flow until they are released. A flow dropped
+  // at the cutoff releases none and is let go at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_hold <= '0;
+    end else begin
+      if (fetch_write && advance_count > 8'd2) begin
+        scrub_hold[fetch_flow] <= 1'b1;
+      end
+      if (scrub_release) begin
+        scrub_hold[current_scrub_flow] <= 1'b0;
+      end
+      if (cutoff && next_valid) begin
+        scrub_hold[next_scrub_flow] <= 1'b0;
+      end
     end
   end
 

@@ -145,6 +145,7 @@ module teal_arx_core #(
   logic [3:0]  scrub_flow;
   logic [6:0]  scrub_start;
   logic [7:0]  scrub_count;
+  logic [15:0] scrub_hold;
   logic        cnt_restart_inc;
   logic        cnt_late_inc;
   logic        cnt_early_inc;
@@ -407,6 +408,7 @@ module teal_arx_core #(
     .filling        (filling),
     .run_mask       (run_mask),
     .step_clear     (step_clear),
+    .scrub_hold     (scrub_hold),
     .fs_req         (fs_req),
     .fs_we          (fs_we),
     .fs_addr        (fs_addr),
@@ -538,6 +540,7 @@ module teal_arx_core #(
     .scrub_flow     (scrub_flow),
     .scrub_start    (scrub_start),
     .scrub_count    (scrub_count),
+    .scrub_hold     (scrub_hold),
     .cnt_missing_inc(cnt_missing_inc),
     .frame_cycles   (frame_cycles),
     .frame_done     (frame_done)

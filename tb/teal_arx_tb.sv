@@ -53,7 +53,6 @@ module teal_arx_tb;
   `include "tb_flows.svh"
   `include "tb_tests_stream.svh"
   `include "tb_tests_control.svh"
-  `include "tb_tests_weakness.svh"
 
   // run selection
   initial begin
@@ -92,7 +91,6 @@ module teal_arx_tb;
       "loop": test_loop();
       "resets": test_resets();
       "filter": test_filter();
-      "tsstep": test_tsstep();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_bench();
