@@ -868,12 +868,15 @@ Floorplan
 ---------
 
 The die is square, and the core outline is set at RTL freeze so that the cells and macros of
-the frozen design fill 52% of it. The RTL is frozen at commit 5b87759. A later change is made as
-an ECO: a patch that make applies to a copy, with a sign-off configuration of its own. At freeze the synthesized netlist has 55,522 cells of
-873,722 um\ :sup:`2`. Scan replacement adds 14.5 um\ :sup:`2` to each of its 9,786 flops
-(sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1), which gives 1,015,766 um\ :sup:`2` of cells, and the
-eleven macros take 1,450,899 um\ :sup:`2`. The sum, 2,466,665 um\ :sup:`2`, is 52% of a
-core 2,178 um square (4.744 mm\ :sup:`2`). The pad ring takes 350 um on each side (180 um pads,
+the frozen design fill 52% of it. The RTL was first frozen at commit 5b87759, when the
+synthesized netlist had 55,522 cells of 873,722 um\ :sup:`2` and 9,786 flops, and the outline
+was derived from that netlist. A failing bench case (a forward ``ts_sync`` step of two or more
+samples, see Jitter buffer) called for one more change, and the RTL is now frozen at commit
+dee320e. Its netlist has 55,533 cells of 875,017 um\ :sup:`2`. Scan replacement adds
+14.5 um\ :sup:`2` to each of its 9,803 flops (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1), which gives
+1,017,161 um\ :sup:`2` of cells, and the eleven macros take 1,450,899 um\ :sup:`2`. The sum,
+2,468,060 um\ :sup:`2`, is 52.0% of a core 2,178 um square (4.744 mm\ :sup:`2`), so the
+outline stands. The pad ring takes 350 um on each side (180 um pads,
 70 um bond pads and the seal ring), so the die is 2,878 um square. Clock trees, repair buffers,
 hold buffers, antenna diodes and fillers come on top of the 52%.
 
