@@ -156,7 +156,11 @@ The model leaves out the loop arithmetic and the contents of words 0, 2 and 3, e
 the datapath reset and its sweep, the coefficient macro, and other flows except as the offset of
 the slot start. Its frame and group lengths are scaled so that the sequencer's read-modify-write of
 word 1 can span a restart and the next first packet, as a long frame with many groups can in the
-design.
+design. It also leaves out the hold that clock recovery keeps on a flow's headers after a forward
+``ts_sync`` step of two or more samples (specification, Jitter buffer). By the RTL such a hold ends
+in the frame that set it, when the sequencer releases the flow's trailing zero writes or drops the
+flow at the cutoff, so it only delays a header's hand-over to the writer. The model's liveness
+property has not been run with it.
 
 Findings
 --------
