@@ -6,10 +6,7 @@ if {[info exists ::env(ECO_THREADS)]} {
 } else {
   set_thread_count $route_thread_count
 }
-# ECO_ROUND 1 works on the routed database and writes eco/, round 2 on that and writes eco2/
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_input [dict get {1 route 2 eco} $eco_round]
-set out_dir $build_dir/[dict get {1 eco 2 eco2} $eco_round]
+set out_dir $build_dir/eco
 file mkdir $out_dir
 
 # ECO round on the routed database: timing from the routed wires, setup, hold, slew and load
@@ -21,7 +18,7 @@ foreach lib $corner_libs($slow_corner) {
 foreach lib $corner_libs($fast_corner) {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/$eco_input/$design_name.odb
+read_db $build_dir/route/$design_name.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 # wire values fitted to sign-off's extraction (Metal5 capacitance, wire and via resistance)

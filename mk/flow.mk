@@ -36,7 +36,7 @@ define run_stage
 	@echo "flow: $(or $(3),$(1)) done in $$(cat $(FLOW_BUILD)/$(1)/$(or $(3),seconds)$(if $(3),_seconds).txt) s"
 endef
 
-.PHONY: synth floorplan place cts global route eco eco2 timing congestion early checks check-fails flow-ci lanes picture FORCE
+.PHONY: synth floorplan place cts global route eco trunks timing congestion early checks check-fails flow-ci lanes picture FORCE
 
 synth: $(FLOW_BUILD)/synth/teal_arx.v
 floorplan: $(FLOW_BUILD)/floorplan/teal_arx.odb
@@ -97,17 +97,17 @@ $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/teal_arx.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 
 $(FLOW_BUILD)/eco/teal_arx.odb: $(FLOW_BUILD)/eco/inputs.sha
-	$(call run_stage,eco,ECO_ROUND=1 STAGE_SCRIPT=flow/eco.tcl openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/run.tcl)
+	$(call run_stage,eco,STAGE_SCRIPT=flow/eco.tcl openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/run.tcl)
 
-# a second round from the first round's wires
-ECO2_INPUTS := $(filter-out $(FLOW_BUILD)/route/teal_arx.odb,$(ECO_INPUTS)) $(FLOW_BUILD)/eco/teal_arx.odb
-eco2: $(FLOW_BUILD)/eco2/teal_arx.odb
+# the clock trunks wired again after the round (flow/trunks.tcl)
+TRUNKS_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/trunks.tcl $(FLOW_BUILD)/eco/teal_arx.odb
+trunks: $(FLOW_BUILD)/trunks/teal_arx.odb
 
-$(FLOW_BUILD)/eco2/inputs.sha: $(FLOW_BUILD)/eco/teal_arx.odb FORCE
-	$(call stamp,$(ECO2_INPUTS))
+$(FLOW_BUILD)/trunks/inputs.sha: $(FLOW_BUILD)/eco/teal_arx.odb FORCE
+	$(call stamp,$(TRUNKS_INPUTS))
 
-$(FLOW_BUILD)/eco2/teal_arx.odb: $(FLOW_BUILD)/eco2/inputs.sha
-	$(call run_stage,eco2,ECO_ROUND=2 STAGE_SCRIPT=flow/eco.tcl openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/run.tcl)
+$(FLOW_BUILD)/trunks/teal_arx.odb: $(FLOW_BUILD)/trunks/inputs.sha
+	$(call run_stage,trunks,ECO_THREADS=8 STAGE_SCRIPT=flow/trunks.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl)
 
 $(FLOW_BUILD)/timing/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
 	$(call stamp,$(TIMING_INPUTS))
