@@ -748,7 +748,9 @@ That lead shrinks the macro inputs' hold need from 1.01 ns to about 0.31 ns and 
 time to the read. The trunks from the three clock pads to the first buffer level get a rule of
 1.2 um width and 0.6 um spacing on Metal2 to Metal5, which holds 1.44 mA within 60% of the
 technology LEF's 2 mA/um. A trunk switches its few picofarads (one buffer input and the wire)
-at most at 122.88 MHz, under 0.1 mA.
+at most at 122.88 MHz, under 0.1 mA. After the ECO round on the routed database, the trunks are
+wired again from their global routes, because the round's detailed routing reworks their wires
+near its changes and in run signoff_fourth left two of them open with no violation counted.
 
 Timing budgets
 --------------
@@ -911,10 +913,11 @@ the south-west of the west zone, 30 um from the core's west edge and 100 um abov
 edge (channels for the pad pins behind it), below the middle rows, with its pins east toward the
 lanes at the west end of the south band. The flow-state macro sits at the west end of the north
 band near the sequencer, and the frame buffer and playout at the east end of the south band
-beside the TDM pads. Halos are 40 um at pin edges. On every edge, rows stop at least 2 um from a
-macro, because a macro's n-well reaches its edges and the kit wants 1.8 um between n-wells of
-different nets (rule NW.b1; in run signoff_third the frame buffer's south edge, which had no
-keep-out, met the row below it in 132 places). Macro positions, halos and channel blockages
+beside the TDM pads. Halos are 40 um at pin edges. On every edge, rows stop at least 2.5 um from
+a macro, because a macro's n-well reaches its edges, a cell's n-well reaches 0.39 um past its
+row, and the kit wants 1.8 um between n-wells of different nets (rule NW.b1). Along the frame
+buffer's south edge, which has no other keep-out, the rows met the macro in 132 places in run
+signoff_third, and a row 2.035 um away still left 1.645 um of gap in run signoff_fourth. Macro positions, halos and channel blockages
 are set by query in the floorplan script.
 
 The middle rows block Metal1 to Metal4 over 1,689 um, so every net from one band to the other

@@ -179,7 +179,7 @@ proc fingers {span keep_out} {
   set width [expr {($b - $a - ($count - 1) * $slit) / double($count)}]
   set edges [list $a]
   for {set i 1} {$i < $count} {incr i} {
-    set s0 [expr {round($a + $i * $width + ($i - 1) * $slit)}]
+    set s0 [on_grid [expr {$a + $i * $width + ($i - 1) * $slit}]]
     # move the slit off any shape of the net, to whichever side is nearer
     foreach zone $keep_out {
       lassign $zone z0 z1
@@ -200,9 +200,21 @@ proc fingers {span keep_out} {
   return $pieces
 }
 
+# the nearest point of the manufacturing grid, in database units
+proc on_grid {value} {
+  set step [[ord::get_db_tech] getManufacturingGrid]
+  expr {$step * round(double($value) / $step)}
+}
+
 # TopVia2 array filling a box, cuts of 0.9 um at a 1.96 um pitch, 0.5 um inside both metals
+# The array is centred on the manufacturing grid, and its cuts and enclosures stay on it.
 proc via_array {swire box} {
+  set step [[ord::get_db_tech] getManufacturingGrid]
   lassign $box x0 y0 x1 y1
+  set x0 [expr {$step * int(ceil(double($x0) / $step))}]
+  set y0 [expr {$step * int(ceil(double($y0) / $step))}]
+  set x1 [expr {$step * int(floor(double($x1) / $step))}]
+  set y1 [expr {$step * int(floor(double($y1) / $step))}]
   set size [expr {round(0.9 * $::dbu)}]
   set pitch [expr {round(1.96 * $::dbu)}]
   set enclosure [expr {round(0.5 * $::dbu)}]
@@ -211,8 +223,10 @@ proc via_array {swire box} {
   if {$columns < 1 || $rows < 1} {
     error "no TopVia2 cut fits in ($x0, $y0) - ($x1, $y1)"
   }
-  set x_enclosure [expr {($x1 - $x0 - $columns * $size - ($columns - 1) * ($pitch - $size)) / 2}]
-  set y_enclosure [expr {($y1 - $y0 - $rows * $size - ($rows - 1) * ($pitch - $size)) / 2}]
+  set width [expr {$columns * $size + ($columns - 1) * ($pitch - $size)}]
+  set height [expr {$rows * $size + ($rows - 1) * ($pitch - $size)}]
+  set x_enclosure [expr {($x1 - $x0 - $width) / (2 * $step) * $step}]
+  set y_enclosure [expr {($y1 - $y0 - $height) / (2 * $step) * $step}]
   set name pad_via_[expr {$x1 - $x0}]_[expr {$y1 - $y0}]_${rows}_$columns
   set via [$::block findVia $name]
   if {$via eq "NULL"} {
@@ -234,7 +248,7 @@ proc via_array {swire box} {
     $params setYTopEnclosure $y_enclosure
     $via setViaParams $params
   }
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  odb::dbSBox_create $swire $via [expr {$x0 + $x_enclosure + $width / 2}] [expr {$y0 + $y_enclosure + $height / 2}] STRIPE
 }
 
 set top_metal1 [$tech findLayer TopMetal1]

@@ -119,9 +119,9 @@ set bank_rows {
   {MX north 5 7}
 }
 set macro_halo 40.0
-# rows stay this far from every macro edge: a macro's n-well reaches its edges, and the kit wants
-# 1.8 um between n-wells of different nets (NW.b1 in the kit's rules)
-set macro_row_halo 2.0
+# rows stay this far from every macro edge: a macro's n-well reaches its edges, a cell's n-well
+# reaches 0.39 um past its row, and the kit wants 1.8 um between n-wells of different nets (NW.b1)
+set macro_row_halo 2.5
 set bank_gap 120.0
 # n-well to n-well across the middle rows, above the kit's 1.8 um (two rows of cells)
 set middle_row_gap 7.56
