@@ -98,16 +98,15 @@ specification. The protocol models then found M1 to M8, listed in the second tab
        drop and current density were checked near 0.95 times the peak instead of 1.25 times.
      - Serious
      - The workload prints ``FIGURE peak_start_ns``, and power is taken from that time on.
-     - workload, sign-off power and IR (runs signoff_first, signoff_second and signoff_third:
-       activity from 480,203 ns)
+     - workload, sign-off power and IR (runs signoff_first to signoff_fourth: activity from
+       480,203 ns)
    * - R12
      - The rotated coefficient macro's Metal4 supply pins run east to west, and the flow-state
        macro and frame buffer stand outside the rows, so the Metal5 stripes over the rows could
        leave their VDDARRAY! pins unconnected.
      - Serious
      - Every SRAM outside the rows gets a grid of its own.
-     - power grid run, sign-off grid and macros (runs signoff_first, signoff_second and
-       signoff_third)
+     - power grid run, sign-off grid and macros (runs signoff_first to signoff_fourth)
    * - R13
      - Choosing LANES to come nearest 31,000 instances may add a lane that no frame needs.
      - Serious
@@ -129,7 +128,8 @@ specification. The protocol models then found M1 to M8, listed in the second tab
      - The macro clock pins lead their band registers by about 0.7 ns at slow, or two delay
        cells per pin are budgeted.
      - clock tree run; runs signoff_first and signoff_second (SRAM input hold on the routed
-       layout, own session); run signoff_third (sign-off's hold, +0.007 ns at fast)
+       layout, own session); runs signoff_third and signoff_fourth (sign-off's hold, +0.007
+       and +0.020 ns at fast)
    * - R16
      - The TDM window left out setup uncertainty and pad OCV.
      - Minor
