@@ -142,7 +142,8 @@ decks that had ended when this record was written gave:
 Own checks
 ----------
 
-On the ECO round's database, with the power check's instance power:
+On the ECO round's database and again on the final one (trunks wired again), with the power
+check's instance power; both gave the same lines:
 
 .. code-block:: text
 
