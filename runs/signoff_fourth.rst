@@ -96,8 +96,8 @@ power        pass     86.1 mW over the peak window, 67.9 mW of it in the core (R
 ir           pass     0.44% on VDD, 0.45% on VSS
 rtl          pass
 gatesim      pass     24 of 24 items
-lvs          fail     on the ECO round's output, the two trunks open; on the final layout
-                      still running when this record was written
+lvs          pass     26 of 26 items on the final layout; on the ECO round's output the two
+                      trunks were open
 mutants      pass     27 of 30 and 19 of 20 caught; the same four survivors, equivalent at
                       the ports (specification, Verification)
 goals        pass

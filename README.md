@@ -58,10 +58,10 @@ Closed:
   fill
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
 - sign-off's `antenna`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`, `rtl`,
-  `equiv`, `placement` and `parasitics`, and `routing` apart from its top-layer row
+  `equiv`, `placement`, `parasitics` and `lvs`, and `routing` apart from its top-layer row
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
-- CI in 1,050 s on a clean clone of commit 54a22b8 (the sign-off checks run beside the flow to
+- CI in 932 s on a clean clone of commit bc2ee86 (the sign-off checks run beside the flow to
   placement)
 
 Open (signoff/pending lists every miss of run signoff_fourth with its figure):
