@@ -83,14 +83,16 @@ Open (signoff/pending lists every miss of run signoff_fourth with its figure):
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- Global routing ends with 59 overflow before detailed routing, in the passages between the
-  east bank columns and the east pads; the detailed router resolves them.
+- Global routing ends with 59 overflow before detailed routing, 34 of the first route's 38
+  congested places in the strip between the east bank columns and the east pads; the detailed
+  router resolves them.
 - The layout has not been rebuilt on the RTL of commit dee320e.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
-- The bench's twelve runs: 36.7 s on an unloaded build before the tssync run took the forward
-  steps (it went from 5.6 to 7.9 s), and 56 s by sign-off's count with three runs at a time on
-  a loaded machine; an idle measurement against the 40 s aim has not been made since.
+- The bench's twelve runs: 36.7 s run one after another beside the layout flow before the
+  tssync run took the forward steps (that run went from 5.6 to 7.9 s), and 56 s by sign-off's
+  count with three runs at a time on a loaded machine; no measurement on an idle machine has
+  been made against the 40 s aim.
 
 ## Tools
 
