@@ -971,8 +971,10 @@ wants a slit in top metal wider than 30 um and 5 um between wide TopMetal2 shape
 falls on a core strap of the same net. Its TopVia2 arrays (0.9 um cuts at a 1.96 um pitch) leave
 out the places where the grid generator's own vias join a core strap to the ring, so that no two
 arrays overlap or stand closer than the kit's 1.06 um (run signoff_third had 401 such TopVia2
-markers and ten slit markers on the straps drawn at the pins' full width). Cells use Metal1 rails. TopMetal1 straps run north to south and TopMetal2 straps east to west
-over the whole core. Over the bank rows, Metal5 stripes join the macros' Metal4 supply pins
+markers and ten slit markers on the straps drawn at the pins' full width). Finger edges and
+array centres are snapped to the kit's 5 nm manufacturing grid, which run signoff_fourth's
+straps missed in 516 shapes. Cells use Metal1 rails. TopMetal1 straps run north to south and
+TopMetal2 straps east to west over the whole core. Over the bank rows, Metal5 stripes join the macros' Metal4 supply pins
 (VDD!, VDDARRAY!, VSS!) to TopMetal1. The bands get no Metal5 straps, because the read buses and
 clock trunks need those tracks. Every SRAM outside the rows has a grid of its own: Metal5 stripes
 across the flow-state macro and the frame buffer, and TopMetal1 stacks across the rotated
