@@ -89,10 +89,9 @@ Open (signoff/pending lists every miss of run signoff_fourth with its figure):
 - The layout has not been rebuilt on the RTL of commit dee320e.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
-- The bench's twelve runs: 36.7 s run one after another beside the layout flow before the
-  tssync run took the forward steps (that run went from 5.6 to 7.9 s), and 56 s by sign-off's
-  count with three runs at a time on a loaded machine; no measurement on an idle machine has
-  been made against the 40 s aim.
+- The bench's twelve runs take 41 s by sign-off's count (`make bench` at commit ea1f893, with
+  drc decks keeping about 8 of 15 cores busy), over the 40 s aim; the tssync run grew from 5.6
+  to 7.9 s with the forward steps. No measurement on an idle machine has been made.
 
 ## Tools
 
