@@ -34,4 +34,4 @@ expA,global route,1,not recorded,-9.65,not recorded,-3.34,1242,not run,not recor
 expB,global route,1,not recorded,-6.35,not recorded,-3.37,58,not run,not recorded
 signoff_second,sign-off,1,55495,-2.693,-245.5,-0.600,74,not run,2697446
 signoff_third,sign-off,1,55495,-0.605,-14.87,-0.259,87,543,2705209
-signoff_fourth,sign-off,1,55495,-0.173,-0.84,-0.199,59,648 with one deck running,2714939
+signoff_fourth,sign-off,1,55495,-0.173,-0.84,-0.199,59,650,2714939

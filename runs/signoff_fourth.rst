@@ -101,7 +101,8 @@ lvs          pass     26 of 26 items on the final layout; on the ECO round's out
 mutants      pass     27 of 30 and 19 of 20 caught; the same four survivors, equivalent at
                       the ports (specification, Verification)
 goals        pass
-drc          fail     NW.b1 132 and 516 off-grid top-metal shapes, below
+drc          fail     650 markers on the first ECO build: NW.b1 132, 516 off-grid strap
+                      shapes and two on the broken trunks, below
 ============ ======== ======================================================================
 
 Worst setup path, slow_1p08V_125C, func (-0.173 ns): clock recovery's timestamp register drives
@@ -118,9 +119,23 @@ Worst setup path, slow_1p08V_125C, func (-0.173 ns): clock recovery's timestamp 
 The recovery misses (-0.088 ns, 8 endpoints) run from the datapath reset register through
 three hold delay cells (1.9 ns) and a buffer chain to the writer's scrub registers.
 
-drc ran on its own on the GDS of the first ECO build (the same grid and placement; ``--only
-drc --out build/drc_eco1``), and later on the ECO round's and the final GDS. On the first, the
-decks that had ended when this record was written gave:
+drc ran on its own (three cores) on the GDS of the first ECO build, which has the same grid,
+placement and trunk breaks as the ECO round's output (``--only drc --out build/drc_eco1``,
+9,248 s), and was started on the ECO round's and on the final GDS, which had not ended when
+this record was written. Its verdict, 650 counted markers in six rules:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 9 items passed, 9248 s
+         fail rule/M2.d: 1 of 'Min. Metal2 area (µm²) = 0.144' at (370.56, 1237.74)
+         fail rule/M4.d: 1 of 'Min. Metal4 area (µm²) = 0.144' at (696.48, 687.96)
+         fail rule/NW.b1: 132 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (2212.40, 832.81) ...
+         fail rule/topmetal1_drw_Offgrid: 8 of '3.1 topmetal1_drw_Offgrid: ...' at (2466.07, 347.04) ...
+         fail rule/topmetal2_drw_Offgrid: 28 of '3.1 topmetal2_drw_Offgrid: ...' at (1035.83, 296.50) ...
+         fail rule/topvia2_drw_Offgrid: 480 of '3.1 topvia2_drw_Offgrid: ...' at (2500.90, 345.51) ...
+         note: not counted: 699 markers inside black boxes, where a bond pad meets its I/O cell
+
+By deck:
 
 .. code-block:: text
 
@@ -129,7 +144,7 @@ decks that had ended when this record was written gave:
    wells   NW.b1 520, of which 388 inside the flow-state macro and the frame buffer (not
            counted) and 132 at y = 832.8 um along the frame buffer's south edge
    extra5  M2.d 1 and M4.d 1, on the two trunks that the ECO round broke
-   front, density, extra1 to extra4: no marker
+   front, density, extra0 to extra4: no marker
 
 - TV2.a, TV2.b and Slt.c are gone from the supply-pad straps. Their finger edges and TopVia2
   array centres were drawn at 1 nm, off the kit's 5 nm grid, which the back deck marks
@@ -137,7 +152,8 @@ decks that had ended when this record was written gave:
 - The row halo of 2 um left the nearest row 2.035 um below the frame buffer, and the cells'
   n-well reaches 0.39 um past their row, so 1.645 um of gap remained against the kit's 1.8 um
   (commit c8a36d4 keeps rows 2.5 um away).
-- The trunk markers belong to the ECO round's wiring, which the trunks stage replaces.
+- The two minimum-area markers lie on the broken trunks, whose wiring the trunks stage
+  replaces; the final layout's own drc has not been read.
 
 Own checks
 ----------
