@@ -213,11 +213,20 @@ foreach net [$block getNets] {
   set registers [lmap iterm $loads {
     expr {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL" ? $iterm : [continue]}
   }]
-  if {[llength $registers] != [llength $loads]} {
+  set dummies [lmap iterm $loads {
+    expr {[string match clkload* [[$iterm getInst] getName]] ? $iterm : [continue]}
+  }]
+  if {[llength $registers] == 0 || [llength $registers] + [llength $dummies] != [llength $loads]} {
     continue
   }
+  # The tree builder's dummy loads (clkload*) stay on the net; run signoff_fourth skipped such
+  # nets, and 19 clock pins of flow-table entries slewed 219 ps at the typical corner on them.
+  # A net whose driver stands far from its registers (one flow-table leaf buffer stood 340 um
+  # south of its seven) gets a buffer at their centre too, where driver and registers together
+  # span more than twice the leaf span (23 of 90 leaf nets over the span in that run's tree).
   set groups [leaf_groups $registers]
-  if {[llength $groups] < 2} {
+  lassign [clock_pin_box [concat $registers [list $driver]]] x0 y0 x1 y1
+  if {[llength $groups] < 2 && ($x1 - $x0) + ($y1 - $y0) <= 2.0 * $::clock_leaf_span * $::dbu} {
     continue
   }
   foreach group $groups {
