@@ -733,7 +733,12 @@ region holds no more sinks than that, and a flow-table entry's 101 registers spr
 one of them carried 0.41 pF to a clock pin slewing 564 ps at the typical corner, against the
 limit of 150 ps. Every leaf net whose registers span more than 200 um (x plus y) is therefore
 split at the widest gap across its longer side until each group spans less, and each group gets a buffer
-(sg13g2_buf_4) at its centre, so all registers of that leaf keep the same number of stages. The core clock's loads are split at the middle
+(sg13g2_buf_4) at its centre, so all registers of that leaf keep the same number of stages.
+The tree builder's dummy loads stay on the split net. A leaf net whose registers span less but
+whose buffer stands far from them (driver and registers together over 400 um) gets one buffer
+at the registers' centre: in run signoff_fourth the split had skipped the leaf nets that carried
+a dummy load, and one flow-table leaf buffer stood 340 um south of its seven registers, whose
+clock pins slewed 219 ps at the typical corner. The core clock's loads are split at the middle
 of the core between two root buffers (sg13g2_buf_16), one beside the clock pad for the south and
 one at the west edge just north of the middle rows for the north, so that each tree is built on
 one side of the middle bank rows; a single tree had 180 of its nets crossing them. The pad's
@@ -857,8 +862,18 @@ The flow repairs the mission mode at the slow and fast corners together, with th
 exceptions. With both corners loaded the divided bit clock takes the slow corner's latency up
 to its divider at the fast corner too, so the paths into the bit clock's registers are repaired
 for hold in sessions of one corner each. The scan data checks, which func switches off, are
-repaired for hold in a scan_shift session of their own, with every other hold check left out.
+repaired for hold in a scan_shift session of their own, with every other hold check left out:
+once on placement estimates after the clock trees are built, and once more on the routed wires
+in the last round, since in run signoff_fourth the routed tree reached neighbouring registers
+of clock recovery up to 0.5 ns apart and shift hold missed by -0.199 ns at the fast corner.
 The forwarded outputs are judged one corner at a time by sign-off alone.
+
+The ECO round on the routed database repairs from its own extraction, which read the same
+worst setup slack as sign-off in run signoff_fourth (-0.173 ns). Slew and load are repaired
+with a margin of 10%; a cell that still drives a routed wire too slowly on a path that misses
+(an output slew over 0.75 ns) gets a strong buffer beside it, since the resizer estimates a
+resized net from placement and keeps such a cell's size. The round's own rerouting can lengthen
+nets, so its repair, legalization and routing run a second pass where the first leaves a miss.
 
 The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
 sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5

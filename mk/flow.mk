@@ -15,7 +15,8 @@ CTS_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/ct
 	$(FLOW_BUILD)/place/teal_arx.odb
 GLOBAL_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_BUILD)/cts/teal_arx.odb
 ROUTE_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/global/teal_arx.odb
-ECO_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_BUILD)/route/teal_arx.odb
+ECO_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/eco.tcl $(SDC_FILES) \
+	$(FLOW_BUILD)/route/teal_arx.odb
 
 # A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is
 # rewritten only when those differ, so its date moves only with a change of content.
@@ -100,7 +101,8 @@ $(FLOW_BUILD)/eco/teal_arx.odb: $(FLOW_BUILD)/eco/inputs.sha
 	$(call run_stage,eco,STAGE_SCRIPT=flow/eco.tcl openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/run.tcl)
 
 # the clock trunks wired again after the round (flow/trunks.tcl)
-TRUNKS_INPUTS := flow/run.tcl flow/settings.tcl flow/checks.tcl flow/trunks.tcl $(FLOW_BUILD)/eco/teal_arx.odb
+TRUNKS_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/trunks.tcl $(SDC_FILES) \
+	$(FLOW_BUILD)/eco/teal_arx.odb
 trunks: $(FLOW_BUILD)/trunks/teal_arx.odb
 
 $(FLOW_BUILD)/trunks/inputs.sha: $(FLOW_BUILD)/eco/teal_arx.odb FORCE

@@ -1,0 +1,182 @@
+# Steps shared by the rounds on the routed database (flow/eco.tcl and flow/trunks.tcl): parasitics
+# of the routed wires, the state before an edit, legalization of new and resized cells only, new
+# wiring for the nets that an edit touched, and the router's passes with antenna repair.
+
+# parasitics of the routed wires, one copy a corner
+# Sign-off extracts with the kit flow's rules and scales the capacitance by 1.12 at the slow corner
+# (maximum RC) and by 0.88 at the fast one (minimum RC), so each corner reads such a copy.
+# Extraction puts each wire in tree order, which the detailed router reads back wrongly where a turn
+# ends in an extension (DRT-1010, 'unsupported non-orthogonal wire'), so with keep_wires the routed
+# wires are kept aside as global wires meanwhile and put back unchanged.
+proc extract_routed {name {keep_wires 1}} {
+  set block [ord::get_db_block]
+  set wired {}
+  if {$keep_wires} {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        [odb::dbWire_create $net 1] append $wire
+        lappend wired $net
+      }
+    }
+  }
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $::out_dir/$name.spef
+  set input [open $::out_dir/$name.spef]
+  set text [read $input]
+  close $input
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set output [open $::out_dir/${name}_$corner.spef w]
+    puts -nonewline $output [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF"]
+    close $output
+    read_spef -corner $corner $::out_dir/${name}_$corner.spef
+  }
+  foreach net $wired {
+    set kept [$net getGlobalWire]
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net 0] append $kept
+    odb::dbWire_destroy $kept
+  }
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+proc signal_net {net} {
+  expr {[$net getSigType] ni {POWER GROUND}}
+}
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+# each signal net's pins and each instance's master and place before an edit (fillers removed)
+proc record_state {} {
+  set block [ord::get_db_block]
+  set ::pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[signal_net $net]} {
+      dict set ::pins_before [$net getName] [net_pins $net]
+    }
+  }
+  set ::place_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::place_before [$inst getName] [cell_state $inst]
+  }
+}
+
+# Repair on a routed block: the resizer estimates each net that it changes from an incremental
+# global route, whose guides no longer reach every pin after antenna repair moved gates (GRT-0304),
+# and it stops (RSZ-0074). It is told that the block is unrouted, so changed nets are estimated from
+# placement with the fitted wire values and every other net keeps its extracted parasitics.
+proc begin_repair {} {
+  est::set_parasitics_src placement
+  rename ::design_is_routed ::design_is_routed_kit
+  proc ::design_is_routed {args} {
+    return 0
+  }
+}
+proc end_repair {} {
+  rename ::design_is_routed {}
+  rename ::design_is_routed_kit ::design_is_routed
+}
+
+# Only new and resized cells are legalized: the others are locked meanwhile, so that their wires stay.
+proc legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::place_before $name]
+        && [lindex [dict get $::place_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# nets to wire again: new nets, nets whose pin list changed, nets of moved or resized cells, and
+# the nets given; their wires are removed, and the count of touched nets is returned
+proc unwire_touched {{also {}}} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach net $also {
+    dict set touched [$net getName] $net
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::place_before $name] || [dict get $::place_before $name] ne [cell_state $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set unwired 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  puts "incremental: [dict size $touched] nets touched, $unwired wires removed"
+  return [dict size $touched]
+}
+
+# the router's passes, then antennas on the new wires: diodes and a pass of the router where they
+# went in, round after round while nets still break a rule and diodes still go in (run
+# signoff_third ended its routing stage with 23 such nets, six of them seen by sign-off); the
+# round fails on a routing violation or an unwired net
+proc route_changed {} {
+  set block [ord::get_db_block]
+  detailed_route \
+    -output_drc $::out_dir/drc.rpt \
+    -droute_end_iter $::detail_route_iterations \
+    -verbose 1
+  for {set round 1} {$round <= $::eco_antenna_rounds} {incr round} {
+    set antenna_nets [check_antennas -report_file $::out_dir/antenna_$round.rpt]
+    puts "incremental: antenna round $round, $antenna_nets nets break a rule"
+    if {$antenna_nets == 0 || ![repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30]} {
+      break
+    }
+    global_connect
+    detailed_route \
+      -output_drc $::out_dir/drc.rpt \
+      -droute_end_iter $::detail_route_iterations \
+      -verbose 1
+  }
+  set route_violations [drt::detailed_route_num_drvs]
+  if {$route_violations > 0} {
+    error "detailed routing left $route_violations violations (see $::out_dir/drc.rpt)"
+  }
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[signal_net $net] && ![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+  }
+  return $route_violations
+}
