@@ -1063,7 +1063,9 @@ run passes when it ends with BENCH PASS.
        with flows started after it, trailing zero writes after a step (M2), first packets and
        reads of the read position around a step (M6 to M8), and forward steps of 1, 2, 3 and 5
        samples at the largest link offset, whose step frame's headers come between the
-       sequencer's read position write and its release of the trailing zero writes
+       sequencer's read position write and its release of the trailing zero writes; forward
+       steps of up to 15 samples, one a frame, then bring the read position up to those
+       trials' samples
    * - loop
      - Convergence from a sender frequency offset, the ratio limit and the integrator clamp
    * - resets

@@ -192,6 +192,17 @@ task automatic wait_mid_frame(real offset_ns = 3000.0);
   #(offset_ns);
 endtask
 
+// a point at least 1 us into the current frame, with room for two register writes before it ends
+task automatic settle_in_frame();
+  real elapsed;
+  elapsed = $realtime - frame_start_ns;
+  if (elapsed > 14000.0) begin
+    wait_mid_frame(1000.0);
+  end else if (elapsed < 1000.0) begin
+    #(1000.0 - elapsed);
+  end
+endtask
+
 // ts_sync step: local time jumps by 1 + n at the frame boundary after the edge
 
 function automatic void apply_pending_step();

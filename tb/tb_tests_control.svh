@@ -15,7 +15,9 @@ task automatic test_headers();
   bit aborted;
   int available;
   bit [31:0] ts;
+  bit [15:0] frame_flows;
   watchdog_us = 4000.0;
+  frame_flows = 0;
   for (int i = 0; i < 64; i++) begin
     flows[i] = 0;
   end
@@ -56,8 +58,16 @@ task automatic test_headers();
       frame_bytes[i] = frames[position + 7 + i][7:0];
     end
     position += 7 + length;
-    wait_mid_frame(2000.0);
+
+    // Two cases may share a frame when each starts 2 to 10 us into it, so that its header is
+    // handed over well inside the frame that stamped it. A flow takes one case per frame, so that
+    // every accepted case writes samples of its own.
+    if ($realtime - frame_start_ns < 2000.0 || $realtime - frame_start_ns > 10000.0 || (accept && frame_flows[f])) begin
+      wait_mid_frame(2000.0);
+      frame_flows = 0;
+    end
     if (accept) begin
+      frame_flows[f] = 1'b1;
       // timestamps are placed at the freshest sample, which keeps every flow in its window
       ts = current_time + flow_offset[f] - 32'(per_channel) + 1;
       {frame_bytes[ts_position], frame_bytes[ts_position + 1], frame_bytes[ts_position + 2], frame_bytes[ts_position + 3]} = ts;

@@ -444,7 +444,7 @@ task automatic test_silence();
   // 32768 samples of silence, emulated by a ts_sync step of local time
   sender_on[0] = 1'b0;
   run_frames(3);
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   spi_write(REG_SYNC_TIME, current_time + 1 + 32768);
   spi_write(REG_SYNC_CTRL, 32'd1);
   sync_pulse(3000.0, 32768);
@@ -469,7 +469,7 @@ task automatic test_silence();
   run_frames(2);
   position = current_time - 1 + flow_delta[0];
   note($sformatf("flow 0 reads at %0d in its tag period before the 2^31 step", position[14:0]));
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   spi_write(REG_SYNC_TIME, current_time + 1 + 32'h7fffffff);
   spi_write(REG_SYNC_CTRL, 32'd1);
   sync_pulse(3000.0, 32'h7fffffff);
@@ -579,7 +579,7 @@ endtask
 // one step of `step` samples, its ts_sync edge early or late in a frame
 task automatic step_trial(int step, bit late_edge);
   int t;
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   spi_write(REG_SYNC_TIME, current_time + 1 + step + (late_edge ? 1 : 0));
   sync_pulse(late_edge ? 16000.0 : 2000.0, step);
   @(frame_begin);
@@ -619,6 +619,9 @@ endfunction
 task automatic tssync_forward_steps();
   int losing;
   int offset_low;
+  int ahead;
+  int lowest;
+  int step;
   string edge_name;
   string lost_text;
   chip_start(111);
@@ -653,10 +656,35 @@ task automatic tssync_forward_steps();
   step_trial(2, 1'b0);
   step_trial(3, 1'b1);
   step_trial(5, 1'b0);
+
+  // Forward steps of up to 15, one a frame, bring the read position up to the first trial's
+  // samples instead of 110 frames of streaming. Their zero writes clear only samples below that
+  // position, so every trial sample still passes tap 15 one frame at a time.
+  forever begin
+    @(frame_begin);
+    lowest = NEVER;
+    for (int f = 0; f < STEP_FLOWS; f++) begin
+      ahead = signed_diff(trial_low[0][f], read_position(f, tdm_frames) + step_of(f, tdm_frames));
+      lowest = ahead < lowest ? ahead : lowest;
+    end
+    step = lowest - 4 > 15 ? 15 : lowest - 4;
+    if (step < 1) begin
+      break;
+    end
+    #(1000.0);
+    spi_write(REG_SYNC_TIME, current_time + step);
+    #(4000.0 - ($realtime - frame_start_ns));
+    ts_sync = 1'b1;
+    #(200.0);
+    ts_sync = 1'b0;
+    pending_step = 32'(step);
+    pending_step_valid = 1'b1;
+  end
   spi_write(REG_SYNC_CTRL, 32'd0);
 
-  // the last trial's newest sample reaches tap 15 after 110 frames, and plays one frame later
-  wait_frames(114);
+  // the last trial's newest sample reaches tap 15, and plays one frame later
+  ahead = signed_diff(trial_high[trial_total - 1][0], read_position(0, tdm_frames) + step_of(0, tdm_frames));
+  wait_frames(ahead + 3);
   stream_left = 0;
   wait_packets_sent();
 
@@ -714,7 +742,7 @@ task automatic test_tssync();
   run_frames(8);
 
   // step forward by 5, early in a frame
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   spi_write(REG_SYNC_TIME, current_time + 1 + 5);
   spi_write(REG_SYNC_CTRL, 32'd1);
   sync_pulse(2000.0, 5);
@@ -739,7 +767,7 @@ task automatic test_tssync();
   require_verified(0, 8, "tssync stepped flow");
 
   // step back by 3, late in a frame (the edge rounds to the next sample)
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   spi_write(REG_SYNC_TIME, current_time + 1 - 3 + 1);
   spi_write(REG_SYNC_CTRL, 32'd1);
   sync_pulse(16000.0, -3);
@@ -747,7 +775,7 @@ task automatic test_tssync();
   spi_expect(REG_SYNC_STEP, 32'hfffffffd);
 
   // an edge at the expected time takes no step, and the one-shot arm clears
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   spi_write(REG_SYNC_TIME, current_time + 1);
   spi_write(REG_SYNC_CTRL, 32'd1);
   sync_pulse(2000.0, 0);
@@ -759,11 +787,11 @@ task automatic test_tssync();
 
   // continuous mode: every edge aligns, without arming
   spi_write(REG_SYNC_CTRL, 32'd2);
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   spi_write(REG_SYNC_TIME, current_time + 1 + 8);
   sync_pulse(2000.0, 8);
   run_frames(2);
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   spi_write(REG_SYNC_TIME, current_time + 1 + 12);
   sync_pulse(2000.0, 12);
   run_frames(3);
@@ -781,7 +809,7 @@ task automatic test_tssync();
   sender_on[0] = 1'b0;
   sender_on[1] = 1'b0;
   scrub_hits = 0;
-  wait_mid_frame(1000.0);
+  settle_in_frame();
   position = read_position(0, tdm_frames);
   note($sformatf("flow 0 reads at %0d in its tag period before the step of 100", position[14:0]));
   spi_write(REG_SYNC_TIME, current_time + 1 + 100);
