@@ -144,14 +144,13 @@ for {set pass 1} {$pass <= $eco_passes && ($pass == 1 || $misses > 0)} {incr pas
   }
   puts "eco: [dict size $detoured] detoured nets buffered at their drivers"
 
-  repair_timing -setup -setup_margin $setup_margin
-
-  # weak drivers on routed wires in the paths that still miss
+  # weak drivers on routed wires in the paths that miss
   # The resizer estimates a net that it resizes from placement, so a weak cell driving a long routed
   # wire keeps its size: in run signoff_fourth the worst mission path ran through a register and an
   # inverter of the smallest size driving about 280 fF each, with output slews of 1.8 ns (1.5 and
-  # 2.4 ns of delay). On each path that still misses the margin, every cell output slewing more than
-  # $weak_slew ns gets a strong buffer beside it, which then drives the wire.
+  # 2.4 ns of delay). On each path that misses the margin, every cell output slewing more than
+  # $weak_slew ns gets a strong buffer beside it, which then drives the wire. This runs ahead of
+  # the resizer, while every net still has its extracted parasitics.
   set weak_slew 0.75
   set weak_drivers [dict create]
   foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -171,6 +170,7 @@ for {set pass 1} {$pass <= $eco_passes && ($pass == 1 || $misses > 0)} {incr pas
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_weak -net_name eco_weak_net
   }
   puts "eco: [dict size $weak_drivers] weak drivers on missing paths buffered"
+
   repair_timing -setup -setup_margin $setup_margin
 
   # hold into the bit clock's registers, at the slow corner
