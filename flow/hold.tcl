@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/incremental.tcl
 set_thread_count $thread_count
 set out_dir $build_dir/cts
 
@@ -67,22 +68,7 @@ if {$mode eq "func"} {
   set_false_path -to [get_ports $forwarded_outputs]
 } else {
   # only the scan data pins, the lockup latches' data pins and the scan outputs
-  set other_pins {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set latch [expr {[$master getName] eq $lockup_latch}]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {[$master isBlock] || ($pin in {D RESET_B GATE SCE} && !$latch)} {
-        lappend other_pins [get_pins [$inst getName]/$pin]
-      }
-    }
-  }
-  puts "hold: [llength $other_pins] mission data, reset and macro pins left out"
-  set_false_path -hold -to $other_pins
+  shift_hold_only
 }
 
 report_worst_slack -min

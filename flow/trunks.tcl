@@ -50,22 +50,7 @@ foreach port $clock_ports {
 }
 
 # only the scan data pins, the lockup latches' data pins and the scan outputs
-set other_pins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set latch [expr {[$master getName] eq $lockup_latch}]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set pin [[$iterm getMTerm] getName]
-    if {[$master isBlock] || ($pin in {D RESET_B GATE SCE} && !$latch)} {
-      lappend other_pins [get_pins [$inst getName]/$pin]
-    }
-  }
-}
-puts "trunks: [llength $other_pins] mission data, reset and macro pins left out of the shift hold repair"
-set_false_path -hold -to $other_pins
+shift_hold_only
 
 proc report_shift_hold {label} {
   foreach corner {slow fast} {
