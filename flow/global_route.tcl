@@ -82,6 +82,12 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_before.rpt
 unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports $forwarded_outputs]
+
+# The repairs here drive global routes, which run longer than placement's estimate, so the two
+# weakest buffers are barred: in run signoff_fifth the setup repair strung sg13g2_buf_1 rebuffers
+# that took 2.1 and 1.6 ns a stage and ended at -1.66 ns (TNS -263 ns); barred, the same
+# database ended at -0.90 ns (TNS -1.14 ns, run gexp).
+set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2]
 repair_design
 global_route -start_incremental
 legalize
