@@ -240,6 +240,66 @@ foreach net [$block getNets] {
   incr leaf_nets
 }
 puts "cts: $leaf_nets leaf nets over $clock_leaf_span um split by $leaf_buffers buffers"
+
+# Tree nets over the fanout limit, and registers far from their buffer
+# Where a tree's sinks lie close together the builder can leave out levels: in run signoff_fifth
+# the root buffer of the SPI clock's inverted tree drove its sixteen leaf buffers directly, over
+# the kit's fanout limit of 8. Such a net's loads are halved across their longer side, each half
+# behind a buffer of its own, until no group holds more than eight. A register more than twice
+# the leaf span from its buffer gets a buffer beside it: the packet pause register, hung on an
+# upper level of its tree beside its pad, sat 1,255 um from its buffer and slewed 175 ps at the
+# typical corner. On that run's tree the rules divide one net and buffer two registers.
+proc fanout_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  lassign [clock_pin_box $iterms] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [fanout_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [fanout_groups [lrange $sorted $half end] $limit]]
+}
+set fanout_nets 0
+set far_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"
+        && abs($x - $driver_x) + abs($y - $driver_y) > 2.0 * $::clock_leaf_span * $::dbu} {
+      insert_buffer -load_pins [get_pins "[$inst getName]/CLK"] -buffer_cell $clock_leaf_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_far -net_name clknet_far
+      incr far_registers
+    }
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [fanout_groups $loads 8]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  foreach group $groups {
+    lassign [clock_pin_box $group] x0 y0 x1 y1
+    set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name clkbuf_fanout -net_name clknet_fanout
+  }
+  incr fanout_nets
+}
+puts "cts: $fanout_nets tree nets over the fanout limit divided, $far_registers far registers buffered"
 legalize
 write_db $out_dir/tree.odb
 
