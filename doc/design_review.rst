@@ -98,7 +98,7 @@ specification. The protocol models then found M1 to M8, listed in the second tab
        drop and current density were checked near 0.95 times the peak instead of 1.25 times.
      - Serious
      - The workload prints ``FIGURE peak_start_ns``, and power is taken from that time on.
-     - workload, sign-off power and IR (runs signoff_first to signoff_fourth: activity from
+     - workload, sign-off power and IR (runs signoff_first to signoff_fifth: activity from
        480,203 ns)
    * - R12
      - The rotated coefficient macro's Metal4 supply pins run east to west, and the flow-state
@@ -106,7 +106,7 @@ specification. The protocol models then found M1 to M8, listed in the second tab
        leave their VDDARRAY! pins unconnected.
      - Serious
      - Every SRAM outside the rows gets a grid of its own.
-     - power grid run, sign-off grid and macros (runs signoff_first to signoff_fourth)
+     - power grid run, sign-off grid and macros (runs signoff_first to signoff_fifth)
    * - R13
      - Choosing LANES to come nearest 31,000 instances may add a lane that no frame needs.
      - Serious
@@ -129,7 +129,7 @@ specification. The protocol models then found M1 to M8, listed in the second tab
        cells per pin are budgeted.
      - clock tree run; runs signoff_first and signoff_second (SRAM input hold on the routed
        layout, own session); runs signoff_third and signoff_fourth (sign-off's hold, +0.007
-       and +0.020 ns at fast)
+       and +0.020 ns at fast); run signoff_fifth (no SRAM input among sign-off's hold misses)
    * - R16
      - The TDM window left out setup uncertainty and pad OCV.
      - Minor

@@ -7,31 +7,31 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_fourth.png)
+![Routed layout](runs/signoff_fifth.png)
 
-The design is not signed off. The RTL is frozen at commit dee320e, after a fix for forward
-`ts_sync` steps that a bench case called for; the core outline set at the first freeze
-(commit 5b87759), a 2,178 um core in a 2,878 um die, still holds 52% of cells and macros. The
-latest layout, run signoff_fourth, was built on the RTL of commit 5b87759, before that fix, by
-the flow of commits 30d785d and 80f7105: scan, clock trees, repair against the global routes
-(59 overflow), a detailed route with no router violation, the ECO round, the clock trunks wired
-again, and a GDS with seal ring and fill. A layout of the fixed RTL has not been built. What
-fails is listed in signoff/pending and below, and the figures name the run behind each.
+The design is not signed off. The RTL is frozen at commit dee320e, and the core outline set at
+the first freeze (commit 5b87759), a 2,178 um core in a 2,878 um die, holds 52% of cells and
+macros. The latest layout, run signoff_fifth, is the first of the frozen RTL, built by the flow
+of commit 49b9b28: scan, clock trees, repair against the global routes (71 overflow), a
+detailed route with no router violation, the ECO round in two passes, the last round (shift
+hold on the routed wires and the clock trunks wired again), and a GDS with seal ring and fill.
+Setup, recovery and shift-mode hold pass at every corner; what fails is listed in
+signoff/pending and below, and the figures name the run behind each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: clk_core WNS -0.173 ns at slow (func), 9 of 11,137 endpoints, TNS -0.84 ns; recovery -0.088 ns on 8 reset pins | run signoff_fourth |
-| Hold at the slow and fast corners | func: passes at every corner; scan_shift: -0.199 ns at fast on 16 scan data pins (clock recovery's registers) | run signoff_fourth |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_fourth |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.68 ns on the inputs (`pkt_data`) and +0.43 ns on `pkt_pause` at slow | run signoff_fourth |
-| TDM outputs 35 ns against `tdm_bclk` | slack +2.60 ns at slow; the shift mode strobes them on the falling edge | run signoff_fourth |
-| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's worst setup slack +6.40 ns at slow; SPI port registers within the port skew | run signoff_fourth |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 57% at global route with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_fourth |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: worst setup slack +0.017 ns at slow (func), every mode and corner met; recovery and removal met | run signoff_fifth |
+| Hold at the slow and fast corners | func: -0.0095 ns at fast on 2 TDM shift registers of the bit clock, met at slow and typical; scan_shift: met at every corner (+0.042 ns at fast) | run signoff_fifth |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_fifth |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.70 ns on the inputs and +0.47 ns on `pkt_pause` at slow | run signoff_fifth |
+| TDM outputs 35 ns against `tdm_bclk` | slack +1.96 ns at slow; the shift mode strobes them on the falling edge | run signoff_fifth |
+| SPI input and output 18 ns | budgets pass `sdc`; worst setup slack +1.82 ns into the SPI clock's registers and +13.97 ns on `spi_miso` at slow; SPI port registers within the port skew | run signoff_fifth |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 57% at global route and 57.7% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_fifth |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.45% on VSS at the peak workload's 67.9 mW on the core supply (86.1 mW with the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_fourth |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.348 of that allowance, Metal1 on VDD; pads 0.040); the own check passes | run signoff_fourth |
+| Static IR drop 2% at 1.25 x peak power | 0.40% on VDD and 0.41% on VSS at the peak workload's 81.9 mW (66.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_fifth |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.317 of that allowance, Metal1 on VSS; pads 0.043; clock trunks 0.219); the own check passes | run signoff_fifth |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement | runs synth_lanes, congestion_units; specification, Floorplan |
 
 ## What is closed and what is open
@@ -49,49 +49,51 @@ Closed:
   pad-port budgets counted from the clock pin; `sdc`, `constrained`, `exceptions` and
   `crossings` pass
 - the flow from synthesis to GDS: pad ring with the supply pads strapped to the core ring in
-  fingers, macro placement with rows kept 2 um from every macro, power grid, scan flops and
-  four chains with lockup latches, a tie cell per load, the core clock's tree in a north and a
-  south half, buffered clock gates and muxes, long clock leaves split, the SRAM clock lead
-  (review finding R15), the trunk rule, hold repair one corner or mode at a time, global
-  routing with repair against the routes, detailed routing with antenna rounds, the ECO round
-  on the routed database, the clock trunks wired again, fillers, and the GDS with seal ring and
-  fill
+  fingers on the manufacturing grid, macro placement with rows kept 2.5 um from every macro,
+  power grid, scan flops and four chains with lockup latches, a tie cell per load, the core
+  clock's tree in a north and a south half, buffered clock gates and muxes, long and remote
+  clock leaves split, the SRAM clock lead (review finding R15), the trunk rule, hold repair one
+  corner or mode at a time, global routing with repair against the routes, detailed routing
+  with antenna rounds, the ECO round in up to two passes, the last round (shift hold on the
+  routed wires, clock trunks wired again), fillers, and the GDS with seal ring and fill
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
 - sign-off's `antenna`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`, `rtl`,
-  `equiv`, `placement`, `parasitics` and `lvs`, and `routing` apart from its top-layer row
+  `equiv`, `placement`, `parasitics` and `lvs`, and `routing` apart from its top-layer row, on
+  the layout of run signoff_fifth
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
 - CI in 932 s on a clean clone of commit bc2ee86 (the sign-off checks run beside the flow to
   placement)
 
-Open (signoff/pending lists every miss of run signoff_fourth with its figure):
+Open (signoff/pending lists every miss of run signoff_fifth with its figure):
 
-- Setup after the ECO round: -0.173 ns at slow on 9 endpoints, clock recovery's timestamp
-  registers and inverters driving 280 fF routed wires; recovery -0.088 ns on 8 writer
-  registers, behind three hold delay cells on the datapath reset's release.
-- Shift-mode hold: -0.199 ns at fast on 16 scan data pins of clock recovery's registers.
-- Electrical: 12 slew misses at slow, all SRAM data inputs (0.613 ns against the macros'
-  0.595 ns), and 2 load misses at slow (320 fF against 300, 65 fF against 64).
-- `clocks`: clock-pin slew 219.5 ps at typical on 19 flow-table registers (564 ps on 43 in run
-  signoff_third), against the limit of 150 ps.
-- `drc` fails on this layout: the supply-pad straps pass the TopVia2 and slit rules now, but
-  516 of their top-metal shapes lie off the 5 nm grid, and 132 NW.b1 places remain along the
-  frame buffer's south edge (the nearest row 2.035 um away, the cells' n-well 0.39 um past
-  it). Commit c8a36d4 puts the straps on the grid and keeps rows 2.5 um from every macro; no
-  layout has been built with it.
+- Hold in func at fast: -0.0095 ns and -0.0090 ns on two TDM shift registers of the bit
+  clock, which hold 0.37 ns at slow. The ECO round repairs the bit clock's hold at the slow
+  corner only (with both corners loaded the divided clock's fast latency is wrong), and these
+  paths need more at fast than it assumes.
+- Electrical: the SPI clock's inverted tree has its root buffer drive 16 leaf buffers (fanout
+  limit 8), and one sequencer gate drives 304.8 fF against 300 fF at slow.
+- `clocks`: clock-pin slew 174.7 ps at typical on one register, the packet pause register
+  beside its pad, 1,255 um from its tree buffer (limit 150 ps; 219.5 ps on 19 pins in run
+  signoff_fourth).
+- `drc` of this layout had not ended when this was written (started on three cores at the
+  GDS; the last whole drc took 2 h 34 min). Run signoff_fourth's 650 markers were 516 off-grid
+  strap shapes and 132 NW.b1 places along the frame buffer's south edge; this layout is the
+  first with the straps on the 5 nm grid and rows 2.5 um from every macro (commit c8a36d4).
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- Global routing ends with 59 overflow before detailed routing, 34 of the first route's 38
-  congested places in the strip between the east bank columns and the east pads; the detailed
-  router resolves them.
-- The layout has not been rebuilt on the RTL of commit dee320e.
+- Fixes committed after the layout and not yet built: the global-route repairs bar
+  sg13g2_buf_1 and buf_2 (on this run's clock-tree database: -0.90 ns and TNS -1.14 ns at
+  global route, against -1.66 ns and -263 ns; run gexp), and the clock-tree stage divides tree
+  nets over the fanout limit and buffers registers far from their buffer (commit 51d195d).
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
-- The bench's twelve runs take 41 s by sign-off's count (`make bench` at commit ea1f893, with
-  drc decks keeping about 8 of 15 cores busy), over the 40 s aim; the tssync run grew from 5.6
-  to 7.9 s with the forward steps. No measurement on an idle machine has been made.
+- The bench's twelve runs take 48 s by sign-off's count in run signoff_fifth, on a machine
+  with the drc decks and five other sign-off checks running, over the 40 s aim; the simulated
+  time fell 10% (25,309 to 22,726 us) at commit 316c299. No measurement on an idle machine has
+  been made.
 
 ## Tools
 
@@ -107,7 +109,7 @@ nothing of either is copied into the repository.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, and the floorplan and scan rule check with its bad-input cases |
 | `make signoff` | every stage to the GDS, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
-| `make cts`, `make global`, `make route`, `make eco`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the clock trunks wired again, and the GDS with seal ring and fill |
+| `make cts`, `make global`, `make route`, `make eco`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the last round (shift hold on the routed wires, the clock trunks wired again), and the GDS with seal ring and fill |
 | `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density and signal-layer checks, and each check on its bad input |
 | `make place` | synthesis, floorplan, pad ring, macros, grid, scan and placement under build/teal_arx/ |
 | `make timing` | slow-corner timing of the placed design |
