@@ -861,7 +861,10 @@ below has its reason.
 The flow repairs the mission mode at the slow and fast corners together, with three
 exceptions. With both corners loaded the divided bit clock takes the slow corner's latency up
 to its divider at the fast corner too, so the paths into the bit clock's registers are repaired
-for hold in sessions of one corner each. The scan data checks, which func switches off, are
+for hold in sessions of one corner each: after the clock trees on placement estimates, and at
+the fast corner once more on the routed wires after the ECO round, which repairs them at the
+slow corner only (in run signoff_fifth two of them held 0.37 ns at slow and missed by up to
+-0.0095 ns at fast). The scan data checks, which func switches off, are
 repaired for hold in a scan_shift session of their own, with every other hold check left out:
 once on placement estimates after the clock trees are built, and once more on the routed wires
 in the last round, since in run signoff_fourth the routed tree reached neighbouring registers

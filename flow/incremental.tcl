@@ -2,13 +2,13 @@
 # of the routed wires, the state before an edit, legalization of new and resized cells only, new
 # wiring for the nets that an edit touched, and the router's passes with antenna repair.
 
-# parasitics of the routed wires, one copy a corner
+# parasitics of the routed wires, one copy a corner (both, or one in a session of one corner)
 # Sign-off extracts with the kit flow's rules and scales the capacitance by 1.12 at the slow corner
 # (maximum RC) and by 0.88 at the fast one (minimum RC), so each corner reads such a copy.
 # Extraction puts each wire in tree order, which the detailed router reads back wrongly where a turn
 # ends in an extension (DRT-1010, 'unsupported non-orthogonal wire'), so with keep_wires the routed
 # wires are kept aside as global wires meanwhile and put back unchanged.
-proc extract_routed {name {keep_wires 1}} {
+proc extract_routed {name {keep_wires 1} {corners {slow fast}}} {
   set block [ord::get_db_block]
   set wired {}
   if {$keep_wires} {
@@ -29,11 +29,16 @@ proc extract_routed {name {keep_wires 1}} {
   set input [open $::out_dir/$name.spef]
   set text [read $input]
   close $input
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach corner $corners {
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
     set output [open $::out_dir/${name}_$corner.spef w]
     puts -nonewline $output [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF"]
     close $output
-    read_spef -corner $corner $::out_dir/${name}_$corner.spef
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $::out_dir/${name}_$corner.spef
+    } else {
+      read_spef $::out_dir/${name}_$corner.spef
+    }
   }
   foreach net $wired {
     set kept [$net getGlobalWire]
@@ -63,6 +68,19 @@ proc shift_hold_only {} {
   }
   puts "hold: [llength $other_pins] mission data, reset and macro pins left out"
   set_false_path -hold -to $other_pins
+}
+
+# the nets from the clock pads to the first buffer level, each on its non-default rule
+proc clock_trunk_nets {} {
+  set trunks {}
+  foreach port $::clock_ports {
+    set net [[pad_net $port p2c] getNet]
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      error "trunk [$net getName] has no non-default rule"
+    }
+    lappend trunks $net
+  }
+  return $trunks
 }
 
 proc net_pins {net} {

@@ -29,7 +29,7 @@ foreach lib $corner_libs($slow_corner) {
 foreach lib $corner_libs($fast_corner) {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/eco/$design_name.odb
+read_db $build_dir/bit_hold/$design_name.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 source flow/rc.tcl
@@ -40,14 +40,7 @@ read_constraints constraints/scan_shift.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-set trunks {}
-foreach port $clock_ports {
-  set net [[pad_net $port p2c] getNet]
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    error "trunk [$net getName] has no non-default rule"
-  }
-  lappend trunks $net
-}
+set trunks [clock_trunk_nets]
 
 # only the scan data pins, the lockup latches' data pins and the scan outputs
 shift_hold_only

@@ -86,8 +86,11 @@ Open (signoff/pending lists every miss of run signoff_fifth with its figure):
   limit that misstates the requirement for a chip with bond pads.
 - Fixes committed after the layout and not yet built: the global-route repairs bar
   sg13g2_buf_1 and buf_2 (on this run's clock-tree database: -0.90 ns and TNS -1.14 ns at
-  global route, against -1.66 ns and -263 ns; run gexp), and the clock-tree stage divides tree
-  nets over the fanout limit and buffers registers far from their buffer (commit 51d195d).
+  global route, against -1.66 ns and -263 ns; run gexp), the clock-tree stage divides tree
+  nets over the fanout limit and buffers registers far from their buffer (commit 51d195d), and
+  a stage after the ECO round repairs the bit clock's hold at the fast corner in a session of
+  that corner alone (`make bit-hold`; on this run's ECO database it met the two misses with
+  one buffer, and the last round after it met shift hold again).
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - The bench's twelve runs take 48 s by sign-off's count in run signoff_fifth, on a machine
@@ -109,7 +112,7 @@ nothing of either is copied into the repository.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, and the floorplan and scan rule check with its bad-input cases |
 | `make signoff` | every stage to the GDS, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
-| `make cts`, `make global`, `make route`, `make eco`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the last round (shift hold on the routed wires, the clock trunks wired again), and the GDS with seal ring and fill |
+| `make cts`, `make global`, `make route`, `make eco`, `make bit-hold`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), and the GDS with seal ring and fill |
 | `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density and signal-layer checks, and each check on its bad input |
 | `make place` | synthesis, floorplan, pad ring, macros, grid, scan and placement under build/teal_arx/ |
 | `make timing` | slow-corner timing of the placed design |
