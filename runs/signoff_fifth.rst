@@ -141,6 +141,19 @@ drc runs on its own (``--only drc -j 3 --out build/drc_fifth``) on the final GDS
 with the supply-pad straps on the 5 nm grid and rows 2.5 um from every macro; it had not ended
 when this record was written.
 
+Bit-clock hold at the fast corner on this run's ECO database (run bit_hold_trial)
+---------------------------------------------------------------------------------
+
+The stage of commit 881cabb (``flow/bit_hold.tcl``, the fast corner alone in its session) ran
+on this run's ECO database: it read -0.007 ns on the same two TDM shift registers, put in one
+hold buffer and wired it and the clock trunks again with no routing violation. The last round
+then ran on its output as in this run (shift hold -0.127 ns on 10 endpoints to met at both
+corners). Sign-off's ``parasitics``, ``slack``, ``electrical`` and ``clocks`` on that database
+(``--out build/signoff_t7``, no GDS built): slack passes in both modes at every corner, setup
++0.017 ns at slow and hold +0.042 ns at fast; electrical and clocks show the same three
+misses as this run. A first try stopped in the router (DRT-0206, an open trunk left by the
+ECO round), so the stage wires the trunks again too.
+
 Own checks
 ----------
 

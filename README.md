@@ -90,7 +90,8 @@ Open (signoff/pending lists every miss of run signoff_fifth with its figure):
   nets over the fanout limit and buffers registers far from their buffer (commit 51d195d), and
   a stage after the ECO round repairs the bit clock's hold at the fast corner in a session of
   that corner alone (`make bit-hold`; on this run's ECO database it met the two misses with
-  one buffer, and the last round after it met shift hold again).
+  one buffer, and with the last round after it sign-off's timing passed in both modes at every
+  corner, run bit_hold_trial, without a GDS).
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - The bench's twelve runs take 48 s by sign-off's count in run signoff_fifth, on a machine
