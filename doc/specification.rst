@@ -933,12 +933,13 @@ lanes at the west end of the south band. The flow-state macro sits at the west e
 band near the sequencer, and the frame buffer and playout at the east end of the south band
 beside the TDM pads. Halos are 40 um at pin edges. On every edge, rows stop at least 2.5 um from
 a macro, because a macro's n-well reaches its edges, a cell's n-well reaches 0.39 um past its
-row, and the kit wants 1.8 um between n-wells of different nets (rule NW.b1). The NW.b1
-markers of runs signoff_third to signoff_fifth (132 in run signoff_fourth, 258 in run
-signoff_fifth) do not come from the rows: they lie inside the flow-state macro, in the top
-18.9 um of it where its array supply pins (VDDARRAY!) run, as 1.66 um gaps between its own
-n-well regions, and the nearest row stands 2.8 um above the macro. Their cause is not yet
-found. Macro positions, halos and channel blockages are set by query in the floorplan script.
+row, and the kit wants 1.8 um between n-wells of different nets (rule NW.b1). Along the frame
+buffer's south edge, which has no other keep-out, the rows met the macro in 132 places in run
+signoff_third, and a row 2.035 um away still left 1.645 um of gap in run signoff_fourth; with
+2.5 um, run signoff_fifth has none. The deck also marks 258 places inside the flow-state macro,
+1.66 um gaps between the macro's own n-wells in the top 18.9 um where its array supply pins
+run, in every run; they lie inside the macro's black box, which sign-off leaves out. Macro
+positions, halos and channel blockages are set by query in the floorplan script.
 
 The middle rows block Metal1 to Metal4 over 1,689 um, so every net from one band to the other
 crosses them on the vertical layers either in the west zone, whose whole width is left free of

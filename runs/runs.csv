@@ -36,5 +36,5 @@ signoff_second,sign-off,1,55495,-2.693,-245.5,-0.600,74,not run,2697446
 signoff_third,sign-off,1,55495,-0.605,-14.87,-0.259,87,543,2705209
 signoff_fourth,sign-off,1,55495,-0.173,-0.84,-0.199,59,650,2714939
 gexp,global route,1,not recorded,-0.90,-1.14,0.05,80,not run,2727571
-signoff_fifth,sign-off,1,55506,0.017,0.0,-0.0095,71,not read,2720832
+signoff_fifth,sign-off,1,55506,0.017,0.0,-0.0095,71,0,2720832
 bit_hold_trial,sign-off timing,1,55506,0.017,0.0,0.042,not run,not run,not recorded

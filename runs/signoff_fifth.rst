@@ -109,7 +109,7 @@ lvs          pass     26 of 26 items
 mutants      pass     27 of 30 and 19 of 20 caught; the same four survivors, equivalent at
                       the ports (specification, Verification)
 goals        pass
-drc          running  had not ended when this record was written
+drc          pass     0 counted markers in 7,594 s (863 rules and density)
 ============ ======== ======================================================================
 
 Hold at fast in func (-0.0095 ns and -0.0090 ns) is on two TDM shift registers of the bit clock,
@@ -137,9 +137,20 @@ sequencer gate at 304.8 fF against 300 fF, which the ECO round's own extraction 
 limit. The clock-tree rules of commit 51d195d divide such a net and give such a register a
 buffer beside it; no layout has been built with them.
 
-drc runs on its own (``--only drc -j 3 --out build/drc_fifth``) on the final GDS, the first
-with the supply-pad straps on the 5 nm grid and rows 2.5 um from every macro; it had not ended
-when this record was written.
+drc ran on its own (``--only drc -j 3 --out build/drc_fifth``, 7,594 s) on the final GDS, the
+first with the supply-pad straps on the 5 nm grid and rows 2.5 um from every macro, and passes:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 7594 s
+         fail pending/*: nothing fails under the pending row teal_arx:drc: remove the row
+         note: not counted: 699 markers inside black boxes, where a bond pad meets its I/O cell
+
+Run signoff_fourth's 480 TopVia2, 8 TopMetal1 and 28 TopMetal2 off-grid shapes and its 132
+NW.b1 places at the frame buffer's south edge are gone. The deck still marks 258 NW.b1 places
+inside the flow-state macro (1.66 um gaps between the macro's own n-wells in its top 18.9 um,
+where its array supply pins run), as it did in every earlier run; they lie inside the macro's
+black box, which sign-off leaves out. The only fail is the pending row, now removed.
 
 Bit-clock hold at the fast corner on this run's ECO database (run bit_hold_trial)
 ---------------------------------------------------------------------------------

@@ -57,9 +57,9 @@ Closed:
   with antenna rounds, the ECO round in up to two passes, the last round (shift hold on the
   routed wires, clock trunks wired again), fillers, and the GDS with seal ring and fill
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
-- sign-off's `antenna`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`, `rtl`,
-  `equiv`, `placement`, `parasitics` and `lvs`, and `routing` apart from its top-layer row, on
-  the layout of run signoff_fifth
+- sign-off's `drc` (no counted marker, 7,594 s), `lvs`, `antenna`, `grid`, `macros`, `ir`,
+  `power`, `crossings`, `gatesim`, `rtl`, `equiv`, `placement` and `parasitics`, and `routing`
+  apart from its top-layer row, on the layout of run signoff_fifth
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
 - CI in 932 s on a clean clone of commit bc2ee86 (the sign-off checks run beside the flow to
@@ -76,10 +76,6 @@ Open (signoff/pending lists every miss of run signoff_fifth with its figure):
 - `clocks`: clock-pin slew 174.7 ps at typical on one register, the packet pause register
   beside its pad, 1,255 um from its tree buffer (limit 150 ps; 219.5 ps on 19 pins in run
   signoff_fourth).
-- `drc` of this layout had not ended when this was written (started on three cores at the
-  GDS; the last whole drc took 2 h 34 min). Run signoff_fourth's 650 markers were 516 off-grid
-  strap shapes and 132 NW.b1 places along the frame buffer's south edge; this layout is the
-  first with the straps on the 5 nm grid and rows 2.5 um from every macro (commit c8a36d4).
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
@@ -94,10 +90,11 @@ Open (signoff/pending lists every miss of run signoff_fifth with its figure):
   corner, run bit_hold_trial, without a GDS).
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
-- The bench's twelve runs take 48 s by sign-off's count in run signoff_fifth, on a machine
-  with the drc decks and five other sign-off checks running, over the 40 s aim; the simulated
-  time fell 10% (25,309 to 22,726 us) at commit 316c299. No measurement on an idle machine has
-  been made.
+- The bench's twelve runs take 48 s by sign-off's count in run signoff_fifth, beside the drc
+  decks and five other sign-off checks, and 46 s in a bench-only run at commit 8aa9b24 with
+  about 11 of 15 cores busy, over the 40 s aim; the simulated time fell 10% (25,309 to
+  22,726 us) at commit 316c299, and the model of the chip takes almost all of the time. No
+  measurement on an idle machine has been made.
 
 ## Tools
 
