@@ -39,7 +39,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+# A clean checkout's synthesis numbers its nets differently, so its placement differs too, and
+# one such placement left a cell without a legal site in the default search (DPL-0036 on
+# u_core.u_pkt_rx._47_): legalize searches wider when that happens.
+legalize
 global_connect
 check_placement -verbose
 check_constrained
