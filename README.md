@@ -88,6 +88,11 @@ Open (signoff/pending lists every miss of run signoff_fifth with its figure):
   that corner alone (`make bit-hold`; on this run's ECO database it met the two misses with
   one buffer, and with the last round after it sign-off's timing passed in both modes at every
   corner, run bit_hold_trial, without a GDS).
+- Synthesis is not repeatable between checkouts: a clean clone's netlist numbered its nets
+  differently from run signoff_fifth's (41,670 differing lines, the same 55,533 cells), so a
+  rebuild does not reproduce that layout exactly. One such rebuild stopped in placement in CI
+  (one cell without a legal site); placement now retries legalization with a wider window
+  (commit 27ad0f0). The cause of the difference has not been traced.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
   convergence at +-100 ppm is shown in the model alone.
 - The bench's twelve runs take 48 s by sign-off's count in run signoff_fifth, beside the drc
