@@ -62,7 +62,7 @@ Closed:
   apart from its top-layer row, on the layout of run signoff_fifth
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
-- CI in 932 s on a clean clone of commit bc2ee86 (the sign-off checks run beside the flow to
+- CI in 1,084 s on a clean clone of commit 27ad0f0 (the sign-off checks run beside the flow to
   placement)
 
 Open (signoff/pending lists every miss of run signoff_fifth with its figure):
@@ -88,9 +88,9 @@ Open (signoff/pending lists every miss of run signoff_fifth with its figure):
   that corner alone (`make bit-hold`; on this run's ECO database it met the two misses with
   one buffer, and with the last round after it sign-off's timing passed in both modes at every
   corner, run bit_hold_trial, without a GDS).
-- Synthesis is not repeatable between checkouts: a clean clone's netlist numbered its nets
-  differently from run signoff_fifth's (41,670 differing lines, the same 55,533 cells), so a
-  rebuild does not reproduce that layout exactly. One such rebuild stopped in placement in CI
+- Synthesis is not repeatable from run to run: the netlists of two clean clones numbered their
+  nets differently from run signoff_fifth's and from each other (41,670 and 65,622 differing
+  lines, the same 55,533 cells), so a rebuild does not reproduce that layout exactly. One such rebuild stopped in placement in CI
   (one cell without a legal site); placement now retries legalization with a wider window
   (commit 27ad0f0). The cause of the difference has not been traced.
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
