@@ -1082,6 +1082,12 @@ run passes when it ends with BENCH PASS.
      - The resampler's arithmetic with mixed coefficients and phases, compared output by output
        with the reference model
 
+The bench drives ``pkt_clk`` at its 100 MHz while packets flow. The spi run sends no packet,
+and the loop and filter runs send only short packets early in each frame, so these three run it
+at 25 MHz to save simulation time, as every run does during its register setup after a reset.
+This changes nothing that the runs check. The pause run drives it at 200 MHz, twice the parser's
+byte rate, from its bursts to its FIFO overflow.
+
 The hand-over check in the offsets run places each header's last byte on the 10 ns grid of
 ``pkt_clk``, so the latest allowed hand-over falls 1 to 11 ns before the frame boundary. A
 hand-over later than the bound is therefore caught only when it is late by more than that

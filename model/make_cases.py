@@ -60,7 +60,7 @@ def mixed_set(rng):
 # model runs: flows, their packet schedule and the outputs of every frame, replayed by the bench;
 # each frame's record also holds CNT_MISSING once that frame's outputs are computed
 
-SCENARIO_FRAMES = 80
+SCENARIO_FRAMES = 60
 
 
 def scenario(coefficients, flows, registers, senders, frames):
@@ -118,17 +118,21 @@ def filter_case(rng, coefficients):
             return rng.choice([0x7FFFFF, 0x800000, 0x7FFFF0, 0x800010])
         return rng.getrandbits(24)
 
-    # packets of 4 samples every 4 frames; the tenth packet is 16 samples ahead, which drives the
-    # error far past the ratio limit, so that the ratio stays at 1 + limit from then on. Packet 10 is
-    # lost, so that its taps read the zero words of the enable fill, and the sender stops after
-    # packet 11, so that the taps pass the newest index and count as missing.
+    # Packets of 2 samples every 2 frames. Packet 8 carries 16 samples more, which drives the error
+    # far past the ratio limit once the set point has been averaged over the eight before, so that
+    # the ratio stays at 1 + limit from then on. Packet 10 is lost, so that its taps read the zero
+    # words of the enable fill, and the sender stops after packet 11, so that the taps pass the
+    # newest index and count as missing. The samples of 40 packets of 4 (one of 20) are drawn up
+    # front, which leaves the random numbers of the header cases unchanged.
+    drawn = [[sample() for _ in range(4)] for number in range(40) for _ in range(4 + (16 if number == 8 else 0))]
     schedule = {}
     next_ts = (FILTER_OFFSET - 64 + 24) & 0xFFFFFFFF
     for number in range(40):
-        length = 4 + (16 if number == 8 else 0)
-        packet = (next_ts, [[sample() for _ in range(4)] for _ in range(length)])
+        length = 2 + (16 if number == 8 else 0)
+        packet = (next_ts, drawn[:length])
+        drawn = drawn[length:]
         if number < 10 or number == 11:
-            schedule[2 + 4 * number] = packet
+            schedule[2 + 2 * number] = packet
         next_ts = (next_ts + length) & 0xFFFFFFFF
     return scenario(coefficients, {0: flow}, registers, {0: schedule.get}, SCENARIO_FRAMES)
 
@@ -140,13 +144,13 @@ LOOP_RAMP = 1024
 
 def loop_case():
     """Two flows on a sample ramp through the linear interpolator: one sender fast by 500 ppm whose
-    first whole-sample step comes early, and one fast by 4 percent, which holds the ratio and the
-    integrator at their limits."""
+    first whole-sample step comes early, and one fast by 8 percent, which holds the ratio and then
+    the integrator at their limits."""
     registers = dict(link=40, loop=(0x4189 << 16) | (15 << 8) | 12)
     flows = {0: FlowConfig(0xEF020001, 5020, 97, LOOP_OFFSETS[0], 0, 2, 0),
              1: FlowConfig(0xEF020002, 5022, 98, LOOP_OFFSETS[1], 8, 2, 0)}
-    ppm = {0: 500, 1: 40000}
-    start = {0: 0.97, 1: 0.0}
+    ppm = {0: 500, 1: 80000}
+    start = {0: 0.985, 1: 0.0}
     next_sample = {}
 
     def sender(index):
@@ -164,7 +168,7 @@ def loop_case():
             return first & 0xFFFFFFFF, samples
         return send
 
-    return scenario(linear_set(), flows, registers, {0: sender(0), 1: sender(1)}, 90)
+    return scenario(linear_set(), flows, registers, {0: sender(0), 1: sender(1)}, 64)
 
 
 def convergence(ppm, loop, frames, every=2):

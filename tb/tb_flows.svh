@@ -795,8 +795,13 @@ task automatic chip_start(int link = 17, bit [31:0] loop = LOOP_FIXED, bit load_
   chip_setup(link, loop, load_delay);
 endtask
 
-// everything after rst_n: the bench forgets its flows, as the chip does
+// everything after rst_n: the bench forgets its flows, as the chip does. No packet but the short
+// flush frame is sent meanwhile, so the packet clock runs at 25 MHz, which spares the simulator
+// most of its edges.
 task automatic chip_setup(int link = 17, bit [31:0] loop = LOOP_FIXED, bit load_delay = 1'b1);
+  real run_half;
+  run_half = pkt_half;
+  pkt_half = 20.0;
   tdm_resync();
   for (int f = 0; f < 16; f++) begin
     flow_enabled[f] = 1'b0;
@@ -828,6 +833,7 @@ task automatic chip_setup(int link = 17, bit [31:0] loop = LOOP_FIXED, bit load_
   mirror_zero_all();
   check_from = tdm_frames + 1;
   check_enable = 1'b1;
+  pkt_half = run_half;
 endtask
 
 task automatic wait_datapath_idle();

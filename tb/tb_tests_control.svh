@@ -59,10 +59,10 @@ task automatic test_headers();
     end
     position += 7 + length;
 
-    // Two cases may share a frame when each starts 2 to 10 us into it, so that its header is
-    // handed over well inside the frame that stamped it. A flow takes one case per frame, so that
-    // every accepted case writes samples of its own.
-    if ($realtime - frame_start_ns < 2000.0 || $realtime - frame_start_ns > 10000.0 || (accept && frame_flows[f])) begin
+    // Cases may share a frame when each starts 2 to 16 us into it, so that its header is handed
+    // over at least 3 us before the frame that stamped it ends. A flow takes one case per frame,
+    // so that every accepted case writes samples of its own.
+    if ($realtime - frame_start_ns < 2000.0 || $realtime - frame_start_ns > 16000.0 || (accept && frame_flows[f])) begin
       wait_mid_frame(2000.0);
       frame_flows = 0;
     end
@@ -388,7 +388,9 @@ task automatic test_pause();
   pause_events = 0;
   pause_first_fill = -1;
 
-  // bursts of long packets, which repeat recent samples, at twice the parser's byte rate
+  // bursts of long packets, which repeat recent samples, at twice the parser's byte rate, with
+  // the packet clock at 200 MHz until the overflow below has been sent
+  pkt_half = 2.5;
   for (int k = 0; k < 10; k++) begin
     wait_mid_frame(1000.0);
     tick_now();
@@ -416,6 +418,7 @@ task automatic test_pause();
   expected_counters[CNT_ABORT]++;
   wait_packets_sent();
   pause_ignore = 1'b0;
+  pkt_half = 5.0;
   run_frames(2);
   wait_packets_sent();
   #(2000.0);
@@ -424,13 +427,13 @@ task automatic test_pause();
   check_equal("CNT_ACCEPTED after a frame cut by FIFO overflow", counters[CNT_ACCEPTED],
               expected_counters[CNT_ACCEPTED]);
   clear_verified();
-  run_frames(22);
+  run_frames(11);
   check_counters("pause after overflow");
   require_verified(0, 10, "pause");
   require_verified(1, 10, "pause");
 endtask
 
-// clock recovery: senders fast by 500 ppm and by 4 percent, on a sample ramp through a linear
+// clock recovery: senders fast by 500 ppm and by 8 percent, on a sample ramp through a linear
 // interpolator, compared with the reference model frame by frame
 task automatic test_loop();
   watchdog_us = 6000.0;
@@ -511,7 +514,7 @@ task automatic test_resets();
   flow_first[1] = 9;
   flow_count[1] = 3;
   start_flow(1, 2, 1);
-  run_frames(8);
+  run_frames(6);
   require_verified(0, 2, "resets, first stream");
 
   // datapath reset in mid-traffic: outputs go to zero with the frame running on, flows start again
@@ -570,9 +573,14 @@ task automatic test_resets();
   resume_flow(1);
   run_frames(4);
 
-  // a register write that crosses into the core around the end of a datapath reset
+  // a register write that crosses into the core around the end of a datapath reset, two of them
+  // in each frame
   for (int k = 0; k < 12; k++) begin
-    wait_mid_frame(1000.0);
+    if (k % 2 == 0) begin
+      wait_mid_frame(1000.0);
+    end else begin
+      #(500.0);
+    end
     spi_write(REG_RESET, 32'd2);
     expect_datapath_reset();
     delay = 4321.0 - 2380.0 + (k - 6) * 8.138;
@@ -590,9 +598,15 @@ task automatic test_resets();
   run_frames(6);
   require_verified(0, 2, "resets, after the register sweep");
 
-  // packet-side resets that end at each point of a frame's transfer into the FIFO
+  // packet-side resets that end at each point of a frame's transfer into the FIFO, two of them in
+  // each frame once the packets of the first have left
   for (int k = 0; k < 8; k++) begin
-    wait_mid_frame(1000.0);
+    if (k % 2 == 0) begin
+      wait_mid_frame(1000.0);
+    end else begin
+      wait_packets_sent();
+      #(500.0);
+    end
     spi_write(REG_RESET, 32'd1);
     #(300.0 + 37.0 * k);
     send_repeat(0, sender_now(0, current_time) + 1, 8);
@@ -636,13 +650,13 @@ task automatic test_resets();
     check_equal($sformatf("ID read %0d ns after rst_n", 4 * k), data, ID_VALUE);
   end
 
-  // rst_n while a datapath reset runs, then nothing stale plays
+  // rst_n while a datapath reset runs, then nothing stale plays. The coefficient macro has no
+  // reset, so the delay filter and the phase guards loaded before must still hold.
   spi_write(REG_RESET, 32'd2);
   rst_n = 1'b0;
   #(1000.0);
   rst_n = 1'b1;
-  chip_setup(17);
-  load_phase_guards();
+  chip_setup(17, LOOP_FIXED, 1'b0);
   clear_verified();
   start_flow(0, 2, 0);
   run_frames(6);

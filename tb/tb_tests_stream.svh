@@ -3,11 +3,15 @@
 // phase 0 holds the delay filter; phases 1 and 31 are zero, so that a read position fraction
 // that drifts by more than 1/32 sample from zero shows as a silent output
 task automatic load_phase_guards();
+  real run_half;
+  run_half = pkt_half;
+  pkt_half = 20.0;
   for (int i = 0; i < 32; i++) begin
     spi_buffer[i] = 0;
   end
   spi_write_burst(REG_COEF + 16'h0020, 32);
   spi_write_burst(REG_COEF + 16'h03e0, 32);
+  pkt_half = run_half;
 endtask
 
 task automatic start_flow(int f, int every, int phase);
@@ -26,7 +30,7 @@ task automatic test_workload();
   real peak_ns;
   watchdog_us = 6000.0;
   chip_start(24, LOOP_FIXED, 1'b0);
-  load_coefficients("tests/cases/coef_delay.hex", 128);
+  load_coefficients("tests/cases/coef_delay.hex", 32);
   note("coefficients loaded");
   for (int f = 0; f < flow_total; f++) begin
     flow_offset[f] = mix32(32'(f) + 32'd77);
@@ -52,9 +56,16 @@ task automatic test_workload();
     sender_next[f] = sender_next[f] + 1;
   end
   wait_packets_sent();
+
+  // The samples between the fifth read position and each first packet follow at once, so that
+  // every channel plays received samples from the fifth frame on instead of after the 24 frames of
+  // the link offset. They are all written within three frames.
+  for (int f = 0; f < flow_total; f++) begin
+    send_packet(f, start + flow_delta[f] + 4, 20);
+  end
   @(frame_begin);
   peak_ns = frame_start_ns;
-  run_frames(34);
+  run_frames(14);
   spi_read(REG_FRAME_CYCLES, cycles);
   check_counters("workload");
   flows = 0;
@@ -86,7 +97,7 @@ task automatic test_reorder();
   bit [31:0] now;
   bit [31:0] position;
   watchdog_us = 4000.0;
-  chip_start(40);
+  chip_start(17);
   load_phase_guards();
   flow_first[1] = 8;
   flow_count[1] = 2;
@@ -127,9 +138,11 @@ task automatic test_reorder();
   send_packet(0, position + 108, 5, 96);
   tick_now();
 
-  // back to normal order once the sender has caught up
+  // back to normal order, with the sender going on from the last reordered sample, about 33
+  // samples ahead of local time
+  sender_skew[0] = sender_next[0] - 1 - sender_now(0, current_time);
   sender_on[0] = 1'b1;
-  run_frames(40);
+  run_frames(18);
   check_counters("reorder");
   require_verified(0, 14, "reorder");
   require_verified(1, 14, "reorder");
@@ -137,7 +150,7 @@ endtask
 
 task automatic test_offsets();
   watchdog_us = 4000.0;
-  chip_start(32, LOOP_RESET);
+  chip_start(17, LOOP_RESET);
   load_phase_guards();
   flow_offset[0] = 0;
   flow_offset[1] = 32'h12345678;
@@ -165,17 +178,21 @@ task automatic test_offsets();
   send_packet(4, sender_now(4, current_time) - 19, 4);
   sender_next[4] = sender_now(4, current_time) + 1;
   tick_now();
-  run_frames(44);
+  run_frames(30);
   check_counters("offsets");
   for (int f = 0; f < 5; f++) begin
     require_verified(f, 12, "offsets");
   end
-  if (flow_delta[3] == flow_offset[3] - 32) begin
+  if (flow_delta[3] == flow_offset[3] - 17) begin
     fail("flow 3 kept its configured offset although its first packet was outside that window");
   end
-  if (flow_delta[4] != flow_offset[4] - 32) begin
+  if (flow_delta[4] != flow_offset[4] - 17) begin
     fail("flow 4 did not start at its link offset");
   end
+
+  // the running flows keep their read positions when the link offset changes
+  link_offset = 32;
+  spi_write(REG_LINK_OFFSET, 32'd32);
   first_packets_at_boundary();
 endtask
 
@@ -428,7 +445,7 @@ task automatic test_silence();
   pending_step = 32'd123;
   pending_step_valid = 1'b1;
   fork
-    run_frames(30);
+    run_frames(22);
   join_none
   wait_frame();
   for (int j = 1; j <= 3; j++) begin
@@ -624,8 +641,16 @@ task automatic tssync_forward_steps();
   int step;
   string edge_name;
   string lost_text;
-  chip_start(111);
-  load_phase_guards();
+
+  // The flows before are disabled instead of a chip reset, which keeps the coefficients, the
+  // phase guards and the slot map. Their last frames play before the channels change hands.
+  for (int f = 0; f < flow_total; f++) begin
+    flow_disable(f);
+  end
+  link_offset = 111;
+  spi_write(REG_LINK_OFFSET, 32'd111);
+  spi_write(REG_LOOP, LOOP_FIXED);
+  wait_frames(2);
   clear_verified();
   trial_total = 0;
   for (int f = 0; f < STEP_FLOWS; f++) begin

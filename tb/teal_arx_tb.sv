@@ -62,8 +62,10 @@ module teal_arx_tb;
       name = "workload";
     end
     test_name = name;
-    if (name == "pause") begin
-      pkt_half = 2.5;
+    // The spi run sends no packet and the model replays send short ones early in a frame, so
+    // they run the packet clock at 25 MHz, which spares the simulator most of its edges.
+    if (name == "spi" || name == "loop" || name == "filter") begin
+      pkt_half = 20.0;
     end
     if (name == "resets") begin
       core_start_delay = $urandom_range(0, 8000) / 1000.0;
