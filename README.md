@@ -93,13 +93,14 @@ Open (signoff/pending lists every miss of run signoff_fifth with its figure):
   lines, the same 55,533 cells), so a rebuild does not reproduce that layout exactly. One such rebuild stopped in placement in CI
   (one cell without a legal site); placement now retries legalization with a wider window
   (commit 27ad0f0). The cause of the difference has not been traced.
-- Clock recovery is shown on the RTL against the reference model at +500 ppm and +2% offsets;
+- Clock recovery is shown on the RTL against the reference model at +500 ppm and +8% offsets;
   convergence at +-100 ppm is shown in the model alone.
-- The bench's twelve runs take 48 s by sign-off's count in run signoff_fifth, beside the drc
-  decks and five other sign-off checks, and 46 s in a bench-only run at commit 8aa9b24 with
-  about 11 of 15 cores busy, over the 40 s aim; the simulated time fell 10% (25,309 to
-  22,726 us) at commit 316c299, and the model of the chip takes almost all of the time. No
-  measurement on an idle machine has been made.
+- The bench's twelve runs take 39.4 s by sign-off's count in a bench-only run at commit
+  fa1c8c8 with about 9 to 12 of 15 cores busy, just under the 40 s aim; the count moves with the
+  machine's load by up to 40%, and the same change read 34.0 to 44.1 s at loads of 4 to 15. The
+  simulated time fell from 22.7 to 19.4 ms, and the spi, loop and filter runs drive the packet
+  clock at 25 MHz (specification, Verification). The model of the chip takes almost all of the
+  time.
 
 ## Tools
 
