@@ -40,7 +40,10 @@ chformal -remove
 delete t:\$print
 
 # registers keep their RTL names for the equivalence proofs
+# splitnets adds its wires in memory-address order, which differs from run to run and steers later
+# name choices and the order of ABC's inputs, so the design is sorted by name after each splitnets
 splitnets
+sort
 yosys rename -wire t:*DFF*
 opt -purge
 
@@ -60,6 +63,7 @@ close $handle
 abc -script $abc_script -liberty $cell_lib {*}$dont_use -constr $constraints -D $clock_period_ps
 
 splitnets
+sort
 opt_clean -purge
 yosys rename -enumerate -pattern _%_
 setattr -mod -unset keep_hierarchy {*}$unit_modules
