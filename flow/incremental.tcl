@@ -183,21 +183,27 @@ proc unwire_touched {{also {}}} {
 }
 
 # the router's passes, then antennas on the new wires: diodes and a pass of the router where they
-# went in, round after round while nets still break a rule and diodes still go in (run
+# went in, round after round while fewer nets break a rule and diodes still go in (run
 # signoff_third ended its routing stage with 23 such nets, six of them seen by sign-off); the
 # round fails on a routing violation or an unwired net
+# A round that leaves as many nets as the one before ends the repair: in run signoff_sixth the
+# pad net in_scan_in[0] kept its violation through three rounds in each of three stages, with a
+# new diode each time that the router joined only on Metal3, at five minutes a round.
 proc route_changed {} {
   set block [ord::get_db_block]
   detailed_route \
     -output_drc $::out_dir/drc.rpt \
     -droute_end_iter $::detail_route_iterations \
     -verbose 1
+  set previous -1
   for {set round 1} {$round <= $::eco_antenna_rounds} {incr round} {
     set antenna_nets [check_antennas -report_file $::out_dir/antenna_$round.rpt]
     puts "incremental: antenna round $round, $antenna_nets nets break a rule"
-    if {$antenna_nets == 0 || ![repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30]} {
+    if {$antenna_nets == 0 || $antenna_nets == $previous
+        || ![repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30]} {
       break
     }
+    set previous $antenna_nets
     global_connect
     detailed_route \
       -output_drc $::out_dir/drc.rpt \
