@@ -7,30 +7,31 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_fifth.png)
+![Routed layout](runs/signoff_sixth.png)
 
 The design is not signed off. The RTL is frozen at commit dee320e, and the core outline set at
 the first freeze (commit 5b87759), a 2,178 um core in a 2,878 um die, holds 52% of cells and
-macros. The latest layout, run signoff_fifth, is the first of the frozen RTL, built by the flow
-of commit 49b9b28: scan, clock trees, repair against the global routes (71 overflow), a
-detailed route with no router violation, the ECO round in two passes, the last round (shift
-hold on the routed wires and the clock trunks wired again), and a GDS with seal ring and fill.
-Setup, recovery and shift-mode hold pass at every corner; what fails is listed in
+macros. The latest layout, run signoff_sixth, was built by the flow of commit ba9e03f: scan,
+clock trees, repair against the global routes (63 overflow), a detailed route with no router
+violation, the ECO round in two passes, the bit clock's hold at the fast corner, the last round
+(shift hold on the routed wires and the clock trunks wired again), and a GDS with seal ring and
+fill. Hold, recovery and removal pass in both modes at every corner. Setup misses by 0.025 ns
+on ten registers, and four electrical misses and one antenna net remain. What fails is listed in
 signoff/pending and below, and the figures name the run behind each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: worst setup slack +0.017 ns at slow (func), every mode and corner met; recovery and removal met | run signoff_fifth |
-| Hold at the slow and fast corners | func: -0.0095 ns at fast on 2 TDM shift registers of the bit clock, met at slow and typical; scan_shift: met at every corner (+0.042 ns at fast) | run signoff_fifth |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_fifth |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.70 ns on the inputs and +0.47 ns on `pkt_pause` at slow | run signoff_fifth |
-| TDM outputs 35 ns against `tdm_bclk` | slack +1.96 ns at slow; the shift mode strobes them on the falling edge | run signoff_fifth |
-| SPI input and output 18 ns | budgets pass `sdc`; worst setup slack +1.82 ns into the SPI clock's registers and +13.97 ns on `spi_miso` at slow; SPI port registers within the port skew | run signoff_fifth |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 57% at global route and 57.7% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_fifth |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: -0.025 ns at slow in func on 10 bank data registers (TNS -0.175 ns), met at typical and fast and in scan_shift; recovery and removal met (run signoff_fifth: +0.017 ns, met everywhere) | run signoff_sixth |
+| Hold at the slow and fast corners | met in both modes at every corner (+0.037 ns at fast, +0.163 ns at slow) | run signoff_sixth |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_sixth |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; met in run signoff_sixth (its only setup misses are the bank registers); slack +0.70 ns on the inputs and +0.47 ns on `pkt_pause` at slow in run signoff_fifth | runs signoff_sixth, signoff_fifth |
+| TDM outputs 35 ns against `tdm_bclk` | met in run signoff_sixth; slack +1.96 ns at slow in run signoff_fifth; the shift mode strobes them on the falling edge | runs signoff_sixth, signoff_fifth |
+| SPI input and output 18 ns | budgets pass `sdc`; met in run signoff_sixth, with the SPI port registers within the port skew (1.05 ns against 1.2 at slow); +1.82 ns into the SPI clock's registers and +13.97 ns on `spi_miso` at slow in run signoff_fifth | runs signoff_sixth, signoff_fifth |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_sixth |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.40% on VDD and 0.41% on VSS at the peak workload's 81.9 mW (66.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_fifth |
+| Static IR drop 2% at 1.25 x peak power | 0.41% on VDD and 0.41% on VSS at the peak workload's 84.7 mW (68.1 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_sixth |
 | Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.317 of that allowance, Metal1 on VSS; pads 0.043; clock trunks 0.219); the own check passes | run signoff_fifth |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement | runs synth_lanes, congestion_units; specification, Floorplan |
 
@@ -57,50 +58,44 @@ Closed:
   with antenna rounds, the ECO round in up to two passes, the last round (shift hold on the
   routed wires, clock trunks wired again), fillers, and the GDS with seal ring and fill
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
-- sign-off's `drc` (no counted marker, 7,594 s), `lvs`, `antenna`, `grid`, `macros`, `ir`,
-  `power`, `crossings`, `gatesim`, `rtl`, `equiv`, `placement` and `parasitics`, and `routing`
-  apart from its top-layer row, on the layout of run signoff_fifth
+- the bit clock's hold at the fast corner, the clock-tree fanout and the clock-pin slew, which
+  run signoff_fifth missed, all pass in run signoff_sixth
+- sign-off's `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`, `rtl`, `equiv`,
+  `placement`, `parasitics` and `clocks`, and `routing` apart from its top-layer row, on the
+  layout of run signoff_sixth; `drc` passed on run signoff_fifth (no counted marker, 7,594 s)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
-- CI in 1,084 s on a clean clone of commit 27ad0f0 (the sign-off checks run beside the flow to
+- repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
+  from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
+- CI in 1,036 s on a clean clone of commit 7b24528 (the sign-off checks run beside the flow to
   placement)
 
-Open (signoff/pending lists every miss of run signoff_fifth with its figure):
+Open (signoff/pending lists every miss of run signoff_sixth with its figure):
 
-- Hold in func at fast: -0.0095 ns and -0.0090 ns on two TDM shift registers of the bit
-  clock, which hold 0.37 ns at slow. The ECO round repairs the bit clock's hold at the slow
-  corner only (with both corners loaded the divided clock's fast latency is wrong), and these
-  paths need more at fast than it assumes.
-- Electrical: the SPI clock's inverted tree has its root buffer drive 16 leaf buffers (fanout
-  limit 8), and one sequencer gate drives 304.8 fF against 300 fF at slow.
-- `clocks`: clock-pin slew 174.7 ps at typical on one register, the packet pause register
-  beside its pad, 1,255 um from its tree buffer (limit 150 ps; 219.5 ps on 19 pins in run
-  signoff_fourth).
+- Setup in func at slow: -0.025 ns on ten bank data registers (TNS -0.175 ns), all behind the
+  zero sweep's enable, which a chain of placement buffers of the smallest sizes carries to every
+  bank. The ECO round read the same figure after its second and last pass.
+- Electrical: three loads over 300 fF at slow (378.9, 321.9 and 302.7 fF) and one SRAM
+  write-enable slew of 0.641 ns against 0.595 ns. The ECO round read all four after its second
+  pass.
+- `antenna`: the scan input pad's net in_scan_in[0] breaks the Metal2 rule at its first gate
+  (ratio 443 against 200). The pad faces an SRAM row, so no cell stands near it, and the diodes
+  that each round put in joined the net only on Metal3. Run signoff_fifth had no such net.
+- `drc` on run signoff_sixth was still running when this was written.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- Fixes committed after the layout and not yet built: the global-route repairs bar
-  sg13g2_buf_1 and buf_2 (on this run's clock-tree database: -0.90 ns and TNS -1.14 ns at
-  global route, against -1.66 ns and -263 ns; run gexp), the clock-tree stage divides tree
-  nets over the fanout limit and buffers registers far from their buffer (commit 51d195d), and
-  a stage after the ECO round repairs the bit clock's hold at the fast corner in a session of
-  that corner alone (`make bit-hold`; on this run's ECO database it met the two misses with
-  one buffer, and with the last round after it sign-off's timing passed in both modes at every
-  corner, run bit_hold_trial, without a GDS).
-- Synthesis is not repeatable from run to run: the netlists of two clean clones numbered their
-  nets differently from run signoff_fifth's and from each other (41,670 and 65,622 differing
-  lines, the same 55,533 cells), so a rebuild does not reproduce that layout exactly. One such rebuild stopped in placement in CI
-  (one cell without a legal site); placement now retries legalization with a wider window
-  (commit 27ad0f0). The cause of the difference has not been traced.
+- Committed after the layout and not yet built: repeatable synthesis (commit 7b24528; its
+  netlist has 55,356 cells and placed at -1.25 ns and TNS -8.66 ns, run synth_repeat), and
+  antenna rounds that end when a round mends nothing (commit 29cd1fc).
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +8% offsets;
   convergence at +-100 ppm is shown in the model alone.
-- The bench's twelve runs take 39.4 s by sign-off's count in a bench-only run at commit
-  fa1c8c8 with about 9 to 12 of 15 cores busy, just under the 40 s aim; the count moves with the
-  machine's load by up to 40%, and the same change read 34.0 to 44.1 s at loads of 4 to 15. The
-  simulated time fell from 22.7 to 19.4 ms, and the spi, loop and filter runs drive the packet
-  clock at 25 MHz (specification, Verification). The model of the chip takes almost all of the
-  time.
+- The bench's twelve runs take 37.5 s by sign-off's count in run signoff_sixth and 39.4 s in a
+  bench-only run at commit fa1c8c8, just under the 40 s aim. The count moves with the machine's
+  load by up to 40%, and the same bench read 34.0 to 44.1 s at loads of 4 to 15. The simulated
+  time fell from 22.7 to 19.4 ms, and the spi, loop and filter runs drive the packet clock at
+  25 MHz (specification, Verification). The model of the chip takes almost all of the time.
 
 ## Tools
 
