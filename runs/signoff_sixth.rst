@@ -161,4 +161,8 @@ folder. The file was deleted, and nothing else was affected.
 Own checks
 ----------
 
-See the end of this record; they run from the same snapshot on the final database.
+From the same snapshot on the final database: the floorplan and scan rules pass (0 rules
+broken), the scan shift passes on all four chains (9,803 flops), the four-state run passes
+(166,515 output samples, none unknown), current density passes at 1.25 times the workload's
+power (worst 0.317 of the allowance, TopVia1 on VSS; Metal1 0.313; pads 0.044; clock trunks
+0.227), and the signal layers pass (76,200 routed signal nets, none above Metal5).
