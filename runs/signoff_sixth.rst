@@ -149,7 +149,15 @@ Metal2 piece at the gate kept its ratio of 443.19. The kit's pad abstract gives 
 pin no diffusion area, so nothing on the pad side counts. A trial on the ECO database with a
 buffer beside the pad failed, because the legalizer had to move the buffer 242 um, past the SRAM
 row. A global-route repair with jumpers alone found no violation on the global routes, probably
-because they count the diodes as joined. The fix is still open.
+because they count the diodes as joined.
+
+A third trial on the final database (run antenna_trial, no GDS) worked. It removed the net's 16
+diodes, moved hold33694 100 um north to a spot with free sites around it, and routed the net
+again. The router then took a long Metal4 run to the gate (ratio 604), and the next antenna
+round put one diode 11 um from the gate, after which check_antennas found no net and the router
+no violation. The flow does not yet do this by itself. That would take a step after the antenna
+rounds that, for each net still over the rule, removes its diodes and moves the gate to free
+room.
 
 Other notes
 -----------

@@ -80,7 +80,9 @@ Open (signoff/pending lists every miss of run signoff_sixth with its figure):
   pass.
 - `antenna`: the scan input pad's net in_scan_in[0] breaks the Metal2 rule at its first gate
   (ratio 443 against 200). The pad faces an SRAM row, so no cell stands near it, and the diodes
-  that each round put in joined the net only on Metal3. Run signoff_fifth had no such net.
+  that each round put in joined the net only on Metal3. Run signoff_fifth had no such net. On
+  the final database, removing those diodes and moving the gate to free room let one new diode
+  mend it (run antenna_trial, no GDS), but the flow does not yet do that by itself.
 - `drc` on run signoff_sixth was still running when this was written.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
