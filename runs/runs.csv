@@ -39,5 +39,5 @@ gexp,global route,1,not recorded,-0.90,-1.14,0.05,80,not run,2727571
 signoff_fifth,sign-off,1,55506,0.017,0.0,-0.0095,71,0,2720832
 bit_hold_trial,sign-off timing,1,55506,0.017,0.0,0.042,not run,not run,not recorded
 synth_repeat,place,1,55356,-1.246,-8.659,1.468,not run,not run,875020
-signoff_sixth,sign-off,1,55506,-0.025,-0.175,0.037,63,not run,2730590
+signoff_sixth,sign-off,1,55506,-0.025,-0.175,0.037,63,0,2730590
 antenna_trial,final database trial,1,not recorded,not run,not run,not run,not run,not run,not recorded

@@ -90,7 +90,7 @@ gatesim      pass     24 of 24 items
 lvs          pass     26 of 26 items
 mutants      pass     27 of 30 and 19 of 20 caught; the same survivors as before
 goals        pass
-drc          running  (see below)
+drc          pass     0 counted markers in 8,633 s (863 rules and density)
 ============ ======== ======================================================================
 
 The power window starts at 355,203 ns, against 480,203 ns in run signoff_fifth, because the
@@ -165,6 +165,10 @@ Other notes
 During the ECO round's second pass, the global router wrote its congestion report under a
 garbled file name in the working folder (the checkout's root), instead of under the stage's
 folder. The file was deleted, and nothing else was affected.
+
+drc ran on its own (``--only drc -j 3 --out build/drc_sixth``, 8,633 s) on the final GDS and
+passes with no counted marker, as in run signoff_fifth. The 699 markers where a bond pad meets
+its I/O cell lie inside the kit's black boxes and are not counted.
 
 Own checks
 ----------

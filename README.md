@@ -60,9 +60,9 @@ Closed:
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
 - the bit clock's hold at the fast corner, the clock-tree fanout and the clock-pin slew, which
   run signoff_fifth missed, all pass in run signoff_sixth
-- sign-off's `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`, `rtl`, `equiv`,
+- sign-off's `drc`, `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`, `rtl`, `equiv`,
   `placement`, `parasitics` and `clocks`, and `routing` apart from its top-layer row, on the
-  layout of run signoff_sixth; `drc` passed on run signoff_fifth (no counted marker, 7,594 s)
+  layout of run signoff_sixth (`drc`: no counted marker, 8,633 s)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
@@ -83,7 +83,6 @@ Open (signoff/pending lists every miss of run signoff_sixth with its figure):
   that each round put in joined the net only on Metal3. Run signoff_fifth had no such net. On
   the final database, removing those diodes and moving the gate to free room let one new diode
   mend it (run antenna_trial, no GDS), but the flow does not yet do that by itself.
-- `drc` on run signoff_sixth was still running when this was written.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
