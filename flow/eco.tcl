@@ -36,58 +36,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # As in the clock-tree stage: the forwarded outputs are timed one corner at a time, not here.
 set_false_path -to [get_ports $forwarded_outputs]
 
-# nets whose pins miss a slew or load limit, each with a single driver
-# The pads' outside pins are left out: their limits are held to the tables' range in sign-off.
-proc electrical_drivers {} {
-  tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -violators}
-  set drivers [dict create]
-  foreach line [split $electrical "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction==output"]] == 1} {
-      dict set drivers [get_full_name $net] $net
-    }
-  }
-  return $drivers
-}
-
-# worst slacks, endpoints that miss, and the electrical misses; returns the count of misses
-# The bit clock's hold at the fast corner is left out: with both corners loaded it takes the slow
-# corner's latency up to its divider.
-proc report_figures {label} {
-  set misses 0
-  foreach {corner check delay} {slow setup max slow hold min fast hold min} {
-    set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 100000 -slack_max 0]
-    if {$corner eq "fast"} {
-      set paths [lmap path $paths {
-        expr {[get_property [get_property $path endpoint_clock] name] eq "clk_bit" ? [continue] : $path}
-      }]
-    }
-    if {[llength $paths]} {
-      set path [lindex $paths 0]
-      set worst "[format %.3f [get_property $path slack]] at [get_full_name [get_property $path endpoint]]"
-    } else {
-      set worst met
-    }
-    puts "eco: $label $check $corner worst $worst, [llength $paths] endpoints miss"
-    incr misses [llength $paths]
-  }
-  set drivers [electrical_drivers]
-  puts "eco: $label [dict size $drivers] nets miss a slew or load limit inside the pad ring"
-  incr misses [dict size $drivers]
-  report_tns
-  puts "eco: $label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
-  return $misses
-}
-
 extract_routed routed
-set misses [report_figures before]
+set misses [report_figures eco before]
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_before.rpt
 
 proc slow_slack {pin delay} {
@@ -212,7 +162,7 @@ for {set pass 1} {$pass <= $eco_passes && ($pass == 1 || $misses > 0)} {incr pas
   write_db $out_dir/$design_name.odb
 
   extract_routed eco_$pass
-  set misses [report_figures "after pass $pass"]
+  set misses [report_figures eco "after pass $pass"]
 }
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $out_dir/setup.rpt

@@ -124,13 +124,14 @@ proc end_repair {} {
   rename ::design_is_routed_kit ::design_is_routed
 }
 
-# Only new and resized cells are legalized: the others are locked meanwhile, so that their wires stay.
+# Only new, resized and moved cells are legalized: the others are locked meanwhile, so that their
+# wires stay.
 proc legalize_changed {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::place_before $name]
-        && [lindex [dict get $::place_before $name] 0] eq [[$inst getMaster] getName]} {
+        && [dict get $::place_before $name] eq [cell_state $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -186,9 +187,10 @@ proc unwire_touched {{also {}}} {
 # went in, round after round while fewer nets break a rule and diodes still go in (run
 # signoff_third ended its routing stage with 23 such nets, six of them seen by sign-off); the
 # round fails on a routing violation or an unwired net
-# A round that leaves as many nets as the one before ends the repair: in run signoff_sixth the
+# A round that leaves as many nets as the one before ends the diode rounds: in run signoff_sixth the
 # pad net in_scan_in[0] kept its violation through three rounds in each of three stages, with a
-# new diode each time that the router joined only on Metal3, at five minutes a round.
+# new diode each time that the router joined only on Metal3, at five minutes a round. Such nets then
+# get their gates moved to free room (move_antenna_gates) and the rounds go on once more.
 proc route_changed {} {
   set block [ord::get_db_block]
   detailed_route \
@@ -196,15 +198,26 @@ proc route_changed {} {
     -droute_end_iter $::detail_route_iterations \
     -verbose 1
   set previous -1
-  for {set round 1} {$round <= $::eco_antenna_rounds} {incr round} {
+  set moved 0
+  for {set round 1} {$round <= $::eco_antenna_rounds + $moved} {incr round} {
     set antenna_nets [check_antennas -report_file $::out_dir/antenna_$round.rpt]
     puts "incremental: antenna round $round, $antenna_nets nets break a rule"
-    if {$antenna_nets == 0 || $antenna_nets == $previous
-        || ![repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30]} {
+    if {$antenna_nets == 0} {
       break
     }
-    set previous $antenna_nets
-    global_connect
+    if {$antenna_nets == $previous} {
+      if {$moved || [move_antenna_gates $::out_dir/antenna_$round.rpt] == 0} {
+        break
+      }
+      set moved 1
+      set previous -1
+    } else {
+      if {![repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30]} {
+        break
+      }
+      set previous $antenna_nets
+      global_connect
+    }
     detailed_route \
       -output_drc $::out_dir/drc.rpt \
       -droute_end_iter $::detail_route_iterations \
@@ -225,4 +238,193 @@ proc route_changed {} {
     error "[llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
   }
   return $route_violations
+}
+
+# nets whose pins miss a slew or load limit, each with a single driver
+# The pads' outside pins are left out: their limits are held to the tables' range in sign-off.
+proc electrical_drivers {} {
+  tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -violators}
+  set drivers [dict create]
+  foreach line [split $electrical "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction==output"]] == 1} {
+      dict set drivers [get_full_name $net] $net
+    }
+  }
+  return $drivers
+}
+
+# worst slacks, endpoints that miss, and the electrical misses in the mission mode, each line
+# headed by the stage; returns the count of misses
+# The bit clock's hold at the fast corner is left out: with both corners loaded it takes the slow
+# corner's latency up to its divider.
+proc report_figures {stage label} {
+  set misses 0
+  foreach {corner check delay} {slow setup max slow hold min fast hold min} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 100000 -slack_max 0]
+    if {$corner eq "fast"} {
+      set paths [lmap path $paths {
+        expr {[get_property [get_property $path endpoint_clock] name] eq "clk_bit" ? [continue] : $path}
+      }]
+    }
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set worst "[format %.3f [get_property $path slack]] at [get_full_name [get_property $path endpoint]]"
+    } else {
+      set worst met
+    }
+    puts "$stage: $label $check $corner worst $worst, [llength $paths] endpoints miss"
+    incr misses [llength $paths]
+  }
+  set drivers [electrical_drivers]
+  puts "$stage: $label [dict size $drivers] nets miss a slew or load limit inside the pad ring"
+  incr misses [dict size $drivers]
+  report_tns
+  puts "$stage: $label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+  return $misses
+}
+
+# gates whose pins break an antenna rule, by net, from a report of check_antennas
+proc antenna_gates {report} {
+  set input [open $report]
+  set text [read $input]
+  close $input
+  set gates [dict create]
+  set net ""
+  set inst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set inst ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/\S+} $line -> inst]} {
+    } elseif {[string match {*(VIOLATED)*} $line] && $net ne "" && $inst ne ""} {
+      if {![dict exists $gates $net] || $inst ni [dict get $gates $net]} {
+        dict lappend gates $net $inst
+      }
+    }
+  }
+  return $gates
+}
+
+# the point nearest to (x, y), on a 10 um grid within 600 um, that lies inside the core and at
+# least room_um from every placement blockage and macro; empty where there is none
+proc free_room_near {x y room_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set room [expr {round($room_um * $dbu)}]
+  set rects {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set step [expr {10 * $dbu}]
+  set best {}
+  set best_distance 1e18
+  for {set i -60} {$i <= 60} {incr i} {
+    for {set j -60} {$j <= 60} {incr j} {
+      set px [expr {$x + $i * $step}]
+      set py [expr {$y + $j * $step}]
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance >= $best_distance
+          || $px < [$core xMin] + $room || $px > [$core xMax] - $room
+          || $py < [$core yMin] + $room || $py > [$core yMax] - $room} {
+        continue
+      }
+      set clear 1
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$px > $x0 - $room && $px < $x1 + $room && $py > $y0 - $room && $py < $y1 + $room} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best [list $px $py]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Nets that the diode rounds cannot mend: the net's diodes are taken out and each gate that breaks
+# a rule is moved to free room, at least $antenna_room um from any blockage or macro, as near as
+# there is such room to the net's driver; the net is then routed again and the diode rounds go
+# on. In run signoff_sixth the scan input pad in_scan_in[0] faced an SRAM row and its first gate
+# stood at the end of the channel between two SRAMs, with no room beside it: each diode went in
+# 19 to 60 um away and was joined only on Metal3. On that run's final database the same net was
+# mended by one diode once its gate stood in free room (run antenna_trial). Returns the count of
+# gates moved.
+proc move_antenna_gates {report} {
+  set block [ord::get_db_block]
+  set gates [antenna_gates $report]
+  record_state
+  global_route -start_incremental
+  set also {}
+  set moved 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name insts} $gates {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "antenna report names net $name, which the block does not hold"
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getBBox]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set driver [$bterm getBBox]
+    }
+    if {$driver eq ""} {
+      puts "incremental: antenna net $name has no driver, left as it is"
+      continue
+    }
+    set x [expr {([$driver xMin] + [$driver xMax]) / 2}]
+    set y [expr {([$driver yMin] + [$driver yMax]) / 2}]
+    set spot [free_room_near $x $y $::antenna_room]
+    if {$spot eq ""} {
+      puts "incremental: no free room near the driver of $name, left as it is"
+      continue
+    }
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::antenna_cell} {
+        odb::dbInst_destroy $inst
+        incr diodes
+      }
+    }
+    foreach inst_name $insts {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      $inst setLocation {*}$spot
+      incr moved
+      puts "incremental: antenna net $name: $diodes diodes out, gate $inst_name moved to\
+        [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}] um"
+    }
+    lappend also $net
+  }
+  if {$moved} {
+    legalize_changed
+  }
+  unwire_touched $also
+  global_route -end_incremental -allow_congestion
+  return $moved
 }

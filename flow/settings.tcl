@@ -185,5 +185,9 @@ set shift_hold_margin 0.1
 set antenna_cell sg13g2_antennanp
 # rounds of antenna check, diodes and routing at the end of an ECO round
 set eco_antenna_rounds 3
+# room kept around a gate that the diode rounds could not mend, from blockages and macros, when it
+# is moved toward its driver (flow/incremental.tcl, move_antenna_gates): about ten rows of cells,
+# where diodes can stand beside it
+set antenna_room 40
 set detail_route_iterations 24
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
