@@ -878,6 +878,20 @@ with a margin of 10%; a cell that still drives a routed wire too slowly on a pat
 resized net from placement and keeps such a cell's size. The round's own rerouting can lengthen
 nets, so its repair, legalization and routing run a second pass where the first leaves a miss.
 
+A closure round follows the ECO round. Its setup repair runs first, on the routed wires' own
+parasitics, before any other edit re-estimates a net from placement. In run signoff_sixth the
+ECO round's setup repair, which follows its slew, load and buffering steps, found no miss in
+either pass while its own extraction read -0.025 ns on ten registers, and on that run's
+database the same repair, run first, met them with two cells resized and one buffer. The round
+then puts a strong buffer beside each driver that still misses a slew or load limit, repairs
+hold, and wires again only the nets that it touched, in up to two rounds.
+
+A gate whose antenna the diode rounds cannot mend is moved toward its driver, to the nearest
+place at least 40 um from any macro or blockage, after its net's diodes are taken out, and the
+diode rounds then run once more. In run signoff_sixth the scan input pad in_scan_in[0] faces an
+SRAM row, and its first gate stood at the end of the channel between two SRAMs, where each
+diode went in 19 to 60 um away and was joined only on Metal3.
+
 The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
 sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5
 less than half the capacitance that sign-off extracts (0.086 against 0.205 fF/um at the slow

@@ -17,7 +17,7 @@ file mkdir $out_dir
 foreach lib $corner_libs($fast_corner) {
   read_liberty $lib
 }
-read_db $build_dir/eco/$design_name.odb
+read_db $build_dir/closure/$design_name.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 source flow/rc.tcl

@@ -37,7 +37,7 @@ define run_stage
 	@echo "flow: $(or $(3),$(1)) done in $$(cat $(FLOW_BUILD)/$(1)/$(or $(3),seconds)$(if $(3),_seconds).txt) s"
 endef
 
-.PHONY: synth floorplan place cts global route eco bit-hold trunks timing congestion early checks check-fails flow-ci lanes picture FORCE
+.PHONY: synth floorplan place cts global route eco closure bit-hold trunks timing congestion early checks check-fails flow-ci lanes picture FORCE
 
 synth: $(FLOW_BUILD)/synth/teal_arx.v
 floorplan: $(FLOW_BUILD)/floorplan/teal_arx.odb
@@ -100,12 +100,23 @@ $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/teal_arx.odb FORCE
 $(FLOW_BUILD)/eco/teal_arx.odb: $(FLOW_BUILD)/eco/inputs.sha
 	$(call run_stage,eco,STAGE_SCRIPT=flow/eco.tcl openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/run.tcl)
 
+# the closure round: setup, slew and load repaired on the routed wires first (flow/closure.tcl)
+CLOSURE_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/closure.tcl $(SDC_FILES) \
+	$(FLOW_BUILD)/eco/teal_arx.odb
+closure: $(FLOW_BUILD)/closure/teal_arx.odb
+
+$(FLOW_BUILD)/closure/inputs.sha: $(FLOW_BUILD)/eco/teal_arx.odb FORCE
+	$(call stamp,$(CLOSURE_INPUTS))
+
+$(FLOW_BUILD)/closure/teal_arx.odb: $(FLOW_BUILD)/closure/inputs.sha
+	$(call run_stage,closure,ECO_THREADS=8 STAGE_SCRIPT=flow/closure.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl)
+
 # the bit clock's hold at the fast corner, in a session of that corner alone (flow/bit_hold.tcl)
 BIT_HOLD_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/bit_hold.tcl $(SDC_FILES) \
-	$(FLOW_BUILD)/eco/teal_arx.odb
+	$(FLOW_BUILD)/closure/teal_arx.odb
 bit-hold: $(FLOW_BUILD)/bit_hold/teal_arx.odb
 
-$(FLOW_BUILD)/bit_hold/inputs.sha: $(FLOW_BUILD)/eco/teal_arx.odb FORCE
+$(FLOW_BUILD)/bit_hold/inputs.sha: $(FLOW_BUILD)/closure/teal_arx.odb FORCE
 	$(call stamp,$(BIT_HOLD_INPUTS))
 
 $(FLOW_BUILD)/bit_hold/teal_arx.odb: $(FLOW_BUILD)/bit_hold/inputs.sha
