@@ -1096,10 +1096,15 @@ run passes when it ends with BENCH PASS.
      - The resampler's arithmetic with mixed coefficients and phases, compared output by output
        with the reference model
 
-The bench drives ``pkt_clk`` at its 100 MHz while packets flow. The spi run sends no packet,
-and the loop and filter runs send only short packets early in each frame, so these three run it
-at 25 MHz to save simulation time, as every run does during its register setup after a reset.
-This changes nothing that the runs check. The pause run drives it at 200 MHz, twice the parser's
+The bench drives ``pkt_clk`` at its 100 MHz while packets flow. To save simulation time it drops
+to 25 MHz while the port is idle and during the register setup after a reset, so a frame queued
+on an idle port starts up to 26 ns after it is queued instead of 11 ns. This changes nothing
+that the runs check. Outside that setup the workload and the resets run keep 100 MHz on an idle
+port, because the workload gives the activity for power and the resets run ends packet-side
+resets at set points of a frame in flight. The offsets, silence and tssync runs keep the full
+rate while they place headers against a frame boundary or a cycle of the sequencer. The spi run
+sends no packet, and the loop and filter runs send only short packets early in each frame, so
+these three run it at 25 MHz throughout. The pause run drives it at 200 MHz, twice the parser's
 byte rate, from its bursts to its FIFO overflow.
 
 The hand-over check in the offsets run places each header's last byte on the 10 ns grid of

@@ -13,6 +13,12 @@ real pkt_start_delay;
 
 localparam int PRINT_LIMIT = 30;
 
+// A process in wait () is resumed at every evaluation of the design under Verilator, so the bench
+// waits for a change instead and tests its condition again after each one. Every such wait uses
+// this one event control, which keeps a single list of waiting processes for the simulator to
+// scan at each evaluation instead of one per variable.
+`define BENCH_CHANGE @(spi_request or sender_frames or sender_tick_now or pkt_frames_queued or pin_mark or pkt_pause)
+
 // ts_sync steps: the frame index of each step frame, its size and the flows stepped with it
 localparam int STEP_LIMIT = 96;
 bit [31:0] pending_step;
@@ -106,7 +112,7 @@ task automatic start_clocks();
     begin
       #(pkt_start_delay);
       forever begin
-        #(pkt_half);
+        #((pkt_idle && !pkt_steady) ? PKT_IDLE_HALF : pkt_half);
         pkt_clk = ~pkt_clk;
       end
     end

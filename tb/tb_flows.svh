@@ -694,18 +694,28 @@ endfunction
 task automatic run_frames(int count, real offset_ns = 3000.0);
   sender_offset_ns = offset_ns;
   sender_frames = count;
-  wait (sender_frames == 0);
+  wait_senders_done();
+endtask
+
+task automatic wait_senders_done();
+  while (sender_frames != 0) begin
+    `BENCH_CHANGE;
+  end
 endtask
 
 // the packets due now, without waiting for a frame
 task automatic tick_now();
   sender_tick_now = 1'b1;
-  wait (sender_tick_now == 1'b0);
+  while (sender_tick_now) begin
+    `BENCH_CHANGE;
+  end
 endtask
 
 task automatic sender_process();
   forever begin
-    wait (sender_frames > 0 || sender_tick_now);
+    while (sender_frames <= 0 && !sender_tick_now) begin
+      `BENCH_CHANGE;
+    end
     if (sender_tick_now) begin
       senders_tick(current_time);
       sender_tick_now = 1'b0;

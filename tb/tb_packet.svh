@@ -16,6 +16,13 @@ int pkt_frames_queued;
 int bytes_since_idle;
 int pause_first_fill;
 
+// The packet clock runs at 25 MHz while the switch has nothing to send, which spares the simulator
+// most of its edges. A run that times a frame against the core clock sets pkt_steady, so that the
+// clock keeps its period and a queued frame leaves on the next edge.
+localparam real PKT_IDLE_HALF = 20.0;
+bit pkt_idle;
+bit pkt_steady;
+
 // pin time of one byte of the next frame: the pkt_clk edge that takes byte pin_mark
 int pin_byte;
 int pin_mark;
@@ -40,6 +47,8 @@ function automatic void packet_init();
   pkt_valid = 1'b0;
   pkt_last = 1'b0;
   pkt_gap = 2;
+  pkt_idle = 1'b0;
+  pkt_steady = 1'b0;
   pause_react = 12;
   pause_ignore = 1'b0;
   pause_events = 0;
@@ -79,7 +88,11 @@ task automatic packet_driver();
       pkt_last = 1'b0;
       pkt_data = 8'h00;
       bytes_since_idle = 0;
-      wait (pkt_frames_queued != frames_seen);
+      pkt_idle = 1'b1;
+      while (pkt_frames_queued == frames_seen) begin
+        `BENCH_CHANGE;
+      end
+      pkt_idle = 1'b0;
       frames_seen = pkt_frames_queued;
       continue;
     end

@@ -56,7 +56,9 @@ task automatic spi_host();
   bit [31:0] ignored;
   bit sampled;
   forever begin
-    wait (spi_request == 1'b1);
+    while (!spi_request) begin
+      `BENCH_CHANGE;
+    end
     spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     spi_shift({24'd0, spi_command}, 8, ignored);
@@ -92,7 +94,13 @@ task automatic spi_transfer(bit [7:0] command, bit [15:0] address, bit reading, 
   spi_words = words;
   spi_tail_bits = tail_bits;
   spi_request = 1'b1;
-  wait (spi_request == 1'b0);
+  wait_spi_idle();
+endtask
+
+task automatic wait_spi_idle();
+  while (spi_request) begin
+    `BENCH_CHANGE;
+  end
 endtask
 
 task automatic spi_write(bit [15:0] address, bit [31:0] data);

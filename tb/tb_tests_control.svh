@@ -205,7 +205,7 @@ task automatic test_spi();
       @(posedge core_clk);
       paused = paused | (pkt_pause === 1'b1);
     end
-    wait (spi_request == 1'b0);
+    wait_spi_idle();
     if (!paused) begin
       fail("pkt_pause never rose during a packet-side reset with the port idle");
     end
@@ -550,10 +550,12 @@ task automatic test_resets();
   end
   #(500.0);
   spi_write(REG_RESET, 32'd1);
-  if (pkt_pause !== 1'b1) begin
-    wait (pkt_pause === 1'b1);
+  while (pkt_pause !== 1'b1) begin
+    `BENCH_CHANGE;
   end
-  wait (pkt_pause === 1'b0);
+  while (pkt_pause !== 1'b0) begin
+    `BENCH_CHANGE;
+  end
   @(posedge pkt_clk);
   queue_flush_frame();
   rebase_counters(1);
@@ -610,7 +612,9 @@ task automatic test_resets();
     spi_write(REG_RESET, 32'd1);
     #(300.0 + 37.0 * k);
     send_repeat(0, sender_now(0, current_time) + 1, 8);
-    wait (pkt_pause === 1'b0);
+    while (pkt_pause !== 1'b0) begin
+      `BENCH_CHANGE;
+    end
     wait_packets_sent();
     queue_flush_frame();
     tick_now();

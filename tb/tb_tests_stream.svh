@@ -207,6 +207,7 @@ task automatic first_packets_at_boundary();
   real bound_ns;
   real boundary_ns;
   real lead_ns;
+  pkt_steady = 1'b1;
   csrc = '{0, 1, 2, 1};
   extension = '{-1, -1, -1, 2};
   for (int i = 0; i < 4; i++) begin
@@ -235,7 +236,9 @@ task automatic first_packets_at_boundary();
     // samples T - 40 to T hold the first read position T - 32 that the link offset of 32 gives,
     // and its neighbours, so that a hand-over one frame late shows as a shifted output
     send_packet(f, sender_now(f, current_time) - 40, 41, -1, 1'b0, csrc[i], extension[i]);
-    wait (pin_mark < 0);
+    while (pin_mark >= 0) begin
+      `BENCH_CHANGE;
+    end
     lead_ns = boundary_ns - pin_mark_ns - bound_ns;
     note($sformatf("flow %0d (%0d CSRC, %0d extension words): latest hand-over %0.1f ns before the frame boundary", f,
                    csrc[i], extension[i] < 0 ? 0 : extension[i] + 1, lead_ns));
@@ -444,6 +447,7 @@ task automatic test_silence();
   ts_sync = 1'b0;
   pending_step = 32'd123;
   pending_step_valid = 1'b1;
+  pkt_steady = 1'b1;
   fork
     run_frames(22);
   join_none
@@ -452,7 +456,8 @@ task automatic test_silence();
     @(frame_begin);
     send_before_boundary(j, sender_now(j, current_time) - 15, 16, 175.0 + 30.0 * (j - 1));
   end
-  wait (sender_frames == 0);
+  wait_senders_done();
+  pkt_steady = 1'b0;
   for (int j = 1; j <= 3; j++) begin
     require_verified(j, 12, "silence count cleared by a header");
   end
@@ -869,6 +874,7 @@ task automatic test_tssync();
     flow_enable(f, 1'b0);
   end
   wait_fill_done();
+  pkt_steady = 1'b1;
   fork
     run_frames(27);
   join_none
@@ -889,7 +895,7 @@ task automatic test_tssync();
     sender_phase[4 + trial] = trial + 1;
     sender_next[4 + trial] = sender_now(4 + trial, current_time) + 1;
   end
-  wait (sender_frames == 0);
+  wait_senders_done();
   for (int f = 4; f < flow_total; f++) begin
     require_verified(f, 3, "first packet at a stepped boundary");
     if (flow_alt_state[f] == 0) begin
@@ -952,7 +958,8 @@ task automatic test_tssync();
       send_due(trial);
     end
   end
-  wait (sender_frames == 0);
+  wait_senders_done();
+  pkt_steady = 1'b0;
   spi_write(REG_SYNC_CTRL, 32'd0);
   clear_verified();
   run_frames(17);

@@ -67,6 +67,11 @@ module teal_arx_tb;
     if (name == "spi" || name == "loop" || name == "filter") begin
       pkt_half = 20.0;
     end
+    // The workload gives the activity for power, and the resets run ends packet-side resets at
+    // points of a frame in flight, so both keep the packet clock at 100 MHz while the port idles.
+    if (name == "workload" || name == "resets") begin
+      pkt_steady = 1'b1;
+    end
     if (name == "resets") begin
       core_start_delay = $urandom_range(0, 8000) / 1000.0;
       pkt_start_delay = $urandom_range(0, 10000) / 1000.0;
