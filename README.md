@@ -74,7 +74,9 @@ Open (signoff/pending lists every miss of run signoff_sixth with its figure):
 
 - Setup in func at slow: -0.025 ns on ten bank data registers (TNS -0.175 ns), all behind the
   zero sweep's enable, which a chain of placement buffers of the smallest sizes carries to every
-  bank. The ECO round read the same figure after its second and last pass.
+  bank. The ECO round read the same figure after its second and last pass. The closure round
+  (commit bc54b33) met it on that run's ECO database, with the four electrical misses and the
+  antenna net below (run closure_trial, no GDS).
 - Electrical: three loads over 300 fF at slow (378.9, 321.9 and 302.7 fF) and one SRAM
   write-enable slew of 0.641 ns against 0.595 ns. The ECO round read all four after its second
   pass.
@@ -82,7 +84,8 @@ Open (signoff/pending lists every miss of run signoff_sixth with its figure):
   (ratio 443 against 200). The pad faces an SRAM row, so no cell stands near it, and the diodes
   that each round put in joined the net only on Metal3. Run signoff_fifth had no such net. On
   the final database, removing those diodes and moving the gate to free room let one new diode
-  mend it (run antenna_trial, no GDS), but the flow does not yet do that by itself.
+  mend it (run antenna_trial, no GDS). Since commit ce96f79 the router's antenna rounds do that
+  by themselves (run closure_trial).
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
@@ -92,11 +95,12 @@ Open (signoff/pending lists every miss of run signoff_sixth with its figure):
   antenna rounds that end when a round mends nothing (commit 29cd1fc).
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +8% offsets;
   convergence at +-100 ppm is shown in the model alone.
-- The bench's twelve runs take 37.5 s by sign-off's count in run signoff_sixth and 39.4 s in a
-  bench-only run at commit fa1c8c8, just under the 40 s aim. The count moves with the machine's
-  load by up to 40%, and the same bench read 34.0 to 44.1 s at loads of 4 to 15. The simulated
-  time fell from 22.7 to 19.4 ms, and the spi, loop and filter runs drive the packet clock at
-  25 MHz (specification, Verification). The model of the chip takes almost all of the time.
+- The bench's twelve runs took 37.5 s by sign-off's count in run signoff_sixth. Since commit
+  d018e26 its waits test their condition after each change instead of standing in `wait ()`,
+  which this Verilator resumes at every evaluation, and the packet clock idles at 25 MHz while
+  the port has nothing to send (specification, Verification). A bench-only run then counted
+  26.4 s at a load of about 20, against 41.6 s for the bench before the change at a load of 8
+  to 11; coverage and mutants are unchanged. The count still moves with the machine's load.
 
 ## Tools
 
@@ -112,7 +116,7 @@ nothing of either is copied into the repository.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, and the floorplan and scan rule check with its bad-input cases |
 | `make signoff` | every stage to the GDS, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
-| `make cts`, `make global`, `make route`, `make eco`, `make bit-hold`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), and the GDS with seal ring and fill |
+| `make cts`, `make global`, `make route`, `make eco`, `make closure`, `make bit-hold`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the closure round (setup first on the routed parasitics, then slew, load and hold), the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), and the GDS with seal ring and fill |
 | `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density and signal-layer checks, and each check on its bad input |
 | `make place` | synthesis, floorplan, pad ring, macros, grid, scan and placement under build/teal_arx/ |
 | `make timing` | slow-corner timing of the placed design |
