@@ -67,7 +67,7 @@ Closed:
   rules) and `make signoff`, each own check seen to fail on a bad input
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
-- CI in 855 s on a clean clone of commit a1829e2, which has the repeatable synthesis (the
+- CI in 940 s on a clean clone of commit d018e26, with the faster bench (the
   sign-off checks run beside the flow to placement)
 
 Open (signoff/pending lists every miss of run signoff_sixth with its figure):
