@@ -39,6 +39,32 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+extract_routed routed
+
+# weak drivers on the paths to the forwarded outputs
+# Repair leaves these paths out (flow/cts.tcl), so a register moved far from its pad keeps a weak
+# drive: in run signoff_seventh the ECO round's antenna step moved the packet pause register
+# 836 um from its pad, and its output slewed 0.94 ns along that wire, for 0.00 ns of slack at
+# slow. As in the ECO round, each cell output on such a path that slews over $weak_slew ns gets
+# a strong buffer beside it, the output pads apart. The slews are the slow corner's own, which the
+# mixed latency of the forwarded clocks does not touch.
+set weak_slew 0.75
+set forwarded_weak [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -to [get_ports $forwarded_outputs] -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]
+        || [get_property $pin slew_max] <= $weak_slew
+        || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set forwarded_weak [get_full_name $net] $net
+    }
+  }
+}
+
 # As in the ECO round: the forwarded outputs are timed one corner at a time, not here.
 set_false_path -to [get_ports $forwarded_outputs]
 
@@ -57,8 +83,9 @@ proc closure_hold_repair {} {
 # (DRT-0206, in_core_clk and in_pkt_clk), so each round wires them again from their global routes.
 set trunks [clock_trunk_nets]
 
-extract_routed routed
 set misses [report_figures closure before]
+puts "closure: before [dict size $forwarded_weak] weak drivers on the paths to the forwarded outputs"
+incr misses [dict size $forwarded_weak]
 set route_violations 0
 set closure_rounds 2
 for {set round 1} {$round <= $closure_rounds && $misses > 0} {incr round} {
@@ -73,6 +100,11 @@ for {set round 1} {$round <= $closure_rounds && $misses > 0} {incr round} {
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name closure_drive -net_name closure_drive_net
   }
   puts "closure: round $round, [dict size $drivers] drivers that miss a slew or load limit buffered"
+  dict for {name net} $forwarded_weak {
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name closure_forward -net_name closure_forward_net
+  }
+  puts "closure: round $round, [dict size $forwarded_weak] weak drivers to the forwarded outputs buffered"
+  set forwarded_weak [dict create]
   closure_hold_repair
   end_repair
   legalize_changed
