@@ -360,14 +360,34 @@ proc free_room_near {x y room_um} {
   return $best
 }
 
+# a buffer, inverter or delay cell: one input and one output
+proc single_stage {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+      default {return 0}
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}
+}
+
 # Nets that the diode rounds cannot mend: the net's diodes are taken out and each gate that breaks
 # a rule is moved to free room, at least $antenna_room um from any blockage or macro, as near as
 # there is such room to the net's driver; the net is then routed again and the diode rounds go
 # on. In run signoff_sixth the scan input pad in_scan_in[0] faced an SRAM row and its first gate
 # stood at the end of the channel between two SRAMs, with no room beside it: each diode went in
 # 19 to 60 um away and was joined only on Metal3. On that run's final database the same net was
-# mended by one diode once its gate stood in free room (run antenna_trial). Returns the count of
-# gates moved.
+# mended by one diode once its gate stood in free room (run antenna_trial). Only a net with a
+# single gate is handled, and only where that gate is a buffer, inverter or delay cell: in run
+# signoff_seventh the ECO round moved the packet pause register, one of three reset loads of a
+# placement buffer, 836 um away from its pad. Returns the count of gates moved.
 proc move_antenna_gates {report} {
   set block [ord::get_db_block]
   set gates [antenna_gates $report]
@@ -394,6 +414,16 @@ proc move_antenna_gates {report} {
       puts "incremental: antenna net $name has no driver, left as it is"
       continue
     }
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell
+            ? [$iterm getInst] : [continue]}
+    }]
+    set gate [lindex $loads 0]
+    if {[llength $loads] != 1 || [$gate getName] ni $insts || [$gate getPlacementStatus] ne "PLACED"
+        || ![single_stage [$gate getMaster]]} {
+      puts "incremental: antenna net $name has [llength $loads] loads, left as it is"
+      continue
+    }
     set x [expr {([$driver xMin] + [$driver xMax]) / 2}]
     set y [expr {([$driver yMin] + [$driver yMax]) / 2}]
     set spot [free_room_near $x $y $::antenna_room]
@@ -409,22 +439,18 @@ proc move_antenna_gates {report} {
         incr diodes
       }
     }
-    foreach inst_name $insts {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-        continue
-      }
-      $inst setLocation {*}$spot
-      incr moved
-      puts "incremental: antenna net $name: $diodes diodes out, gate $inst_name moved to\
-        [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}] um"
-    }
+    $gate setLocation {*}$spot
+    incr moved
+    puts "incremental: antenna net $name: $diodes diodes out, gate [$gate getName] moved to\
+      [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}] um"
     lappend also $net
   }
   if {$moved} {
     legalize_changed
   }
   unwire_touched $also
-  global_route -end_incremental -allow_congestion
+  # The router keeps the last report's name otherwise, and in run signoff_seventh it wrote its
+  # congestion report over the antenna report of the round before.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::out_dir/congestion_antenna.rpt
   return $moved
 }
