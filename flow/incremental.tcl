@@ -241,7 +241,9 @@ proc route_changed {} {
 }
 
 # nets whose pins miss a slew or load limit, each with a single driver
-# The pads' outside pins are left out: their limits are held to the tables' range in sign-off.
+# The pads' outside pins are left out: their limits are held to the tables' range in sign-off. Their
+# core-side pins stay in, since run signoff_seventh missed the slew limit at the test-mode input
+# pad's output to the core (1.662 ns against 1.2 at slow), which every round had passed over.
 proc electrical_drivers {} {
   tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -violators}
   set drivers [dict create]
@@ -250,7 +252,8 @@ proc electrical_drivers {} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {$pin eq "" || ([string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
+                       && [string match */pad $name])} {
       continue
     }
     set net [get_nets -of_objects $pin]
