@@ -7,33 +7,34 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_sixth.png)
+![Routed layout](runs/signoff_seventh.png)
 
 The design is not signed off. The RTL is frozen at commit dee320e, and the core outline set at
 the first freeze (commit 5b87759), a 2,178 um core in a 2,878 um die, holds 52% of cells and
-macros. The latest layout, run signoff_sixth, was built by the flow of commit ba9e03f: scan,
-clock trees, repair against the global routes (63 overflow), a detailed route with no router
-violation, the ECO round in two passes, the bit clock's hold at the fast corner, the last round
-(shift hold on the routed wires and the clock trunks wired again), and a GDS with seal ring and
-fill. Hold, recovery and removal pass in both modes at every corner. Setup misses by 0.025 ns
-on ten registers, and four electrical misses and one antenna net remain. What fails is listed in
-signoff/pending and below, and the figures name the run behind each.
+macros. The latest layout, run signoff_seventh, was built by the flow of commit fd28991: scan,
+clock trees, repair against the global routes (95 overflow), a detailed route with no router
+violation, the ECO round in two passes, the closure round, the bit clock's hold at the fast
+corner, the last round (shift hold on the routed wires and the clock trunks wired again), and a
+GDS with seal ring and fill. Setup, hold, recovery and removal pass in both modes at every
+corner (+0.110 ns setup at slow, +0.035 ns hold at fast), and no net breaks an antenna rule.
+One slew miss at the test-mode pad's core-side pin remains, with the top-layer row of `routing`.
+What fails is listed in signoff/pending and below, and the figures name the run behind each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: -0.025 ns at slow in func on 10 bank data registers (TNS -0.175 ns), met at typical and fast and in scan_shift; recovery and removal met (run signoff_fifth: +0.017 ns, met everywhere) | run signoff_sixth |
-| Hold at the slow and fast corners | met in both modes at every corner (+0.037 ns at fast, +0.163 ns at slow) | run signoff_sixth |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_sixth |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; met in run signoff_sixth (its only setup misses are the bank registers); slack +0.70 ns on the inputs and +0.47 ns on `pkt_pause` at slow in run signoff_fifth | runs signoff_sixth, signoff_fifth |
-| TDM outputs 35 ns against `tdm_bclk` | met in run signoff_sixth; slack +1.96 ns at slow in run signoff_fifth; the shift mode strobes them on the falling edge | runs signoff_sixth, signoff_fifth |
-| SPI input and output 18 ns | budgets pass `sdc`; met in run signoff_sixth, with the SPI port registers within the port skew (1.05 ns against 1.2 at slow); +1.82 ns into the SPI clock's registers and +13.97 ns on `spi_miso` at slow in run signoff_fifth | runs signoff_sixth, signoff_fifth |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_sixth |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.110 ns at slow in func, met at every corner in both modes; recovery +0.168 ns and removal +0.170 ns at worst | run signoff_seventh |
+| Hold at the slow and fast corners | met in both modes at every corner (+0.035 ns at fast, +0.165 ns at slow) | run signoff_seventh |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_seventh |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.87 ns on the inputs and +0.66 ns on `pkt_pause` at slow, port skew 0.27 ns against 0.5 | run signoff_seventh |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.58 ns at slow; the shift mode strobes them on the falling edge | run signoff_seventh |
+| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths hold +6.04 ns at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_seventh |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_seventh |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.41% on VDD and 0.41% on VSS at the peak workload's 84.7 mW (68.1 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_sixth |
+| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_seventh |
 | Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.317 of that allowance, TopVia1 on VSS; Metal1 0.313; pads 0.044; clock trunks 0.227); the own check passes | run signoff_sixth |
-| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement | runs synth_lanes, congestion_units; specification, Floorplan |
+| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 55,356 from the repeatable synthesis | runs synth_lanes, congestion_units, synth_repeat; specification, Floorplan |
 
 ## What is closed and what is open
 
@@ -55,52 +56,47 @@ Closed:
   clock's tree in a north and a south half, buffered clock gates and muxes, long and remote
   clock leaves split, the SRAM clock lead (review finding R15), the trunk rule, hold repair one
   corner or mode at a time, global routing with repair against the routes, detailed routing
-  with antenna rounds, the ECO round in up to two passes, the last round (shift hold on the
-  routed wires, clock trunks wired again), fillers, and the GDS with seal ring and fill
+  with antenna rounds and gate moves, the ECO round in up to two passes, the closure round, the
+  last round (shift hold on the routed wires, clock trunks wired again), fillers, and the GDS
+  with seal ring and fill
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
-- the bit clock's hold at the fast corner, the clock-tree fanout and the clock-pin slew, which
-  run signoff_fifth missed, all pass in run signoff_sixth
-- sign-off's `drc`, `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`, `rtl`, `equiv`,
-  `placement`, `parasitics` and `clocks`, and `routing` apart from its top-layer row, on the
-  layout of run signoff_sixth (`drc`: no counted marker, 8,633 s)
+- setup, hold, recovery and removal in both modes at every corner, the loads and the SRAM input
+  slews, and the antenna rule, which run signoff_sixth missed, all pass in run signoff_seventh
+- sign-off's `slack`, `antenna`, `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`,
+  `rtl`, `equiv`, `placement`, `parasitics`, `clocks`, `bench`, `coverage` and `mutants`, and
+  `routing` apart from its top-layer row, on the layout of run signoff_seventh; `drc` passed
+  with no counted marker on run signoff_sixth's GDS (8,633 s)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
+- the bench's twelve runs in 25.5 s by sign-off's count in run signoff_seventh (37.5 s in run
+  signoff_sixth), since its waits test their condition after each change instead of standing in
+  `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
+  25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
 - CI in 940 s on a clean clone of commit d018e26, with the faster bench (the
   sign-off checks run beside the flow to placement)
 
-Open (signoff/pending lists every miss of run signoff_sixth with its figure):
+Open (signoff/pending lists every miss of run signoff_seventh with its figure):
 
-- Setup in func at slow: -0.025 ns on ten bank data registers (TNS -0.175 ns), all behind the
-  zero sweep's enable, which a chain of placement buffers of the smallest sizes carries to every
-  bank. The ECO round read the same figure after its second and last pass. The closure round
-  (commit bc54b33) met it on that run's ECO database, with the four electrical misses and the
-  antenna net below (run closure_trial, no GDS).
-- Electrical: three loads over 300 fF at slow (378.9, 321.9 and 302.7 fF) and one SRAM
-  write-enable slew of 0.641 ns against 0.595 ns. The ECO round read all four after its second
-  pass.
-- `antenna`: the scan input pad's net in_scan_in[0] breaks the Metal2 rule at its first gate
-  (ratio 443 against 200). The pad faces an SRAM row, so no cell stands near it, and the diodes
-  that each round put in joined the net only on Metal3. Run signoff_fifth had no such net. On
-  the final database, removing those diodes and moving the gate to free room let one new diode
-  mend it (run antenna_trial, no GDS). Since commit ce96f79 the router's antenna rounds do that
-  by themselves (run closure_trial).
+- `electrical`: the test-mode input pad drives its core net at 1.662 ns at slow in both modes,
+  against the pad's 1.2 ns. The rounds' slew and load repair left out every pin of a pad cell;
+  since commit d547258 it leaves out only their outside pins, which no built layout has yet.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- Committed after the layout and not yet built: repeatable synthesis (commit 7b24528; its
-  netlist has 55,356 cells and placed at -1.25 ns and TNS -8.66 ns, run synth_repeat), and
-  antenna rounds that end when a round mends nothing (commit 29cd1fc).
+- `drc` on run signoff_seventh's GDS: started beside the other checks and not yet ended when
+  this was written (it passed on run signoff_sixth's GDS).
+- Committed after the layout and not yet built: the slew and load repair on the pads' core-side
+  pins (commit d547258), and gate moves for antennas limited to a net's single load that is a
+  buffer, inverter or delay cell (commit 1750940). In run signoff_seventh the move took the
+  packet pause register 836 um from its pad; sign-off still passes its output (+0.66 ns) and the
+  packet port skew (0.27 ns against 0.5).
 - Clock recovery is shown on the RTL against the reference model at +500 ppm and +8% offsets;
   convergence at +-100 ppm is shown in the model alone.
-- The bench's twelve runs took 37.5 s by sign-off's count in run signoff_sixth. Since commit
-  d018e26 its waits test their condition after each change instead of standing in `wait ()`,
-  which this Verilator resumes at every evaluation, and the packet clock idles at 25 MHz while
-  the port has nothing to send (specification, Verification). A bench-only run then counted
-  26.4 s at a load of about 20, against 41.6 s for the bench before the change at a load of 8
-  to 11; coverage and mutants are unchanged. The count still moves with the machine's load.
+- The bench's run time moves with the machine's load (sign-off's count of the same bench varied
+  by up to 40% with load before commit d018e26).
 
 ## Tools
 
