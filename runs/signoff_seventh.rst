@@ -151,6 +151,16 @@ keeps the core-side pins. On this run's final database its selection finds in_te
 the old one did not, but no layout has been built with it. The top-layer row of ``routing``
 stays pending as a limit that misstates the requirement for a chip with bond pads.
 
+Own checks
+----------
+
+From the same snapshot on the final database: the floorplan and scan rules pass (51 rules, none
+broken), the scan shift passes on all four chains (9,803 flops), the four-state run passes
+(166,515 output samples over 2,700 core cycles, none unknown), current density passes at 1.25
+times the workload's power (worst 0.368 of the allowance, Metal1 on VSS; TopVia1 0.308; pads
+0.045; clock trunks 0.190), and the signal layers pass (76,041 routed signal nets, none above
+Metal5).
+
 Review findings
 ---------------
 
