@@ -74,14 +74,16 @@ Closed:
   signoff_sixth), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
-- CI in 940 s on a clean clone of commit d018e26, with the faster bench (the
+- CI in 801 s on a clean clone of commit 3e6d4d3, with the faster bench (the
   sign-off checks run beside the flow to placement)
 
 Open (signoff/pending lists every miss of run signoff_seventh with its figure):
 
 - `electrical`: the test-mode input pad drives its core net at 1.662 ns at slow in both modes,
   against the pad's 1.2 ns. The rounds' slew and load repair left out every pin of a pad cell;
-  since commit d547258 it leaves out only their outside pins, which no built layout has yet.
+  since commit d547258 it leaves out only their outside pins. On that run's last database the
+  closure round then buffered the net and read no slew miss (run pad_slew_trial, no GDS), but no
+  layout has been built with the change.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
