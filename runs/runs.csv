@@ -42,5 +42,5 @@ synth_repeat,place,1,55356,-1.246,-8.659,1.468,not run,not run,875020
 signoff_sixth,sign-off,1,55506,-0.025,-0.175,0.037,63,0,2730590
 antenna_trial,final database trial,1,not recorded,not run,not run,not run,not run,not run,not recorded
 closure_trial,closure stage on an ECO database,1,not recorded,0.09,0.0,met,not run,not run,not recorded
-signoff_seventh,sign-off,1,55329,0.110,0.0,0.035,95,not run,2725189
+signoff_seventh,sign-off,1,55329,0.110,0.0,0.035,95,0,2725189
 pad_slew_trial,closure stage on a final database,1,not recorded,met,0.0,met,not run,not run,not recorded

@@ -100,6 +100,7 @@ gatesim      pass     24 of 24 items
 lvs          pass     26 of 26 items
 mutants      pass     27 of 30 and 19 of 20 caught; the same survivors as before
 goals        pass
+drc          pass     0 counted markers in 7,249 s, run on its own
 ============ ======== ======================================================================
 
 \* slack and antenna report FAIL only because their rows in signoff/pending, written for run
@@ -174,6 +175,6 @@ Review findings
 drc
 ---
 
-drc runs on its own on this GDS (``--only drc -j 3 --out build/drc_seventh``). It passed with no
-counted marker on run signoff_sixth's GDS in 8,633 s; its result on this GDS is given below when
-the run has ended.
+drc ran on its own on this GDS (``--only drc -j 3 --out build/drc_seventh``, 7,249 s) and passes
+with no counted marker, as on run signoff_sixth's GDS. The 699 markers where a bond pad meets its
+I/O cell lie inside the kit's black boxes and are not counted.

@@ -63,9 +63,9 @@ Closed:
 - setup, hold, recovery and removal in both modes at every corner, the loads and the SRAM input
   slews, and the antenna rule, which run signoff_sixth missed, all pass in run signoff_seventh
 - sign-off's `slack`, `antenna`, `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`,
-  `rtl`, `equiv`, `placement`, `parasitics`, `clocks`, `bench`, `coverage` and `mutants`, and
-  `routing` apart from its top-layer row, on the layout of run signoff_seventh; `drc` passed
-  with no counted marker on run signoff_sixth's GDS (8,633 s)
+  `rtl`, `equiv`, `placement`, `parasitics`, `clocks`, `bench`, `coverage`, `mutants` and `drc`
+  (no counted marker, 7,249 s), and `routing` apart from its top-layer row, on the layout of run
+  signoff_seventh
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
@@ -88,8 +88,6 @@ Open (signoff/pending lists every miss of run signoff_seventh with its figure):
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- `drc` on run signoff_seventh's GDS: started beside the other checks and not yet ended when
-  this was written (it passed on run signoff_sixth's GDS).
 - Committed after the layout and not yet built: the slew and load repair on the pads' core-side
   pins (commit d547258), and gate moves for antennas limited to a net's single load that is a
   buffer, inverter or delay cell (commit 1750940). In run signoff_seventh the move took the
