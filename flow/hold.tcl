@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
-source flow/incremental.tcl
+source flow/shift_hold.tcl
 set_thread_count $thread_count
 set out_dir $build_dir/cts
 

@@ -1,6 +1,7 @@
-# Steps shared by the rounds on the routed database (flow/eco.tcl and flow/trunks.tcl): parasitics
-# of the routed wires, the state before an edit, legalization of new and resized cells only, new
-# wiring for the nets that an edit touched, and the router's passes with antenna repair.
+# Steps shared by the rounds on the routed database (flow/eco.tcl, flow/closure.tcl,
+# flow/bit_hold.tcl and flow/trunks.tcl): parasitics of the routed wires, the state before an edit,
+# legalization of new and resized cells only, new wiring for the nets that an edit touched, and the
+# router's passes with antenna repair.
 
 # parasitics of the routed wires, one copy a corner (both, or one in a session of one corner)
 # Sign-off extracts with the kit flow's rules and scales the capacitance by 1.12 at the slow corner
@@ -46,28 +47,6 @@ proc extract_routed {name {keep_wires 1} {corners {slow fast}}} {
     [odb::dbWire_create $net 0] append $kept
     odb::dbWire_destroy $kept
   }
-}
-
-# Hold repair in the shift mode sees only the scan data pins, the lockup latches' data pins and the
-# scan outputs: every other hold check is set false, since such a session does not time the mission
-# mode's setup.
-proc shift_hold_only {} {
-  set other_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set latch [expr {[$master getName] eq $::lockup_latch}]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {[$master isBlock] || ($pin in {D RESET_B GATE SCE} && !$latch)} {
-        lappend other_pins [get_pins [$inst getName]/$pin]
-      }
-    }
-  }
-  puts "hold: [llength $other_pins] mission data, reset and macro pins left out"
-  set_false_path -hold -to $other_pins
 }
 
 # the nets from the clock pads to the first buffer level, each on its non-default rule

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/incremental.tcl
+source flow/shift_hold.tcl
 if {[info exists ::env(ECO_THREADS)]} {
   set_thread_count $::env(ECO_THREADS)
 } else {

@@ -11,7 +11,7 @@ FLOORPLAN_INPUTS := flow/run.tcl flow/settings.tcl flow/floorplan.tcl flow/pads.
 PLACE_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/place.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FILES) \
 	$(FLOW_BUILD)/floorplan/teal_arx.odb
 TIMING_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/timing.tcl $(SDC_FILES) $(FLOW_BUILD)/place/teal_arx.odb
-CTS_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/cts.tcl flow/hold.tcl flow/sram_clock.tcl $(SDC_FILES) \
+CTS_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/shift_hold.tcl flow/cts.tcl flow/hold.tcl flow/sram_clock.tcl $(SDC_FILES) \
 	$(FLOW_BUILD)/place/teal_arx.odb
 GLOBAL_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/global_route.tcl $(SDC_FILES) $(FLOW_BUILD)/cts/teal_arx.odb
 ROUTE_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/route.tcl $(SDC_FILES) $(FLOW_BUILD)/global/teal_arx.odb
@@ -123,7 +123,7 @@ $(FLOW_BUILD)/bit_hold/teal_arx.odb: $(FLOW_BUILD)/bit_hold/inputs.sha
 	$(call run_stage,bit_hold,ECO_THREADS=8 STAGE_SCRIPT=flow/bit_hold.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl)
 
 # the last round: shift hold on the routed wires and the clock trunks wired again (flow/trunks.tcl)
-TRUNKS_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/trunks.tcl $(SDC_FILES) \
+TRUNKS_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/shift_hold.tcl flow/trunks.tcl $(SDC_FILES) \
 	$(FLOW_BUILD)/bit_hold/teal_arx.odb
 trunks: $(FLOW_BUILD)/trunks/teal_arx.odb
 
