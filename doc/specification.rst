@@ -417,6 +417,13 @@ to 31 is usable. An error of one sample gives 2^-kp_shift of ratio through P and
 61 ppm, and L is 1,000 ppm. The loop is closed with the right sign, because a sender that runs
 fast raises ts - I, which raises R and moves the read position forward faster.
 
+Timestamps are whole samples, so the error moves in whole samples and carries nothing finer. At
+the reset gains a sender off by 100 ppm crosses a sample every 10,000 frames, and each crossing
+drives R to the limit for about 1,100 frames, after which R rests at exactly 1.0 with the
+integrator at zero until the next crossing. The ratio averaged over many crossings equals the
+sender's offset, but it does not settle between them. The reference model and the RTL agree on
+this bit for bit over 200,000 frames at +100 and -100 ppm (``make pi-convergence``).
+
 A packet with a sample in the window also updates the newest index, and clock recovery writes
 words 0, 2 and 3. An out-of-window packet writes word 3 alone.
 
@@ -1111,6 +1118,17 @@ The hand-over check in the offsets run places each header's last byte on the 10 
 ``pkt_clk``, so the latest allowed hand-over falls 1 to 11 ns before the frame boundary. A
 hand-over later than the bound is therefore caught only when it is late by more than that
 margin, which one extra core cycle may not be.
+
+Clock recovery's convergence from a sender off by +100 or -100 ppm takes about 10,000 frames a
+sample, far longer than the bench's budget, so a unit bench runs ``pi_loop`` alone with the
+flow-state memory, the sequencer's advance of the read position and the headers modelled, a frame
+of 64 core cycles instead of 2,560 (clock recovery sees a frame only through local time, the run
+mask and the read position), and a header every two frames for 200,000 frames. It compares the
+ratio and integrator every 1,000 frames and their sums with the reference model bit for bit, and
+the second half's mean with the sender's offset within 25 ppm (``make pi-convergence``, in CI).
+``make pi-convergence-fails`` runs it on two faulted copies of ``pi_loop``, the error's sign
+inverted and the integral term dropped, and passes only if both fail. The second fault leaves the
+mean as it was, so only the comparison with the model finds it.
 
 Four mutants of sign-off's draw survive the bench because none of them changes a port. A
 one-off trace of every output at both clock edges over the twelve runs, made outside the

@@ -4,7 +4,8 @@ import random
 import sys
 from pathlib import Path
 
-from teal_arx_model import (MASK32, MASK64, ONE_Q31, Chip, CoefficientSet, FlowConfig, build_frame, pack_half, parse_frame)
+from teal_arx_model import (MASK32, MASK64, ONE_Q31, Chip, CoefficientSet, FlowConfig, Registers, build_frame, pack_half,
+                             parse_frame)
 
 COMMAND = "make vectors (python3 model/make_cases.py tests/cases)"
 
@@ -171,9 +172,16 @@ def loop_case():
     return scenario(linear_set(), flows, registers, {0: sender(0), 1: sender(1)}, 64)
 
 
-def convergence(ppm, loop, frames, every=2):
+CONVERGENCE_FRAMES = 200000
+CONVERGENCE_SPACING = 1000
+CONVERGENCE_EVERY = 2
+CONVERGENCE_BASE = 40
+
+
+def convergence(ppm, loop, frames, every=CONVERGENCE_EVERY, trace=None):
     """Clock recovery alone (a flow without channels) for a sender off by ppm: the mean ratio in ppm
-    over the second half, and the largest ratio seen."""
+    over the second half, and the largest ratio seen. trace, if given, gets (frame, ts or None,
+    running, ratio, integrator) at the end of every frame."""
     chip = Chip(linear_set())
     chip.registers.ratio_limit, chip.registers.ki_shift, chip.registers.kp_shift = loop >> 16, (loop >> 8) & 31, loop & 31
     chip.flows[0] = FlowConfig(0xEF000001, 5004, 96, 0, 0, 0, 0)
@@ -185,13 +193,42 @@ def convergence(ppm, loop, frames, every=2):
         chip.local_time = frame
         chip.run_mask = [0] if state.running else []
         state.position = (state.position + (state.ratio << 1)) & MASK64 if state.running else state.position
+        ts = None
         if frame % every == 0:
-            ts = int(frame * (1 + ppm * 1e-6)) + 40
+            ts = int(frame * (1 + ppm * 1e-6)) + CONVERGENCE_BASE
             chip.packet(build_frame(0xEF000001, 5004, 96, ts & MASK32, []))
         peak = max(peak, abs(state.ratio - ONE_Q31))
         if frame >= frames // 2:
             total += state.ratio - ONE_Q31
+        if trace is not None:
+            trace.append((frame, ts, state.running, state.ratio, state.integrator))
     return total / (frames - frames // 2) / 2 ** 31 * 1e6, peak / 2 ** 31 * 1e6
+
+
+def words64(value):
+    value &= MASK64
+    return f"{value >> 32:08x} {value & MASK32:08x}"
+
+
+def convergence_lines(loop, senders):
+    """The convergence bench's expectations: per sender the packet count and timestamp sum, then
+    the peak and the sums of ratio - 1.0 and of the integrator over the frames in which the flow
+    runs (the second half's sum alone as well), then ratio and integrator every spacing frames."""
+    frames = CONVERGENCE_FRAMES
+    lines = [f"{len(senders):08x} {Registers().link_offset:08x} {loop:08x} {frames:08x} "
+             f"{CONVERGENCE_SPACING:08x} {CONVERGENCE_EVERY:08x} {CONVERGENCE_BASE:08x}"]
+    for ppm, trace in senders:
+        packets = [ts for _, ts, _, _, _ in trace if ts is not None]
+        run = [(frame, ratio - ONE_Q31, integrator) for frame, _, running, ratio, integrator in trace if running]
+        peak = max(abs(deviation) for _, deviation, _ in run)
+        total = sum(deviation for _, deviation, _ in run)
+        half = sum(deviation for frame, deviation, _ in run if frame >= frames // 2)
+        integral = sum(integrator for _, _, integrator in run)
+        points = [step for step in trace if step[0] % CONVERGENCE_SPACING == 0]
+        lines.append(f"{ppm & MASK32:08x} {len(packets):08x} {words64(sum(packets))} {run[0][0]:08x} {peak:08x} "
+                     f"{words64(total)} {words64(half)} {words64(integral)} {len(points):08x}")
+        lines.extend(f"{frame:08x} {ratio:08x} {integrator & MASK32:08x}" for frame, _, _, ratio, integrator in points)
+    return lines
 
 
 # header checks: each frame with the model's verdict, and where the payload starts
@@ -328,11 +365,16 @@ def main(folder):
         print(f"{name}: counters {chip.counters.as_dict()}, phases {phases}")
         for f, series in enumerate(ratios):
             print(f"  flow {f}: ratio ppm every 16 frames {[round(r) for r in series[::16]]}")
+    senders = []
     for ppm in (100, -100):
         for loop in (LOOP_RESET, (0x4189 << 16) | (15 << 8) | 12):
-            mean, peak = convergence(ppm, loop, 200000)
+            trace = [] if loop == LOOP_RESET else None
+            mean, peak = convergence(ppm, loop, CONVERGENCE_FRAMES, trace=trace)
             print(f"clock recovery, LOOP 0x{loop:08x}, sender {ppm:+d} ppm, 200000 frames: mean ratio {mean:+.1f} ppm "
                   f"over the second half, largest {peak:.1f} ppm")
+            if trace is not None:
+                senders.append((ppm, trace))
+    write(folder, "convergence_expect.hex", convergence_lines(LOOP_RESET, senders))
     config, lines, names = header_cases(rng)
     write(folder, "header_flows.hex", config)
     (folder / "header_frames.hex").write_text("\n".join(header("header_frames.hex") + names + lines) + "\n")

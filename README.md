@@ -47,6 +47,9 @@ Closed:
   branches) and mutants (27 of 30 and 19 of 20 caught, the four survivors equivalent at the
   ports) passing in CI; the tssync run covers forward steps of 1, 2, 3 and 5 samples, which
   lost received samples in 9 of 12 trial flows on the RTL before commit dee320e
+- a unit bench of clock recovery (tb/unit/, `make pi-convergence`, in CI) that matches the
+  reference model bit for bit at +100 and -100 ppm over 200,000 frames and rejects two faulted
+  copies of `pi_loop`
 - constraints for the modes `func` and `scan_shift`, arranged by clock and interface, with the
   pad-port budgets counted from the clock pin; `sdc`, `constrained`, `exceptions` and
   `crossings` pass
@@ -93,8 +96,12 @@ Open (signoff/pending lists every miss of run signoff_seventh with its figure):
   buffer, inverter or delay cell (commit 1750940). In run signoff_seventh the move took the
   packet pause register 836 um from its pad; sign-off still passes its output (+0.66 ns) and the
   packet port skew (0.27 ns against 0.5).
-- Clock recovery is shown on the RTL against the reference model at +500 ppm and +8% offsets;
-  convergence at +-100 ppm is shown in the model alone.
+- Clock recovery does not settle on a small offset. Timestamps are whole samples, so at the reset
+  gains a sender off by 100 ppm drives the ratio to its 1,000 ppm limit for about 1,100 frames at
+  each whole-sample step (every 10,000 frames) and leaves it at exactly 1.0 between steps. The mean
+  ratio equals the offset, and the RTL matches the reference model bit for bit at +100 and
+  -100 ppm over 200,000 frames (`make pi-convergence`), but the ratio's ripple is a property of
+  the frozen design (specification, Clock recovery).
 - The bench's run time moves with the machine's load (sign-off's count of the same bench varied
   by up to 40% with load before commit d018e26).
 
@@ -110,7 +117,7 @@ nothing of either is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, and the floorplan and scan rule check with its bad-input cases |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan rule check with its bad-input cases, and the clock-recovery unit bench with its faulted copies |
 | `make signoff` | every stage to the GDS, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
 | `make cts`, `make global`, `make route`, `make eco`, `make closure`, `make bit-hold`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the closure round (setup first on the routed parasitics, then slew, load and hold), the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), and the GDS with seal ring and fill |
 | `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density and signal-layer checks, and each check on its bad input |
@@ -118,6 +125,7 @@ nothing of either is copied into the repository.
 | `make timing` | slow-corner timing of the placed design |
 | `make congestion` | global route of the placed design and its congestion map |
 | `make bench` | the bench runs through `signoff` |
+| `make pi-convergence`, `make pi-convergence-fails` | clock recovery alone against the reference model's convergence runs at +100 and -100 ppm, and the same bench on two faulted copies, which it must reject |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make model` | the two protocol models (outside CI) |
 | `make lanes LANES=n` | cell count at another lane count |
@@ -130,7 +138,7 @@ of its inputs changes. build/ may be a link to a cache folder.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the top-level bench |
+| tb/ | the top-level bench, and the clock-recovery unit bench in tb/unit/ |
 | model/ | the reference model, its vector generator and the protocol models |
 | tests/cases/ | generated vectors and the flow checks' bad inputs |
 | constraints/ | SDC by clock and interface |
