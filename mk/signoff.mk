@@ -1,6 +1,6 @@
-# the whole sign-off from a clean checkout: every stage to the GDS, the sign-off command, the
-# floorplan and scan rules on the final database and the own checks; each part runs, and any
-# failure fails the target
+# the whole sign-off from a clean checkout: every stage to the GDS and the hand-off views, the
+# sign-off command, the floorplan and scan rules on the final database and the own checks; each
+# part runs, and any failure fails the target
 
 .PHONY: signoff signoff-check-fails
 
@@ -8,7 +8,7 @@
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) gds
+	$(MAKE) gds handoff
 	@status=0; \
 	signoff run signoff/teal_arx.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	CHECK_ODB=$(FLOW_BUILD)/final/teal_arx.odb CHECK_CHAINS=$(FLOW_BUILD)/place/scan_chains.txt \

@@ -118,8 +118,9 @@ nothing of either is copied into the repository.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan rule check with its bad-input cases, and the clock-recovery unit bench with its faulted copies |
-| `make signoff` | every stage to the GDS, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
+| `make signoff` | every stage to the GDS and the hand-off views, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
 | `make cts`, `make global`, `make route`, `make eco`, `make closure`, `make bit-hold`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the closure round (setup first on the routed parasitics, then slew, load and hold), the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), and the GDS with seal ring and fill |
+| `make handoff` | the hand-off views under build/teal_arx/handoff/: GDS, abstract LEF, netlist with and without supply pins, SPEF and Liberty timing model at the slow and fast corners (each model in a session of its corner alone), and each mode's SDC |
 | `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density and signal-layer checks, and each check on its bad input |
 | `make place` | synthesis, floorplan, pad ring, macros, grid, scan and placement under build/teal_arx/ |
 | `make timing` | slow-corner timing of the placed design |
@@ -145,5 +146,5 @@ of its inputs changes. build/ may be a link to a cache folder.
 | flow/ | the Tcl flow |
 | scripts/ | the floorplan rule check, the own checks, the GDS scripts and helpers for run records |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, design review and protocol models |
+| doc/ | specification, interface, integration notes, design review and protocol models |
 | runs/ | the run table, run records and pictures |
