@@ -360,16 +360,70 @@ proc single_stage {master} {
   expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}
 }
 
+# Repeaters on the wire from a driver to a gate that must stay where it is (a register, or one of
+# several loads): a buffer every $antenna_run um on the straight line from the gate to the driver,
+# so that no run of lower metal to a gate grows long enough to break the rule. In run
+# signoff_eighth the reset of the packet pause register, beside its pad, ran 823 um on Metal2 from
+# its driver and broke the rule at 506 against 200, and the diodes beside the register were joined
+# to it only on Metal3. Returns the count of buffers added.
+set antenna_run 250
+set antenna_repeater sg13g2_buf_2
+proc antenna_repeaters {net insts x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::antenna_cell} {
+      lappend diodes [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst getName] ni $insts} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found gate_x gate_y
+    if {!$found} {
+      set box [$inst getBBox]
+      set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set length [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    set count [expr {int(ceil($length / $::antenna_run)) - 1}]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    for {set k 1} {$k <= $count} {incr k} {
+      set fraction [expr {double($k) / ($count + 1)}]
+      set location [list [expr {($gate_x + ($x - $gate_x) * $fraction) / double($dbu)}] \
+                         [expr {($gate_y + ($y - $gate_y) * $fraction) / double($dbu)}]]
+      set buffer [insert_buffer -buffer_cell $::antenna_repeater -net [get_nets -of_objects $pin] \
+                    -load_pins $pin -location $location -buffer_name antenna_repeater -net_name antenna_run]
+      set pin [get_pins [get_full_name $buffer]/A]
+      incr added
+    }
+    puts "incremental: antenna net [$net getName]: $count repeaters from [$inst getName] over\
+      [format %.1f $length] um"
+  }
+  # the diodes beside the gate would hold the long run in place
+  if {$added} {
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+  }
+  return $added
+}
+
 # Nets that the diode rounds cannot mend: the net's diodes are taken out and each gate that breaks
 # a rule is moved to free room, at least $antenna_room um from any blockage or macro, as near as
 # there is such room to the net's driver; the net is then routed again and the diode rounds go
 # on. In run signoff_sixth the scan input pad in_scan_in[0] faced an SRAM row and its first gate
 # stood at the end of the channel between two SRAMs, with no room beside it: each diode went in
 # 19 to 60 um away and was joined only on Metal3. On that run's final database the same net was
-# mended by one diode once its gate stood in free room (run antenna_trial). Only a net with a
-# single gate is handled, and only where that gate is a buffer, inverter or delay cell: in run
-# signoff_seventh the ECO round moved the packet pause register, one of three reset loads of a
-# placement buffer, 836 um away from its pad. Returns the count of gates moved.
+# mended by one diode once its gate stood in free room (run antenna_trial). A gate is moved only
+# where it is its net's single load and a buffer, inverter or delay cell: in run signoff_seventh the
+# ECO round moved the packet pause register, one of three reset loads of a placement buffer, 836 um
+# away from its pad. Every other gate gets repeaters on its wire instead (antenna_repeaters).
+# Returns the count of gates moved or repeated.
 proc move_antenna_gates {report} {
   set block [ord::get_db_block]
   set gates [antenna_gates $report]
@@ -401,13 +455,19 @@ proc move_antenna_gates {report} {
             ? [$iterm getInst] : [continue]}
     }]
     set gate [lindex $loads 0]
-    if {[llength $loads] != 1 || [$gate getName] ni $insts || [$gate getPlacementStatus] ne "PLACED"
-        || ![single_stage [$gate getMaster]]} {
-      puts "incremental: antenna net $name has [llength $loads] loads, left as it is"
-      continue
-    }
     set x [expr {([$driver xMin] + [$driver xMax]) / 2}]
     set y [expr {([$driver yMin] + [$driver yMax]) / 2}]
+    if {[llength $loads] != 1 || [$gate getName] ni $insts || [$gate getPlacementStatus] ne "PLACED"
+        || ![single_stage [$gate getMaster]]} {
+      set added [antenna_repeaters $net $insts $x $y]
+      if {$added} {
+        incr moved
+        lappend also $net
+      } else {
+        puts "incremental: antenna net $name has [llength $loads] loads, left as it is"
+      }
+      continue
+    }
     set spot [free_room_near $x $y $::antenna_room]
     if {$spot eq ""} {
       puts "incremental: no free room near the driver of $name, left as it is"
