@@ -76,17 +76,18 @@ two supplies come up, and the decoupling are not set by this design.
 
 Static IR drop and current density are computed from the power of the bench's sustained run,
 with all 16 flows and 64 channels streaming and every bank written and read, taken from the time
-that the run prints as ``peak_start_ns`` to its end. The figures below are sign-off's for run
-signoff_seventh, with power at typ_1p20V_25C.
+that the run prints as ``peak_start_ns`` to its end. The power and IR figures below are sign-off's and the
+current density the project's own check, all for run signoff_eighth, with power at
+typ_1p20V_25C.
 
 ======================================== ======================================== ================
 Figure                                   Result                                   Limit
 ======================================== ======================================== ================
 Power over the peak window               86.7 mW, of which 19.5 mW are the pads   none
 Static IR drop at that power             0.44% on VDD, 0.42% on VSS               1.6% per rail
-Current density at 1.25 times that power worst 0.368 of the allowance (Metal1 on  60% of the
+Current density at 1.25 times that power worst 0.367 of the allowance (Metal1 on  60% of the
                                          VSS), TopVia1 0.308, supply pad straps   technology
-                                         0.045, clock trunks 0.190                LEF's DC limit
+                                         0.045, clock trunks 0.191                LEF's DC limit
 ======================================== ======================================== ================
 
 The 1.6% is the specification's 2% at 1.25 times the peak power. Sign-off feeds the core rails
@@ -182,7 +183,7 @@ Test
 in mission use. With both at 1, every clock mux selects ``core_clk`` at 25 MHz, the clock gates
 are forced open and the domain resets follow ``rst_n`` alone. Four chains run from
 ``scan_in[3:0]`` to ``scan_out[3:0]``, balanced to within one flop, with 9,803 flops in all in
-run signoff_seventh. Each chain ends on a flop that has a reset, so ``scan_out`` is known after
+run signoff_eighth. Each chain ends on a flop that has a reset, so ``scan_out`` is known after
 reset. In mission use ``scan_out`` shows the last flop of each chain.
 
 While the chains shift, the tester drives ``scan_in[3:0]`` from 0.0 to 16 ns after the rising
@@ -234,17 +235,13 @@ Known limitations
 
 The design is not signed off. The open items that reach integration are these:
 
-* The ``test_mode`` input pad drives its core net at 1.662 ns at slow in both modes, against
-  the pad's limit of 1.2 ns. The repair of the pads' core-side pins (commit d547258) is
-  committed, but no layout has been built with it.
+* One net breaks the antenna rule in run signoff_eighth, the reset of the ``pkt_pause``
+  register (ratio 506.86 on Metal2 against 200). The repeaters that mend it (commit 0ab504b) are
+  committed, but no layout has been built with them, so views made from the current checkout
+  come from a layout that no run record covers yet.
 * Sign-off's top-layer rule (Metal5) is applied to the ports, and every signal port sits on its
   bond pad's TopMetal2. The wiring stays within Metal5, and the rule stays pending as one that
   misstates the requirement for a chip with bond pads.
-* In run signoff_seventh a gate move for an antenna took the ``pkt_pause`` register 836 um from
-  its pad. Sign-off passes its output with +0.66 ns and the packet port skew at 0.27 ns against
-  0.5 ns. Commit 1750940 moves only a net's single load that is a buffer, inverter or delay
-  cell. Neither it nor commit d547258 has been built into a layout, so views made from the
-  current checkout come from a layout that no run record covers yet.
 * Clock recovery does not settle on a small offset. A sender off by 100 ppm drives the ratio to
   its 1,000 ppm limit for about 1,100 frames at each whole-sample step (every 10,000 frames) and
   leaves it at exactly 1.0 between steps. The mean ratio equals the offset, and the ripple is a

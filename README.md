@@ -7,33 +7,35 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_seventh.png)
+![Routed layout](runs/signoff_eighth.png)
 
 The design is not signed off. The RTL is frozen at commit dee320e, and the core outline set at
 the first freeze (commit 5b87759), a 2,178 um core in a 2,878 um die, holds 52% of cells and
-macros. The latest layout, run signoff_seventh, was built by the flow of commit fd28991: scan,
+macros. The latest layout, run signoff_eighth, was built by the flow of commit 1ecafd7: scan,
 clock trees, repair against the global routes (95 overflow), a detailed route with no router
 violation, the ECO round in two passes, the closure round, the bit clock's hold at the fast
 corner, the last round (shift hold on the routed wires and the clock trunks wired again), and a
 GDS with seal ring and fill. Setup, hold, recovery and removal pass in both modes at every
-corner (+0.110 ns setup at slow, +0.035 ns hold at fast), and no net breaks an antenna rule.
-One slew miss at the test-mode pad's core-side pin remains, with the top-layer row of `routing`.
-What fails is listed in signoff/pending and below, and the figures name the run behind each.
+corner (+0.072 ns setup at slow, +0.045 ns hold at fast), and no pin misses a slew, load or
+fanout limit. One net breaks an antenna rule (the packet pause register's reset, mended by commit
+0ab504b in a trial but not yet in a built layout), and the top-layer row of `routing` stays
+open. What fails is listed in signoff/pending and below, and the figures name the run behind
+each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.110 ns at slow in func, met at every corner in both modes; recovery +0.168 ns and removal +0.170 ns at worst | run signoff_seventh |
-| Hold at the slow and fast corners | met in both modes at every corner (+0.035 ns at fast, +0.165 ns at slow) | run signoff_seventh |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_seventh |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.87 ns on the inputs and +0.66 ns on `pkt_pause` at slow, port skew 0.27 ns against 0.5 | run signoff_seventh |
-| TDM outputs 35 ns against `tdm_bclk` | slack +2.58 ns at slow; the shift mode strobes them on the falling edge | run signoff_seventh |
-| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths hold +6.04 ns at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_seventh |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_seventh |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.072 ns at slow in func, met at every corner in both modes; recovery +0.170 ns and removal +0.154 ns at worst | run signoff_eighth |
+| Hold at the slow and fast corners | met in both modes at every corner (+0.045 ns at fast, +0.166 ns at slow) | run signoff_eighth |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_eighth |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.85 ns on the inputs and +0.61 ns on `pkt_pause` at slow, port skew 0.23 ns against 0.5 | run signoff_eighth |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.57 ns at slow; the shift mode strobes them on the falling edge | run signoff_eighth |
+| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths hold +6.06 ns at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_eighth |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_eighth |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_seventh |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.368 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.190); the own check passes | run signoff_seventh |
+| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_eighth |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_eighth |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 55,356 from the repeatable synthesis | runs synth_lanes, congestion_units, synth_repeat; specification, Floorplan |
 
 ## What is closed and what is open
@@ -63,12 +65,16 @@ Closed:
   last round (shift hold on the routed wires, clock trunks wired again), fillers, and the GDS
   with seal ring and fill
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
-- setup, hold, recovery and removal in both modes at every corner, the loads and the SRAM input
-  slews, and the antenna rule, which run signoff_sixth missed, all pass in run signoff_seventh
-- sign-off's `slack`, `antenna`, `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`, `gatesim`,
-  `rtl`, `equiv`, `placement`, `parasitics`, `clocks`, `bench`, `coverage`, `mutants` and `drc`
-  (no counted marker, 7,249 s), and `routing` apart from its top-layer row, on the layout of run
-  signoff_seventh
+- setup, hold, recovery and removal in both modes at every corner, and every slew, load and
+  fanout limit, the test-mode pad's core net included (missed in run signoff_seventh), pass in
+  run signoff_eighth
+- sign-off's `slack`, `electrical`, `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`,
+  `gatesim`, `rtl`, `equiv`, `placement`, `parasitics`, `clocks`, `bench`, `coverage`,
+  `mutants`, and `routing` apart from its top-layer row, on the layout of run signoff_eighth;
+  `antenna` and `drc` (no counted marker, 7,249 s) passed on run signoff_seventh's layout
+- the hand-off views (`make handoff`, also run by `make signoff`): GDS, abstract LEF, netlists,
+  SPEF and a timing model at the slow and fast corners, and each mode's SDC, made for run
+  signoff_eighth in 249 s (doc/integration.rst)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules) and `make signoff`, each own check seen to fail on a bad input
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
@@ -77,25 +83,25 @@ Closed:
   signoff_sixth), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
-- CI in 801 s on a clean clone of commit 3e6d4d3, with the faster bench (the
+- CI in 800 s on a clean clone of commit 0ab504b, with the clock-recovery unit bench (the
   sign-off checks run beside the flow to placement)
 
-Open (signoff/pending lists every miss of run signoff_seventh with its figure):
+Open (signoff/pending lists every miss of run signoff_eighth with its figure):
 
-- `electrical`: the test-mode input pad drives its core net at 1.662 ns at slow in both modes,
-  against the pad's 1.2 ns. The rounds' slew and load repair left out every pin of a pad cell;
-  since commit d547258 it leaves out only their outside pins. On that run's last database the
-  closure round then buffered the net and read no slew miss (run pad_slew_trial, no GDS), but no
-  layout has been built with the change.
+- `antenna`: the reset of the packet pause register breaks the rule on Metal2 (ratio 506.86
+  against 200). Its driver stands 824 um away and the router ran the wire as one piece of Metal2
+  that the diodes beside the register joined only on Metal3. Since commit 1750940 the gate move
+  no longer takes a register from its pad, as it did in run signoff_seventh. Commit 0ab504b puts
+  repeaters every 250 um on such a gate's wire, which mended the net on run signoff_eighth's
+  closure database (run antenna_repeater_trial, no GDS), but no layout has been built with it.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
-- Committed after the layout and not yet built: the slew and load repair on the pads' core-side
-  pins (commit d547258), and gate moves for antennas limited to a net's single load that is a
-  buffer, inverter or delay cell (commit 1750940). In run signoff_seventh the move took the
-  packet pause register 836 um from its pad; sign-off still passes its output (+0.66 ns) and the
-  packet port skew (0.27 ns against 0.5).
+- The router keeps a freed file name from an earlier call and writes one congestion report a
+  round under a name of stray bytes in the working folder (run signoff_eighth), once over an
+  antenna report. The layout does not depend on these files, but a build leaves them in the
+  checkout's root.
 - Clock recovery does not settle on a small offset. Timestamps are whole samples, so at the reset
   gains a sender off by 100 ppm drives the ratio to its 1,000 ppm limit for about 1,100 frames at
   each whole-sample step (every 10,000 frames) and leaves it at exactly 1.0 between steps. The mean
