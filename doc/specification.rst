@@ -897,7 +897,12 @@ A gate whose antenna the diode rounds cannot mend is moved toward its driver, to
 place at least 40 um from any macro or blockage, after its net's diodes are taken out, and the
 diode rounds then run once more. In run signoff_sixth the scan input pad in_scan_in[0] faces an
 SRAM row, and its first gate stood at the end of the channel between two SRAMs, where each
-diode went in 19 to 60 um away and was joined only on Metal3.
+diode went in 19 to 60 um away and was joined only on Metal3. Only a buffer, inverter or delay
+cell that is its net's single load is moved. Any other such gate keeps its place, since a port
+register must stay beside its pad, and gets repeaters (sg13g2_buf_2) every 250 um on the
+straight line to its driver instead. In run signoff_eighth the packet pause register's reset ran
+823 um on Metal2 from its driver and broke the rule at 506 against 200, and three repeaters
+mended it in run antenna_repeater_trial.
 
 The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
 sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5
