@@ -55,7 +55,7 @@ design       pass
 size         pass
 structure    pass
 equiv        pass
-bench        pass     17 of 17 items; 24.9 s of simulation by its count
+bench        pass     17 of 17 items; 24.9 s by its count
 coverage     pass     98.6% of lines, 97.3% of branches
 crossings    pass
 placement    pass     80,187 cells, 57.9% of the core

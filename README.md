@@ -79,7 +79,7 @@ Closed:
   rules) and `make signoff`, each own check seen to fail on a bad input
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
-- the bench's twelve runs in 25.5 s by sign-off's count in run signoff_seventh (37.5 s in run
+- the bench's twelve runs in 24.9 s by sign-off's count in run signoff_eighth (37.5 s in run
   signoff_sixth), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
