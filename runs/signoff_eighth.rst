@@ -81,6 +81,7 @@ gatesim      pass     24 of 24 items
 lvs          pass     26 of 26 items
 mutants      pass     27 of 30 and 19 of 20 caught; the same survivors as before
 goals        pass
+drc          pass     0 counted markers in 7,263 s, run on its own
 ============ ======== ======================================================================
 
 \* electrical reports FAIL only because its row in signoff/pending, written for run
@@ -143,5 +144,6 @@ Review findings
 drc
 ---
 
-drc runs on its own on this GDS (``--only drc -j 3 --out build/drc_eighth``) and had not
-finished when this record was written.
+drc ran on its own on this GDS (``--only drc -j 3 --out build/drc_eighth``, 7,263 s) and passes
+with no counted marker, as on run signoff_seventh's GDS. The 699 markers where a bond pad meets
+its I/O cell lie inside the kit's black boxes and are not counted.

@@ -70,8 +70,8 @@ Closed:
   run signoff_eighth
 - sign-off's `slack`, `electrical`, `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`,
   `gatesim`, `rtl`, `equiv`, `placement`, `parasitics`, `clocks`, `bench`, `coverage`,
-  `mutants`, and `routing` apart from its top-layer row, on the layout of run signoff_eighth;
-  `antenna` and `drc` (no counted marker, 7,249 s) passed on run signoff_seventh's layout
+  `mutants`, `drc` (no counted marker, 7,263 s), and `routing` apart from its top-layer row, on
+  the layout of run signoff_eighth; `antenna` passed on run signoff_seventh's layout
 - the hand-off views (`make handoff`, also run by `make signoff`): GDS, abstract LEF, netlists,
   SPEF and a timing model at the slow and fast corners, and each mode's SDC, made for run
   signoff_eighth in 249 s (doc/integration.rst)
