@@ -94,7 +94,7 @@ Open (signoff/pending lists every miss of run signoff_eighth with its figure):
   no longer takes a register from its pad, as it did in run signoff_seventh. Commit 0ab504b puts
   repeaters every 250 um on such a gate's wire, which mended the net on run signoff_eighth's
   closure database (run antenna_repeater_trial, no GDS), but no layout has been built with it.
-  In a build of commit 2643ea2 that had reached only its ECO round, that round put repeaters on
+  In a build of commit 45f6aa7 that had reached only its ECO round, that round put repeaters on
   three nets after its third diode round and still counted three nets in the one diode round
   that it allows after a move, so the step may need more rounds after it.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
