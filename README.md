@@ -94,9 +94,10 @@ Open (signoff/pending lists every miss of run signoff_eighth with its figure):
   no longer takes a register from its pad, as it did in run signoff_seventh. Commit 0ab504b puts
   repeaters every 250 um on such a gate's wire, which mended the net on run signoff_eighth's
   closure database (run antenna_repeater_trial, no GDS), but no layout has been built with it.
-  In a build of commit 45f6aa7 that had reached only its ECO round, that round put repeaters on
-  three nets after its third diode round and still counted three nets in the one diode round
-  that it allows after a move, so the step may need more rounds after it.
+  In a build of commit 45f6aa7 that reached only the end of its ECO round, that round put
+  repeaters on three nets after its third diode round, counted three nets in the diode round
+  after them, and ended with no antenna net and no router violation. The later rounds and
+  sign-off have not run on it.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
