@@ -1,6 +1,7 @@
 # own sign-off checks
 FINAL_ODB ?= $(BUILD)/teal_arx/final/teal_arx.odb
 FINAL_DEF ?= $(BUILD)/teal_arx/final/teal_arx.def
+FINAL_GDS ?= $(BUILD)/teal_arx/final/teal_arx.gds
 WORKLOAD_POWER ?= $(BUILD)/signoff/teal_arx/power/instances.tsv
 OWN_CHECKS := $(BUILD)/own_checks
 OWN_THREADS := 3
@@ -14,7 +15,7 @@ CURRENT_FRACTION ?= 0.6
 DEFAULT_ACTIVITY := 0.2
 POWER_VOLTS := 1.20
 
-.PHONY: own-checks own-check-fails scan-shift four-state current-density signal-layers
+.PHONY: own-checks own-check-fails scan-shift four-state current-density signal-layers antenna-strict
 
 # netlist of a database and the kit's cell models, with 1 ns on every flop and latch output,
 # because with zero-delay models Icarus lets a flop behind more clock buffers see its
@@ -85,9 +86,18 @@ signal-layers:
 	python3 scripts/check_signal_layers.py --def $(FINAL_DEF) --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  --top-layer Metal5 --report $(OWN_CHECKS)/signal_layers/signal_layers.rpt
 
-# all four run, and any failure fails the target
+# antenna ratios of the final GDS counted in process order (a diffusion protects a gate only from
+# the layer on which the net reaches it), which also sees nets that cross a macro's edge; about an
+# hour at four threads on the full chip
+ANTENNA_THREADS := 4
+antenna-strict:
+	@test -f $(FINAL_GDS) || { echo "no GDS $(FINAL_GDS)"; exit 1; }
+	python3 scripts/antenna_strict.py --gds $(FINAL_GDS) --top teal_arx --out $(OWN_CHECKS)/antenna_strict \
+	  --threads $(ANTENNA_THREADS)
+
+# all five run, and any failure fails the target
 own-checks:
-	@status=0; for check in scan-shift four-state current-density signal-layers; do \
+	@status=0; for check in scan-shift four-state current-density signal-layers antenna-strict; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own checks: $$check failed"; status=1; }; \
 	done; exit $$status
 
@@ -118,4 +128,12 @@ own-check-fails:
 	@if $(MAKE) --no-print-directory signal-layers FINAL_DEF=$(OWN_CASES)/high_signal_wire.def OWN_CHECKS=$(OWN_CASES)/high_signal_wire \
 	  > $(OWN_CASES)/high_signal_wire.log 2>&1; then echo "signal-layers passed a TopMetal1 wire"; exit 1; fi
 	@grep -E "^FAIL [0-9]+ signal nets have wires or vias above Metal5" $(OWN_CASES)/high_signal_wire.log
+	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(OWN_CASES)/antenna_long_wire.gds
+	@if python3 scripts/antenna_strict.py --gds $(OWN_CASES)/antenna_long_wire.gds --top antenna_case \
+	  --out $(OWN_CASES)/antenna_long_wire --threads 1 > $(OWN_CASES)/antenna_long_wire.log 2>&1; then \
+	  echo "antenna-strict passed a 400 um wire on a gate"; exit 1; fi
+	@grep -E "^FAIL [0-9]+ antenna markers" $(OWN_CASES)/antenna_long_wire.log
+	@awk -F'\t' 'NR > 3 { if ($$3 < 300) long++; else if ($$3 < 900) short++; else late++ } \
+	  END { printf "long wire %d, short wire %d, diode on Metal3 %d markers\n", long, short, late; exit !(long > 0 && short == 0 && late > 0) }' \
+	  $(OWN_CASES)/antenna_long_wire/antenna_strict.rpt
 	@echo "own checks: each rejected its broken input"

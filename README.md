@@ -104,8 +104,10 @@ Open (signoff/pending lists every miss of run signoff_eighth with its figure):
   limit that misstates the requirement for a chip with bond pads.
 - The router keeps a freed file name from an earlier call and writes one congestion report a
   round under a name of stray bytes in the working folder (run signoff_eighth), once over an
-  antenna report. The layout does not depend on these files, but a build leaves them in the
-  checkout's root.
+  antenna report. OpenROAD's global router stores the pointer to the characters of
+  `-congestion_report_file` and not a copy (GlobalRouter::setCongestionReportFile in its
+  source), so a later routing round writes to whatever those bytes hold by then. The layout
+  does not depend on these files, but a build leaves them in the checkout's root.
 - Clock recovery does not settle on a small offset. Timestamps are whole samples, so at the reset
   gains a sender off by 100 ppm drives the ratio to its 1,000 ppm limit for about 1,100 frames at
   each whole-sample step (every 10,000 frames) and leaves it at exactly 1.0 between steps. The mean
