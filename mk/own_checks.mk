@@ -88,12 +88,17 @@ signal-layers:
 
 # antenna ratios of the final GDS counted in process order (a diffusion protects a gate only from
 # the layer on which the net reaches it), which also sees nets that cross a macro's edge; about an
-# hour at four threads on the full chip
+# hour at four threads on the full chip; the cells at the markers are then named from the database
 ANTENNA_THREADS := 4
 antenna-strict:
 	@test -f $(FINAL_GDS) || { echo "no GDS $(FINAL_GDS)"; exit 1; }
-	python3 scripts/antenna_strict.py --gds $(FINAL_GDS) --top teal_arx --out $(OWN_CHECKS)/antenna_strict \
-	  --threads $(ANTENNA_THREADS)
+	@status=0; python3 scripts/antenna_strict.py --gds $(FINAL_GDS) --top teal_arx --out $(OWN_CHECKS)/antenna_strict \
+	  --threads $(ANTENNA_THREADS) || status=1; \
+	test -f $(OWN_CHECKS)/antenna_strict/antenna_strict.rpt || exit 1; \
+	CHECK_ODB=$(FINAL_ODB) CHECK_RPT=$(OWN_CHECKS)/antenna_strict/antenna_strict.rpt \
+	  CHECK_OUT=$(OWN_CHECKS)/antenna_strict/antenna_gates.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/antenna_gates.tcl || status=1; \
+	exit $$status
 
 # all five run, and any failure fails the target
 own-checks:

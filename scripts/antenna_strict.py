@@ -118,6 +118,9 @@ def main():
         sys.exit(f"FAIL no kit antenna deck at {kit_deck}")
     if not os.path.isfile(args.gds):
         sys.exit(f"FAIL no GDS at {args.gds}")
+    # KLayout reads a relative report path from the layout's folder: every path is made absolute
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     deck = os.path.join(args.out, "antenna_strict.drc")
     report = os.path.join(args.out, "antenna_strict.lyrdb")
