@@ -37,7 +37,7 @@ define run_stage
 	@echo "flow: $(or $(3),$(1)) done in $$(cat $(FLOW_BUILD)/$(1)/$(or $(3),seconds)$(if $(3),_seconds).txt) s"
 endef
 
-.PHONY: synth floorplan place cts global route eco closure bit-hold trunks timing congestion early checks check-fails flow-ci lanes picture FORCE
+.PHONY: synth floorplan place cts global route eco closure bit-hold trunks margin timing congestion early checks check-fails flow-ci lanes picture FORCE
 
 synth: $(FLOW_BUILD)/synth/teal_arx.v
 floorplan: $(FLOW_BUILD)/floorplan/teal_arx.odb
@@ -132,6 +132,18 @@ $(FLOW_BUILD)/trunks/inputs.sha: $(FLOW_BUILD)/bit_hold/teal_arx.odb FORCE
 
 $(FLOW_BUILD)/trunks/teal_arx.odb: $(FLOW_BUILD)/trunks/inputs.sha
 	$(call run_stage,trunks,ECO_THREADS=8 STAGE_SCRIPT=flow/trunks.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl)
+
+# the antenna margin round: a diode beside each gate within 90% of an antenna rule, by the router's
+# own figures (flow/antenna_margin.tcl)
+MARGIN_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/antenna_margin.tcl $(SDC_FILES) \
+	$(FLOW_BUILD)/trunks/teal_arx.odb
+margin: $(FLOW_BUILD)/margin/teal_arx.odb
+
+$(FLOW_BUILD)/margin/inputs.sha: $(FLOW_BUILD)/trunks/teal_arx.odb FORCE
+	$(call stamp,$(MARGIN_INPUTS))
+
+$(FLOW_BUILD)/margin/teal_arx.odb: $(FLOW_BUILD)/margin/inputs.sha
+	$(call run_stage,margin,ECO_THREADS=8 STAGE_SCRIPT=flow/antenna_margin.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl)
 
 $(FLOW_BUILD)/timing/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
 	$(call stamp,$(TIMING_INPUTS))
