@@ -14,13 +14,13 @@ file mkdir $out_dir
 
 # The antenna margin round, after the last round and before the GDS: a diode beside each gate
 # whose unprotected antenna ratio on some layer comes within antenna_margin of the rule.
-#  The router's check passes a net up to the rule itself, and it counts neither the cells' own
-#  Metal1 nor a layer's share in the cumulative ratio where the net as a whole has a diffusion.
-#  The kit's deck, read in process order on the GDS of run signoff_eighth (the own check
-#  antenna-strict), found three nets that the router's check passed within 1% of the rule and
-#  that break it by 0.1% to 1.9%: a hold buffer's input with a Metal2 ratio of 199.98 and the
-#  cells' Metal1 on top, a register-file net whose cumulative ratio reached 199.46 on Metal4
-#  before its driver joined on Metal5, and a bank register's input at 200.5 on Metal3.
+#  The router's check passes a net up to the rule itself and leaves out the cells' own Metal1.
+#  The kit's deck, read in process order on the GDS of runs signoff_eighth and signoff_ninth (the
+#  own check antenna-strict), found three nets that the router's check passed within 1% of the
+#  rule and that break it by 0.1% to 1.9%: a hold buffer's input with a Metal2 ratio of 199.98
+#  and the cells' Metal1 on top (203.85), a register-file net whose cumulative ratio reached
+#  199.46 on Metal4 before its driver joined on Metal5 (200.21), and a bank register's input
+#  (200.49 on Metal3).
 #  repair_antennas -ratio_margin narrows only the partial ratios, not the cumulative one, so the
 #  gates are found here from the router's own per-layer figures, and each gets a diode in the
 #  manner of the SRAM edge diodes of the global-route stage.
@@ -39,6 +39,11 @@ apply_fitted_rc {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+# As in the ECO round: with both corners loaded the forwarded clocks' latency mixes them, so the
+# forwarded outputs are timed one corner at a time by sign-off, not in this round's report (on
+# the round's database of run signoff_tenth they read -2.324 ns of setup and -3.281 ns of hold
+# here, and +0.082 ns of hold at the fast corner alone).
+set_false_path -to [get_ports $forwarded_outputs]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Gate pins whose partial or cumulative ratio on some layer exceeds antenna_margin times the rule
@@ -158,9 +163,19 @@ foreach entry $diodes {
 }
 global_connect
 legalize_changed
-unwire_touched
+# The clock trunks are wired again with the touched nets, as in the last round: the router's
+# passes rework wires near the new diodes, and in run signoff_tenth, whose margin round left them
+# out, sign-off found the core and packet clocks' trunks with partial parasitics.
+set trunks [clock_trunk_nets]
+unwire_touched $trunks
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
 set route_violations [route_changed]
+foreach net $trunks {
+  if {[$net getWire] eq "NULL"} {
+    error "trunk [$net getName] has no wire"
+  }
+}
+puts "margin: [llength $trunks] trunks routed again: [lmap net $trunks {$net getName}]"
 
 filler_placement $filler_cells
 global_connect
