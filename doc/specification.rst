@@ -902,7 +902,19 @@ cell that is its net's single load is moved. Any other such gate keeps its place
 register must stay beside its pad, and gets repeaters (sg13g2_buf_2) every 250 um on the
 straight line to its driver instead. In run signoff_eighth the packet pause register's reset ran
 823 um on Metal2 from its driver and broke the rule at 506 against 200, and three repeaters
-mended it in run antenna_repeater_trial.
+mended it in run antenna_repeater_trial and in the layout of run signoff_ninth.
+
+The antenna rule of the kit (Ant.b, 200 for the metal areas from Metal1 up summed over the gate
+area) is judged in process order: a diffusion protects a gate only from the layer on which the
+net reaches it, since the lower metals are etched before the higher ones exist. The router's
+check also judges in process order, but it passes a net up to the rule itself and leaves out the
+cells' own Metal1 (the hold buffer's input below read 199.98 there). On the layout of run signoff_ninth the
+process-order check (the own check ``antenna-strict``) found three nets that the router passed
+and that break the rule by 0.1% to 1.9% (203.85, 200.49 and 200.21). An antenna margin round
+therefore follows the last round: every gate pin whose partial or cumulative ratio on some layer,
+by the router's own figures, exceeds 90% of the rule that applies there gets a diode beside it,
+and the touched nets are wired again. On the last database of run signoff_ninth that was 57 gate
+pins on 50 nets.
 
 The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
 sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5

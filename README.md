@@ -7,35 +7,38 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_eighth.png)
+![Routed layout](runs/signoff_ninth.png)
 
 The design is not signed off. The RTL is frozen at commit dee320e, and the core outline set at
 the first freeze (commit 5b87759), a 2,178 um core in a 2,878 um die, holds 52% of cells and
-macros. The latest layout, run signoff_eighth, was built by the flow of commit 1ecafd7: scan,
-clock trees, repair against the global routes (95 overflow), a detailed route with no router
-violation, the ECO round in two passes, the closure round, the bit clock's hold at the fast
-corner, the last round (shift hold on the routed wires and the clock trunks wired again), and a
-GDS with seal ring and fill. Setup, hold, recovery and removal pass in both modes at every
-corner (+0.072 ns setup at slow, +0.045 ns hold at fast), and no pin misses a slew, load or
-fanout limit. One net breaks an antenna rule (the packet pause register's reset, mended by commit
-0ab504b in a trial but not yet in a built layout), and the top-layer row of `routing` stays
-open. What fails is listed in signoff/pending and below, and the figures name the run behind
-each.
+macros. The latest signed-off layout, run signoff_ninth, was built by the flow of commit 0ab504b
+(snapshot 45f6aa7): scan, clock trees, repair against the global routes (95 overflow), a
+detailed route with no router violation, the ECO round in two passes with antenna repeaters,
+the closure round, the bit clock's hold at the fast corner, the last round (shift hold on the
+routed wires and the clock trunks wired again), and a GDS with seal ring and fill. Every check
+of `signoff run` passes on it, drc included, except the top-layer row of `routing`, which stays
+pending as a locked limit that misstates the requirement for bond-pad ports. Setup, hold,
+recovery and removal pass in both modes at every corner (+0.073 ns setup at slow, +0.043 ns
+hold at fast), and no pin misses a slew, load or fanout limit. The own process-order antenna
+check finds three nets just over the rule there (200.21 to 203.85 against 200) that the
+router's check passes; the antenna margin round (commit 3a6a1f0) answers them, and no signed-off
+layout has it yet. What fails is listed in signoff/pending and below, and the figures name the
+run behind each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.072 ns at slow in func, met at every corner in both modes; recovery +0.170 ns and removal +0.154 ns at worst | run signoff_eighth |
-| Hold at the slow and fast corners | met in both modes at every corner (+0.045 ns at fast, +0.166 ns at slow) | run signoff_eighth |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_eighth |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.85 ns on the inputs and +0.61 ns on `pkt_pause` at slow, port skew 0.23 ns against 0.5 | run signoff_eighth |
-| TDM outputs 35 ns against `tdm_bclk` | slack +2.57 ns at slow; the shift mode strobes them on the falling edge | run signoff_eighth |
-| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths hold +6.06 ns at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_eighth |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_eighth |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.073 ns at slow in func, met at every corner in both modes; recovery +0.170 ns and removal +0.154 ns at worst | run signoff_ninth |
+| Hold at the slow and fast corners | met in both modes at every corner (+0.043 ns at fast, +0.172 ns at slow) | run signoff_ninth |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_ninth |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.85 ns on the inputs and +0.98 ns on `pkt_pause` at slow, port skew 0.22 ns against 0.5 | run signoff_ninth |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.58 ns at slow; the shift mode strobes them on the falling edge | run signoff_ninth |
+| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths have +6.06 ns of setup slack at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_ninth |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_ninth |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_eighth |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_eighth |
+| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_ninth |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_ninth |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 55,356 from the repeatable synthesis | runs synth_lanes, congestion_units, synth_repeat; specification, Floorplan |
 
 ## What is closed and what is open
@@ -61,49 +64,51 @@ Closed:
   clock's tree in a north and a south half, buffered clock gates and muxes, long and remote
   clock leaves split, the SRAM clock lead (review finding R15), the trunk rule, hold repair one
   corner or mode at a time, global routing with repair against the routes, detailed routing
-  with antenna rounds and gate moves, the ECO round in up to two passes, the closure round, the
-  last round (shift hold on the routed wires, clock trunks wired again), fillers, and the GDS
-  with seal ring and fill
+  with antenna rounds, gate moves and repeaters, the ECO round in up to two passes, the closure
+  round, the last round (shift hold on the routed wires, clock trunks wired again), the antenna
+  margin round (commit 3a6a1f0, not yet in a signed-off layout), fillers, and the GDS with seal
+  ring and fill
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
 - setup, hold, recovery and removal in both modes at every corner, and every slew, load and
   fanout limit, the test-mode pad's core net included (missed in run signoff_seventh), pass in
-  run signoff_eighth
-- sign-off's `slack`, `electrical`, `lvs`, `grid`, `macros`, `ir`, `power`, `crossings`,
-  `gatesim`, `rtl`, `equiv`, `placement`, `parasitics`, `clocks`, `bench`, `coverage`,
-  `mutants`, `drc` (no counted marker, 7,263 s), and `routing` apart from its top-layer row, on
-  the layout of run signoff_eighth; `antenna` passed on run signoff_seventh's layout
+  run signoff_ninth
+- every check of `signoff run` on the layout of run signoff_ninth, `antenna` (no net over a rule;
+  the packet pause register's reset mended by three repeaters) and `drc` (no counted marker,
+  6,958 s) included, apart from the top-layer row of `routing`
 - the hand-off views (`make handoff`, also run by `make signoff`): GDS, abstract LEF, netlists,
-  SPEF and a timing model at the slow and fast corners, and each mode's SDC, made for run
-  signoff_eighth in 249 s (doc/integration.rst)
+  SPEF and a timing model at the slow and fast corners, and each mode's SDC, made for runs
+  signoff_eighth (249 s) and signoff_ninth (doc/integration.rst)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
-  rules) and `make signoff`, each own check seen to fail on a bad input
+  rules, and the process-order antenna check) and `make signoff`, each own check seen to fail on
+  a bad input; all but the antenna check pass on run signoff_ninth
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
-- the bench's twelve runs in 24.9 s by sign-off's count in run signoff_eighth (37.5 s in run
+- the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth (37.5 s in run
   signoff_sixth), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
 - CI in 800 s on a clean clone of commit 0ab504b, with the clock-recovery unit bench (the
   sign-off checks run beside the flow to placement)
 
-Open (signoff/pending lists every miss of run signoff_eighth with its figure):
+Open (signoff/pending lists every miss of run signoff_ninth with its figure):
 
-- `antenna`: the reset of the packet pause register breaks the rule on Metal2 (ratio 506.86
-  against 200). Its driver stands 824 um away and the router ran the wire as one piece of Metal2
-  that the diodes beside the register joined only on Metal3. Since commit 1750940 the gate move
-  no longer takes a register from its pad, as it did in run signoff_seventh. Commit 0ab504b puts
-  repeaters every 250 um on such a gate's wire, which mended the net on run signoff_eighth's
-  closure database (run antenna_repeater_trial, no GDS), but no layout has been built with it.
-  In a build of commit 45f6aa7 that reached only the end of its ECO round, that round put
-  repeaters on three nets after its third diode round, counted three nets in the diode round
-  after them, and ended with no antenna net and no router violation. The later rounds and
-  sign-off have not run on it.
+- `antenna_strict` (own check): sign-off's antenna check passes, but the kit's deck judged in
+  process order (a diffusion protects a gate only from the layer on which the net reaches it)
+  finds three nets just over the rule of 200 on run signoff_ninth's GDS: a hold buffer's input
+  at 203.85 on Metal2, a bank register's scan input at 200.49 on Metal3 and a register-file net
+  at 200.21 on Metal4. The router's check reads them at 199.98, 198.05 and 199.46, since it
+  passes a net up to the rule itself and leaves out the cells' own Metal1. The antenna margin
+  round (commits 3a0dd3b and 3a6a1f0) gives every gate above 90% of a rule by the router's
+  figures a diode (57 pins on 50 nets); its first build, run signoff_tenth, left two clock trunks
+  with partial parasitics, and the round now wires the trunks again. No signed-off layout has
+  the round yet.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
 - The router keeps a freed file name from an earlier call and writes one congestion report a
-  round under a name of stray bytes in the working folder (run signoff_eighth), once over an
+  round under a name of stray bytes in the working folder (runs signoff_eighth and
+  signoff_ninth), once over an
   antenna report. OpenROAD's global router stores the pointer to the characters of
   `-congestion_report_file` and not a copy (GlobalRouter::setCongestionReportFile in its
   source), so a later routing round writes to whatever those bytes hold by then. The layout
@@ -131,9 +136,9 @@ nothing of either is copied into the repository.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan rule check with its bad-input cases, and the clock-recovery unit bench with its faulted copies |
 | `make signoff` | every stage to the GDS and the hand-off views, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
-| `make cts`, `make global`, `make route`, `make eco`, `make closure`, `make bit-hold`, `make trunks`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the closure round (setup first on the routed parasitics, then slew, load and hold), the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), and the GDS with seal ring and fill |
+| `make cts`, `make global`, `make route`, `make eco`, `make closure`, `make bit-hold`, `make trunks`, `make margin`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the closure round (setup first on the routed parasitics, then slew, load and hold), the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), the antenna margin round (a diode beside each gate within 90% of an antenna rule), and the GDS with seal ring and fill |
 | `make handoff` | the hand-off views under build/teal_arx/handoff/: GDS, abstract LEF, netlist with and without supply pins, SPEF and Liberty timing model at the slow and fast corners (each model in a session of its corner alone), and each mode's SDC |
-| `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density and signal-layer checks, and each check on its bad input |
+| `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density, signal-layer and process-order antenna checks (the last about an hour), and each check on its bad input |
 | `make place` | synthesis, floorplan, pad ring, macros, grid, scan and placement under build/teal_arx/ |
 | `make timing` | slow-corner timing of the placed design |
 | `make congestion` | global route of the placed design and its congestion map |
