@@ -47,3 +47,4 @@ pad_slew_trial,closure stage on a final database,1,not recorded,met,0.0,met,not 
 antenna_repeater_trial,closure stage database trial,1,not recorded,0.08,not recorded,0.17,not run,not run,not recorded
 signoff_eighth,sign-off,1,55329,0.072,0.0,0.045,95,0,2725189
 signoff_ninth,sign-off,1,55329,0.073,0.0,0.043,95,0,2725189
+signoff_tenth,sign-off stopped (parasitics failed on two clock trunks),1,55329,met,0.0,met,95,not run,2725189
