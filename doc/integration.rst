@@ -78,8 +78,8 @@ two supplies come up, and the decoupling are not set by this design.
 Static IR drop and current density are computed from the power of the bench's sustained run,
 with all 16 flows and 64 channels streaming and every bank written and read, taken from the time
 that the run prints as ``peak_start_ns`` to its end. The power and IR figures below are sign-off's and the
-current density the project's own check, all for run signoff_ninth (the same figures as run
-signoff_eighth), with power at
+current density the project's own check, all for run signoff_eleventh (the same figures as
+runs signoff_eighth and signoff_ninth), with power at
 typ_1p20V_25C.
 
 ======================================== ======================================== ================
@@ -185,7 +185,7 @@ Test
 in mission use. With both at 1, every clock mux selects ``core_clk`` at 25 MHz, the clock gates
 are forced open and the domain resets follow ``rst_n`` alone. Four chains run from
 ``scan_in[3:0]`` to ``scan_out[3:0]``, balanced to within one flop, with 9,803 flops in all in
-run signoff_ninth. Each chain ends on a flop that has a reset, so ``scan_out`` is known after
+runs signoff_ninth and signoff_eleventh. Each chain ends on a flop that has a reset, so ``scan_out`` is known after
 reset. In mission use ``scan_out`` shows the last flop of each chain.
 
 While the chains shift, the tester drives ``scan_in[3:0]`` from 0.0 to 16 ns after the rising
@@ -237,11 +237,6 @@ Known limitations
 
 The design is not signed off. The open items that reach integration are these:
 
-* Sign-off's antenna check passes on run signoff_ninth, but the kit's antenna deck judged in
-  process order finds three nets just over the rule of 200 there (200.21 to 203.85). The
-  antenna margin round that answers them (commits 3a0dd3b and 3a6a1f0) is committed, but no
-  signed-off layout has it yet, so views made from the current checkout come from a layout that
-  no complete run record covers.
 * Sign-off's top-layer rule (Metal5) is applied to the ports, and every signal port sits on its
   bond pad's TopMetal2. The wiring stays within Metal5, and the rule stays pending as one that
   misstates the requirement for a chip with bond pads.

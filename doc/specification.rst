@@ -913,8 +913,10 @@ process-order check (the own check ``antenna-strict``) found three nets that the
 and that break the rule by 0.1% to 1.9% (203.85, 200.49 and 200.21). An antenna margin round
 therefore follows the last round: every gate pin whose partial or cumulative ratio on some layer,
 by the router's own figures, exceeds 90% of the rule that applies there gets a diode beside it,
-and the touched nets are wired again. On the last database of run signoff_ninth that was 57 gate
-pins on 50 nets.
+and the touched nets are wired again, with the clock trunks, since in run signoff_tenth the
+round's router passes left two trunks with partial parasitics. On the last database of run
+signoff_ninth that was 57 gate pins on 50 nets, and the process-order check found no marker on
+the GDS of run signoff_eleventh.
 
 The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
 sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5

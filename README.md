@@ -7,38 +7,38 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_ninth.png)
+![Routed layout](runs/signoff_eleventh.png)
 
 The design is not signed off. The RTL is frozen at commit dee320e, and the core outline set at
 the first freeze (commit 5b87759), a 2,178 um core in a 2,878 um die, holds 52% of cells and
-macros. The latest signed-off layout, run signoff_ninth, was built by the flow of commit 0ab504b
-(snapshot 45f6aa7): scan, clock trees, repair against the global routes (95 overflow), a
-detailed route with no router violation, the ECO round in two passes with antenna repeaters,
-the closure round, the bit clock's hold at the fast corner, the last round (shift hold on the
-routed wires and the clock trunks wired again), and a GDS with seal ring and fill. Every check
-of `signoff run` passes on it, drc included, except the top-layer row of `routing`, which stays
-pending as a locked limit that misstates the requirement for bond-pad ports. Setup, hold,
-recovery and removal pass in both modes at every corner (+0.073 ns setup at slow, +0.043 ns
-hold at fast), and no pin misses a slew, load or fanout limit. The own process-order antenna
-check finds three nets just over the rule there (200.21 to 203.85 against 200) that the
-router's check passes; the antenna margin round (commit 3a6a1f0) answers them, and no signed-off
-layout has it yet. What fails is listed in signoff/pending and below, and the figures name the
-run behind each.
+macros. The latest layout, run signoff_eleventh, was built by the flow of commit 3a6a1f0: scan,
+clock trees, repair against the global routes (95 overflow), a detailed route with no router
+violation, the ECO round in two passes with antenna repeaters, the closure round, the bit
+clock's hold at the fast corner, the last round (shift hold on the routed wires and the clock
+trunks wired again), the antenna margin round, and a GDS with seal ring and fill (the stages up
+to the last round are run signoff_ninth's). Every check of `signoff run` that has finished on it
+passes except the top-layer row of `routing`, which stays pending as a locked limit that
+misstates the requirement for bond-pad ports; drc was still running on it when this was
+written, and passed on run signoff_ninth's GDS. The verdict is therefore not PASS. Setup,
+hold, recovery and removal pass in both modes at every corner (+0.053 ns setup at slow, +0.043 ns
+hold at fast), no pin misses a slew, load or fanout limit, and every own check passes, the
+process-order antenna check included. What fails is listed in signoff/pending and below, and
+the figures name the run behind each.
 
 ## Targets and results
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.073 ns at slow in func, met at every corner in both modes; recovery +0.170 ns and removal +0.154 ns at worst | run signoff_ninth |
-| Hold at the slow and fast corners | met in both modes at every corner (+0.043 ns at fast, +0.172 ns at slow) | run signoff_ninth |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_ninth |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.85 ns on the inputs and +0.98 ns on `pkt_pause` at slow, port skew 0.22 ns against 0.5 | run signoff_ninth |
-| TDM outputs 35 ns against `tdm_bclk` | slack +2.58 ns at slow; the shift mode strobes them on the falling edge | run signoff_ninth |
-| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths have +6.06 ns of setup slack at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_ninth |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_ninth |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.053 ns at slow in func, met at every corner in both modes; recovery +0.169 ns and removal +0.154 ns at worst | run signoff_eleventh |
+| Hold at the slow and fast corners | met in both modes at every corner (+0.043 ns at fast, +0.172 ns at slow) | run signoff_eleventh |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_eleventh |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.85 ns on the inputs and +0.97 ns on `pkt_pause` at slow, port skew 0.22 ns against 0.5 | run signoff_eleventh |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.58 ns at slow; the shift mode strobes them on the falling edge | run signoff_eleventh |
+| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths have +6.06 ns of setup slack at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_eleventh |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_eleventh |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_ninth |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_ninth |
+| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_eleventh |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_eleventh |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 55,356 from the repeatable synthesis | runs synth_lanes, congestion_units, synth_repeat; specification, Floorplan |
 
 ## What is closed and what is open
@@ -66,42 +66,38 @@ Closed:
   corner or mode at a time, global routing with repair against the routes, detailed routing
   with antenna rounds, gate moves and repeaters, the ECO round in up to two passes, the closure
   round, the last round (shift hold on the routed wires, clock trunks wired again), the antenna
-  margin round (commit 3a6a1f0, not yet in a signed-off layout), fillers, and the GDS with seal
-  ring and fill
+  margin round (a diode beside each gate within 90% of an antenna rule, the clock trunks wired
+  again), fillers, and the GDS with seal ring and fill
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
 - setup, hold, recovery and removal in both modes at every corner, and every slew, load and
   fanout limit, the test-mode pad's core net included (missed in run signoff_seventh), pass in
-  run signoff_ninth
-- every check of `signoff run` on the layout of run signoff_ninth, `antenna` (no net over a rule;
-  the packet pause register's reset mended by three repeaters) and `drc` (no counted marker,
-  6,958 s) included, apart from the top-layer row of `routing`
+  runs signoff_ninth and signoff_eleventh
+- every check of `signoff run` but drc on the layout of run signoff_eleventh, `antenna` (no net
+  over a rule; the packet pause register's reset mended by three repeaters since run
+  signoff_ninth) and `parasitics` (two clock trunks failed in run signoff_tenth) included, apart
+  from the top-layer row of `routing`; `drc` passed on run signoff_ninth (no counted marker,
+  6,958 s) and was still running on run signoff_eleventh when this was written
 - the hand-off views (`make handoff`, also run by `make signoff`): GDS, abstract LEF, netlists,
   SPEF and a timing model at the slow and fast corners, and each mode's SDC, made for runs
-  signoff_eighth (249 s) and signoff_ninth (doc/integration.rst)
+  signoff_eighth (249 s), signoff_ninth and signoff_eleventh (doc/integration.rst)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules, and the process-order antenna check) and `make signoff`, each own check seen to fail on
-  a bad input; all but the antenna check pass on run signoff_ninth
+  a bad input; all pass on run signoff_eleventh (the antenna check in 4,749 s at four
+  threads), and the antenna check failed on run signoff_ninth (three nets just over the rule)
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
-- the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth (37.5 s in run
+- the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth and 27.4 s in run
+  signoff_eleventh, on a loaded machine (37.5 s in run
   signoff_sixth), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
-- CI in 800 s on a clean clone of commit 0ab504b, with the clock-recovery unit bench (the
-  sign-off checks run beside the flow to placement)
+- CI in 948 s on a clean clone of commit 7567a94 with an empty HOME, with the clock-recovery
+  unit bench (the sign-off checks run beside the flow to placement)
 
-Open (signoff/pending lists every miss of run signoff_ninth with its figure):
+Open (signoff/pending lists every miss of run signoff_eleventh with its figure):
 
-- `antenna_strict` (own check): sign-off's antenna check passes, but the kit's deck judged in
-  process order (a diffusion protects a gate only from the layer on which the net reaches it)
-  finds three nets just over the rule of 200 on run signoff_ninth's GDS: a hold buffer's input
-  at 203.85 on Metal2, a bank register's scan input at 200.49 on Metal3 and a register-file net
-  at 200.21 on Metal4. The router's check reads them at 199.98, 198.05 and 199.46, since it
-  passes a net up to the rule itself and leaves out the cells' own Metal1. The antenna margin
-  round (commits 3a0dd3b and 3a6a1f0) gives every gate above 90% of a rule by the router's
-  figures a diode (57 pins on 50 nets); its first build, run signoff_tenth, left two clock trunks
-  with partial parasitics, and the round now wires the trunks again. No signed-off layout has
-  the round yet.
+- drc on run signoff_eleventh's GDS was still running when this was written; it passed on run
+  signoff_ninth's, and the margin round changed 57 diodes and 53 nets' wires since.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
