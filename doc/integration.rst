@@ -51,8 +51,8 @@ North  5     1 VDD, 2 VSS, 3 ``ts_sync``, 4 VDD, 5 VSS
 Bond pad coordinates are found in the abstract LEF and the GDS. The package, the bond diagram
 and the package pin numbers are not set by this design. The GDS contains the kit's seal ring
 around the whole die, and fill on the active, poly, metal and top metal layers. Sign-off's DRC,
-with the density rules, passes with no counted marker on the layouts of runs signoff_eighth and
-signoff_ninth. The
+with the density rules, passes with no counted marker on the layouts of runs signoff_eighth,
+signoff_ninth and signoff_eleventh. The
 699 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted.
 

@@ -48,4 +48,4 @@ antenna_repeater_trial,closure stage database trial,1,not recorded,0.08,not reco
 signoff_eighth,sign-off,1,55329,0.072,0.0,0.045,95,0,2725189
 signoff_ninth,sign-off,1,55329,0.073,0.0,0.043,95,0,2725189
 signoff_tenth,sign-off stopped (parasitics failed on two clock trunks),1,55329,met,0.0,met,95,not run,2725189
-signoff_eleventh,sign-off (drc running when recorded),1,55329,0.053,0.0,0.043,95,not recorded,2725189
+signoff_eleventh,sign-off,1,55329,0.053,0.0,0.043,95,0,2725189

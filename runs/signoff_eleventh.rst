@@ -34,8 +34,9 @@ Sign-off
 --------
 
 ``signoff run signoff/teal_arx.toml`` with every check but drc, ``-j 8 --record`` (``--out
-build/signoff_eleventh``), and drc on its own (``--only drc -j 5 --out build/drc_eleventh``),
-both from the snapshot on the final GDS.
+build/signoff_eleventh``), and drc on its own (``--only drc -j 5``), both from the snapshot on
+the final GDS. The first drc run (``--out build/drc_eleventh``) was stopped in its last deck
+step; the second (``--out build/drc_eleventh2``) ran to the end.
 
 ============ ======== ======================================================================
 Check        Result   What it found
@@ -71,7 +72,7 @@ gatesim      pass     24 of 24 items
 lvs          pass     231,306 instances, 76,523 nets and 40 ports compared
 mutants      pass     27 of 30 and 19 of 20 caught; the same survivors as before
 goals        pass
-drc          running  still running when this record was written (passed on run signoff_ninth)
+drc          pass     0 counted markers in 7,688 s, run on its own
 ============ ======== ======================================================================
 
 \* antenna reports FAIL only because the snapshot's commit still carries the antenna row of
@@ -105,3 +106,16 @@ Review findings
   reached by the grid.
 - R15: hold at the SRAM data inputs passes at every corner; the worst hold path in func at slow
   ends at ``u_core.g_bank[6].u_bank.u_sram.u_macro/A_DIN[25]`` with +0.172 ns.
+
+drc
+---
+
+drc ran on its own on this GDS (``--only drc -j 5 --out build/drc_eleventh2``, 7,688 s, beside
+a flow run of twelve threads) and passes with no counted marker. The 699 markers where a bond
+pad meets its I/O cell lie inside the kit's black boxes and are not counted.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7688 s
+           note: not counted: 699 markers inside black boxes, where a bond pad meets its I/O
+           cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)

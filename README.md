@@ -16,10 +16,9 @@ clock trees, repair against the global routes (95 overflow), a detailed route wi
 violation, the ECO round in two passes with antenna repeaters, the closure round, the bit
 clock's hold at the fast corner, the last round (shift hold on the routed wires and the clock
 trunks wired again), the antenna margin round, and a GDS with seal ring and fill (the stages up
-to the last round are run signoff_ninth's). Every check of `signoff run` that has finished on it
-passes except the top-layer row of `routing`, which stays pending as a locked limit that
-misstates the requirement for bond-pad ports; drc was still running on it when this was
-written, and passed on run signoff_ninth's GDS. The verdict is therefore not PASS. Setup,
+to the last round are run signoff_ninth's). Every check of `signoff run` passes on it, drc
+included, except the top-layer row of `routing`, which stays pending as a locked limit that
+misstates the requirement for bond-pad ports. The verdict is therefore SIGNOFF OPEN, not PASS. Setup,
 hold, recovery and removal pass in both modes at every corner (+0.053 ns setup at slow, +0.043 ns
 hold at fast), no pin misses a slew, load or fanout limit, and every own check passes, the
 process-order antenna check included. What fails is listed in signoff/pending and below, and
@@ -72,11 +71,10 @@ Closed:
 - setup, hold, recovery and removal in both modes at every corner, and every slew, load and
   fanout limit, the test-mode pad's core net included (missed in run signoff_seventh), pass in
   runs signoff_ninth and signoff_eleventh
-- every check of `signoff run` but drc on the layout of run signoff_eleventh, `antenna` (no net
+- every check of `signoff run` on the layout of run signoff_eleventh, `antenna` (no net
   over a rule; the packet pause register's reset mended by three repeaters since run
-  signoff_ninth) and `parasitics` (two clock trunks failed in run signoff_tenth) included, apart
-  from the top-layer row of `routing`; `drc` passed on run signoff_ninth (no counted marker,
-  6,958 s) and was still running on run signoff_eleventh when this was written
+  signoff_ninth), `parasitics` (two clock trunks failed in run signoff_tenth) and `drc` (no
+  counted marker, 7,688 s) included, apart from the top-layer row of `routing`
 - the hand-off views (`make handoff`, also run by `make signoff`): GDS, abstract LEF, netlists,
   SPEF and a timing model at the slow and fast corners, and each mode's SDC, made for runs
   signoff_eighth (249 s), signoff_ninth and signoff_eleventh (doc/integration.rst)
@@ -96,8 +94,6 @@ Closed:
 
 Open (signoff/pending lists every miss of run signoff_eleventh with its figure):
 
-- drc on run signoff_eleventh's GDS was still running when this was written; it passed on run
-  signoff_ninth's, and the margin round changed 57 diodes and 53 nets' wires since.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
