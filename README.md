@@ -16,7 +16,8 @@ clock trees, repair against the global routes (95 overflow), a detailed route wi
 violation, the ECO round in two passes with antenna repeaters, the closure round, the bit
 clock's hold at the fast corner, the last round (shift hold on the routed wires and the clock
 trunks wired again), the antenna margin round, and a GDS with seal ring and fill (the stages up
-to the last round are run signoff_ninth's). Every check of `signoff run` passes on it, drc
+to the last round are run signoff_ninth's). `make signoff` in a clean clone (run
+signoff_twelfth) rebuilt every stage's database of this layout byte for byte in 4 h 33 min. Every check of `signoff run` passes on it, drc
 included, except the top-layer row of `routing`, which stays pending as a locked limit that
 misstates the requirement for bond-pad ports. The verdict is therefore SIGNOFF OPEN, not PASS. Setup,
 hold, recovery and removal pass in both modes at every corner (+0.053 ns setup at slow, +0.043 ns
@@ -82,6 +83,10 @@ Closed:
   rules, and the process-order antenna check) and `make signoff`, each own check seen to fail on
   a bad input; all pass on run signoff_eleventh (the antenna check in 4,749 s at four
   threads), and the antenna check failed on run signoff_ninth (three nets just over the rule)
+- a repeatable flow: `make signoff` in a clean clone of commit b5300d1 with an empty build
+  folder (run signoff_twelfth) rebuilt each stage's database, synthesis to the antenna margin
+  round, byte for byte equal to those of runs signoff_ninth and signoff_eleventh, and a GDS that
+  differs only in the dates of its headers, in 4 h 33 min
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
 - the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth and 27.4 s in run
@@ -94,6 +99,13 @@ Closed:
 
 Open (signoff/pending lists every miss of run signoff_eleventh with its figure):
 
+- `make signoff` has not yet run end to end in one go from a clean clone. Run signoff_twelfth
+  rebuilt every stage and the hand-off views from an empty build folder and was stopped in its
+  `signoff run` at the landing limit, since the flow (4 h 33 min), sign-off with drc (about
+  2 h 10 min) and the own checks (about 1 h 20 min) take longer than one working window; its
+  databases equal run signoff_eleventh's, on which every check has run.
+- The slow-corner timing model of the hand-off views lists the same arcs with the same values
+  from one build to the next, but not always in the same order (run signoff_twelfth).
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
