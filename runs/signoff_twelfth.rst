@@ -49,7 +49,7 @@ Sign-off
 --------
 
 ``make signoff`` then started ``signoff run signoff/teal_arx.toml -j 8`` on the GDS. It was
-stopped after 55 minutes, at the landing limit, with mutants, goals and drc still running,
+stopped after 55 minutes, at the end of the working window, with mutants, goals and drc still running,
 and so the own checks were not run. Every check that had ended passed, apart from the
 top-layer row of ``routing`` that signoff/pending lists:
 

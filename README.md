@@ -101,7 +101,7 @@ Open (signoff/pending lists every miss of run signoff_eleventh with its figure):
 
 - `make signoff` has not yet run end to end in one go from a clean clone. Run signoff_twelfth
   rebuilt every stage and the hand-off views from an empty build folder and was stopped in its
-  `signoff run` at the landing limit, since the flow (4 h 33 min), sign-off with drc (about
+  `signoff run` at the end of its working window, since the flow (4 h 33 min), sign-off with drc (about
   2 h 10 min) and the own checks (about 1 h 20 min) take longer than one working window; its
   databases equal run signoff_eleventh's, on which every check has run.
 - The slow-corner timing model of the hand-off views lists the same arcs with the same values
