@@ -50,3 +50,4 @@ signoff_ninth,sign-off,1,55329,0.073,0.0,0.043,95,0,2725189
 signoff_tenth,sign-off stopped (parasitics failed on two clock trunks),1,55329,met,0.0,met,95,not run,2725189
 signoff_eleventh,sign-off,1,55329,0.053,0.0,0.043,95,0,2725189
 signoff_twelfth,GDS and hand-off views from a clean clone; sign-off stopped before drc ended,1,55329,0.053,0.0,0.043,95,not run,not recorded
+signoff_thirteenth,make signoff to its end on run signoff_twelfth's build (sign-off with drc and own checks),1,55329,0.053,0.0,0.043,95,0,2725189

@@ -16,29 +16,35 @@ clock trees, repair against the global routes (95 overflow), a detailed route wi
 violation, the ECO round in two passes with antenna repeaters, the closure round, the bit
 clock's hold at the fast corner, the last round (shift hold on the routed wires and the clock
 trunks wired again), the antenna margin round, and a GDS with seal ring and fill (the stages up
-to the last round are run signoff_ninth's). `make signoff` in a clean clone (run
-signoff_twelfth) rebuilt every stage's database of this layout byte for byte in 4 h 33 min. Every check of `signoff run` passes on it, drc
-included, except the top-layer row of `routing`, which stays pending as a locked limit that
-misstates the requirement for bond-pad ports. The verdict is therefore SIGNOFF OPEN, not PASS. Setup,
-hold, recovery and removal pass in both modes at every corner (+0.053 ns setup at slow, +0.043 ns
+to the last round are run signoff_ninth's). `make signoff` from a clean clone has run to its
+end: run signoff_twelfth rebuilt every stage's database of this layout byte for byte from an
+empty build folder in 4 h 33 min, and run signoff_thirteenth, `make signoff` in a clean clone
+of commit 5ef12fd on those databases, ran every check of `signoff run` and every own check in
+3 h 11 min (exit status 0). Every check of `signoff run` passes, drc included, except the
+top-layer row of `routing`, which stays pending as a locked limit that misstates the
+requirement for bond-pad ports. The verdict is therefore SIGNOFF OPEN, not PASS. Setup, hold,
+recovery and removal pass in both modes at every corner (+0.053 ns setup at slow, +0.043 ns
 hold at fast), no pin misses a slew, load or fanout limit, and every own check passes, the
 process-order antenna check included. What fails is listed in signoff/pending and below, and
 the figures name the run behind each.
 
 ## Targets and results
 
+Run signoff_thirteenth is `make signoff` at commit 5ef12fd on the layout of run
+signoff_eleventh; its timing reports and power equal that run's byte for byte.
+
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.053 ns at slow in func, met at every corner in both modes; recovery +0.169 ns and removal +0.154 ns at worst | run signoff_eleventh |
-| Hold at the slow and fast corners | met in both modes at every corner (+0.043 ns at fast, +0.172 ns at slow) | run signoff_eleventh |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_eleventh |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.85 ns on the inputs and +0.97 ns on `pkt_pause` at slow, port skew 0.22 ns against 0.5 | run signoff_eleventh |
-| TDM outputs 35 ns against `tdm_bclk` | slack +2.58 ns at slow; the shift mode strobes them on the falling edge | run signoff_eleventh |
-| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths have +6.06 ns of setup slack at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_eleventh |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_eleventh |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.053 ns at slow in func, met at every corner in both modes; recovery +0.169 ns and removal +0.154 ns at worst | run signoff_thirteenth |
+| Hold at the slow and fast corners | met in both modes at every corner (+0.043 ns at fast, +0.172 ns at slow) | run signoff_thirteenth |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_thirteenth |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.85 ns on the inputs and +0.97 ns on `pkt_pause` at slow, port skew 0.22 ns against 0.5 | run signoff_thirteenth |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.58 ns at slow; the shift mode strobes them on the falling edge | run signoff_thirteenth |
+| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths have +6.06 ns of setup slack at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_thirteenth |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; runs signoff_twelfth (global route) and signoff_thirteenth |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.3 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_eleventh |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_eleventh |
+| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.2 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_thirteenth |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_thirteenth |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 55,356 from the repeatable synthesis | runs synth_lanes, congestion_units, synth_repeat; specification, Floorplan |
 
 ## What is closed and what is open
@@ -81,29 +87,34 @@ Closed:
   signoff_eighth (249 s), signoff_ninth and signoff_eleventh (doc/integration.rst)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules, and the process-order antenna check) and `make signoff`, each own check seen to fail on
-  a bad input; all pass on run signoff_eleventh (the antenna check in 4,749 s at four
-  threads), and the antenna check failed on run signoff_ninth (three nets just over the rule)
+  a bad input; all pass on runs signoff_eleventh and signoff_thirteenth (the antenna check in
+  3,299 s at four threads in run signoff_thirteenth), and the antenna check failed on run
+  signoff_ninth (three nets just over the rule)
 - a repeatable flow: `make signoff` in a clean clone of commit b5300d1 with an empty build
   folder (run signoff_twelfth) rebuilt each stage's database, synthesis to the antenna margin
   round, byte for byte equal to those of runs signoff_ninth and signoff_eleventh, and a GDS that
   differs only in the dates of its headers, in 4 h 33 min
+- `make signoff` to its end: in a clean clone of commit 5ef12fd with run signoff_twelfth's
+  build folder (run signoff_thirteenth), every stage stamp matched, and `signoff run` with drc,
+  the floorplan and scan rules and every own check ran in 3 h 11 min with exit status 0; its
+  verdict is SIGNOFF OPEN on the top-layer row alone
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
-- the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth and 27.4 s in run
-  signoff_eleventh, on a loaded machine (37.5 s in run
+- the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth, 27.4 s in run
+  signoff_eleventh on a loaded machine and 25.2 s in run signoff_thirteenth (37.5 s in run
   signoff_sixth), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
-- CI in 948 s on a clean clone of commit 7567a94 with an empty HOME, with the clock-recovery
+- CI in 803 s on a clean clone of commit 27ba269 with an empty HOME, with the clock-recovery
   unit bench (the sign-off checks run beside the flow to placement)
 
-Open (signoff/pending lists every miss of run signoff_eleventh with its figure):
+Open (signoff/pending lists every miss of runs signoff_eleventh and signoff_thirteenth with its
+figure):
 
-- `make signoff` has not yet run end to end in one go from a clean clone. Run signoff_twelfth
-  rebuilt every stage and the hand-off views from an empty build folder and was stopped in its
-  `signoff run` at the end of its working window, since the flow (4 h 33 min), sign-off with drc (about
-  2 h 10 min) and the own checks (about 1 h 20 min) take longer than one working window; its
-  databases equal run signoff_eleventh's, on which every check has run.
+- `make signoff` has not run from an empty build folder to its last check in one working
+  window: the flow (4 h 33 min, run signoff_twelfth) and the checks (3 h 11 min, run
+  signoff_thirteenth) take about 7 h 45 min together, so the two runs each did one part, on the
+  same databases.
 - The slow-corner timing model of the hand-off views lists the same arcs with the same values
   from one build to the next, but not always in the same order (run signoff_twelfth).
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
