@@ -231,6 +231,9 @@ loaded, the fast model takes slow delays in places (the divided bit clock's late
 divider), which would hide hold misses at the next level. The board's driving cell is left out
 of the models, because it would count the clock pads' driver into every arc. The next level
 applies its own drive, while the SDC views keep the sg13g2_buf_4 drive and the 10 pF load.
+Each model's timing groups are then put in one order within each pin (by related pin, timing
+type and sense), since the model writer lists the same arcs in an order that can change from
+one session to the next; the arcs and their values are left as written.
 
 Known limitations
 -----------------
