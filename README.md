@@ -98,6 +98,11 @@ Closed:
   build folder (run signoff_thirteenth), every stage stamp matched, and `signoff run` with drc,
   the floorplan and scan rules and every own check ran in 3 h 11 min with exit status 0; its
   verdict is SIGNOFF OPEN on the top-layer row alone
+- repeatable timing models: the model writer lists a pin's arcs in an order that changes from
+  one session to the next (run signoff_twelfth's slow model, and both models of a third session
+  on the same layout), so `make handoff` puts them in one order (scripts/sort_liberty_arcs.py,
+  tested by `make liberty-order` in CI); the models of runs signoff_eleventh and
+  signoff_twelfth and of the third session are then byte for byte equal (commit 03176ec)
 - repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
 - the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth, 27.4 s in run
@@ -115,8 +120,6 @@ figure):
   window: the flow (4 h 33 min, run signoff_twelfth) and the checks (3 h 11 min, run
   signoff_thirteenth) take about 7 h 45 min together, so the two runs each did one part, on the
   same databases.
-- The slow-corner timing model of the hand-off views lists the same arcs with the same values
-  from one build to the next, but not always in the same order (run signoff_twelfth).
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
