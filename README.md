@@ -110,7 +110,7 @@ Closed:
   signoff_sixth), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
-- CI in 761 s on a clean clone of commit e21992f with an empty HOME, with the clock-recovery
+- CI in 798 s on a clean clone of commit 723ebcb with an empty HOME, with the clock-recovery
   unit bench (the sign-off checks run beside the flow to placement)
 
 Open (signoff/pending lists every miss of runs signoff_eleventh and signoff_thirteenth with its
