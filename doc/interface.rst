@@ -154,7 +154,9 @@ Packet port
 The stream carries one Ethernet frame after another, from the first byte of the destination
 MAC address to the last byte of the frame, without preamble, start delimiter or frame check
 sequence. A byte is taken on each rising edge of ``pkt_clk`` at which ``pkt_valid`` is 1, and
-``pkt_valid`` may drop inside a frame. The byte taken with ``pkt_last`` = 1 ends the frame.
+``pkt_valid`` may drop inside a frame. ``pkt_clk`` must run at 100 MHz while the packet side is
+in reset or leaving it. Between frames it may slow down or stop once one edge has followed the
+edge that takes a frame's last byte. The byte taken with ``pkt_last`` = 1 ends the frame.
 
 ``pkt_pause`` is 1 while 16 or more of the 32 receive FIFO entries are in use, and while the
 packet side or the datapath is in reset. Once ``pkt_pause`` has risen at the pin, the switch
@@ -218,18 +220,19 @@ channels, sample i of flow channel j starts at payload byte 3 x (i x C + j), and
 carries floor(payload / (3 x C)) samples per channel. Remaining bytes are ignored. A packet of
 a flow with C = 0 is accepted and carries no sample. Sample i has the sample index RTP
 timestamp + i (modulo 2^32) and belongs to chip channel first + j. Channels above 63 are
-dropped.
+dropped and counted neither as late nor as early.
 
 Cut frames
 ~~~~~~~~~~
 
-CNT_ABORT counts every frame cut short, once. A frame is cut by a FIFO overflow or a
-packet-side reset (an abort), or when it ends with ``pkt_last`` after its headers but before
-its UDP payload does. A cut frame that has passed the header checks keeps the samples already
-written and counts in CNT_ACCEPTED as well. A frame that an abort cuts inside its headers counts
-in CNT_ABORT alone and is not rejected. A frame that ends with ``pkt_last`` inside its headers,
-or that fails a check, counts in CNT_REJECTED alone. An abort that reaches the parser between
-frames is discarded and not counted.
+CNT_ABORT counts every frame cut short, once. A frame is cut by a FIFO overflow or a packet-side
+reset (an abort), or when it ends with ``pkt_last`` after its headers but before its UDP payload
+does. A cut frame that has passed the header checks keeps every sample whose three bytes arrived
+before the cut and counts in CNT_ACCEPTED as well. A frame that an abort cuts inside its headers
+before any check has failed counts in CNT_ABORT alone and is not rejected. The byte at which
+each check is made is free. A frame that ends with ``pkt_last`` inside its headers, or that
+fails a check, counts in CNT_REJECTED alone. An abort that reaches the parser between frames is
+discarded and not counted.
 
 TDM port
 --------
@@ -335,7 +338,8 @@ Registers
 
 Every address holds 32 bits. Unlisted addresses read 0 and ignore writes, as do unlisted bits.
 Written fields and counters are cleared by ``rst_n`` alone and keep their values through both
-soft resets. Status fields show the logic behind them.
+soft resets. Counts of events still in the datapath when a datapath reset takes hold may be
+lost, those of the frame that it cuts included. Status fields show the logic behind them.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +417,8 @@ soft resets. Status fields show the logic behind them.
      - SYNC_CAPTURE
      - RO
      - 0
-     - Bits 11:0, core cycle of the frame at the last ``ts_sync`` edge
+     - Bits 11:0, frame cycle in which the last ``ts_sync`` edge leaves the synchronizer, two
+       cycles after the cycle in which the pin rose
    * - 0x000A
      - SYNC_STEP
      - RO
@@ -495,11 +500,11 @@ follows ``rst_n`` ends, after which STATUS reads 0.
    * - RESET
      - 0
      - W1
-     - Packet-side reset
+     - Packet-side reset, reads as STATUS bit 0
    * - RESET
      - 1
      - W1
-     - Datapath reset
+     - Datapath reset, reads as STATUS bit 1
    * - STATUS
      - 0
      - RO
@@ -515,7 +520,7 @@ follows ``rst_n`` ends, after which STATUS reads 0.
    * - STATUS
      - 3
      - RC
-     - An armed ``ts_sync`` edge has been processed
+     - An aligned ``ts_sync`` edge (armed or continuous) has been processed
    * - LINK_OFFSET
      - 6:0
      - RW
@@ -588,7 +593,8 @@ effect, and a write of 1 while that reset runs starts it again at its full lengt
    * - 5
      - STATE
      - RO
-     - 0 running, 1 filling, 2 averaging, 3 waiting for a first packet
+     - 0 running, 1 filling, 2 averaging, 3 waiting for a first packet. Bit 3 is set from the
+       enable or restart on, during the fill as well.
 
 A flow owns chip channels first to min(first + C, 64) - 1. The host must not give two enabled
 flows overlapping channels.
@@ -678,7 +684,8 @@ state.
        SYNC_TIME and SYNC_CTRL are taken when an edge is processed, and a host write of the arm
        bit in the cycle that hardware clears it wins. A SLOT change takes effect at the slot's
        next fetch and never changes a slot being played. Flow-entry words 0 to 3 cannot change
-       under an enabled flow.
+       under an enabled flow. A frame whose headers arrive while an ENABLE write takes effect
+       is matched with the old or the new value.
    * - Read of a counter or an RC field while it changes
      - A read returns the value before or after the change, and no event is lost. An event in
        the cycle of a clearing read is kept for the next read.

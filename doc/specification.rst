@@ -328,13 +328,13 @@ them. A hold lasts at most 64 groups (17.7 us). An advance of 1 or 2 clears no s
 window and holds nothing.
 
 The silence count is an 8-bit counter per flow that saturates at 128 and counts only while the
-flow runs. It adds 1 each frame and n at a ``ts_sync`` step of n > 0, at the boundary after
-the step frame, because that frame still reads the taps of the old read position. A backward
-step adds nothing. The count clears at an enable, at a first packet, when clock recovery
-accepts an in-window header of the flow, and at every written sample. Reaching 128 starts one
-silence fill, and the next written sample arms it again. After the fill no old sample remains
-to pass a tag check once the tag has wrapped, and the next packet is taken only after the
-fill. A ``ts_sync`` step of 32,768 samples therefore stands for a silence of one full tag
+flow runs. It adds 1 each frame and n at a ``ts_sync`` step of n > 0, at the boundary after the
+step frame, because that frame still reads the taps of the old read position. A backward step
+adds nothing. The count clears at an enable, at a first packet, when clock recovery accepts an
+in-window header of the flow that carries samples, and at every written sample. Reaching 128
+starts one silence fill, and the next written sample arms it again. After the fill no old sample
+remains to pass a tag check once the tag has wrapped, and the next packet is taken only after
+the fill. A ``ts_sync`` step of 32,768 samples therefore stands for a silence of one full tag
 period.
 
 Clock recovery
@@ -389,11 +389,12 @@ position is I + A(write) - A(header).
 
 **Running packet.** The window comes from the I read now. If the packet has samples and none of
 them lies in the window, the out-of-window count rises by one. A packet with no samples never
-counts as out of window. When the count reaches RESTART the flow restarts. Its running flag is
-cleared, the flow's channels are zero-filled as at an enable, the flow then waits for a first
-packet, and CNT_RESTART counts. Without the fill, the first taps of the new stream would read
-halves of the old one whose tags happen to match. An out-of-window packet does not update the
-loop. Any other packet clears the count and forms the error
+counts as out of window. When the count reaches RESTART or more, the flow restarts. Its running
+flag is cleared (an averaging flag stays set until the next first packet), the flow's channels
+are zero-filled as at an enable, the flow then waits for a first packet, and CNT_RESTART counts.
+Without the fill, the first taps of the new stream would read halves of the old one whose tags
+happen to match. An out-of-window packet does not update the loop. Any other packet clears the
+count and forms the error
 
    q = ((ts - I + A) << 16) - F[31:16]
 
@@ -439,23 +440,25 @@ Local media time T is a 32-bit sample count that advances when the frame counter
 counter, frame index, local time and accumulated step A are cleared by ``rst_n`` alone and keep
 their values through the datapath reset.
 
-A rising edge of ``ts_sync`` captures the frame cycle into SYNC_CAPTURE. If the edge is armed
+A rising edge of ``ts_sync`` captures into SYNC_CAPTURE the frame cycle fc in which it leaves
+the synchronizer, two cycles after the cycle in which the pin rose. If the edge is armed
 (SYNC_CTRL), the edge should have come at local time SYNC_TIME and came at T + fc / 2,560, so
 the step is
 
    n = SYNC_TIME - T - (1 if fc >= 1,280, else 0)
 
 rounded to whole samples. If n is not zero, T advances by 1 + n at the next frame boundary
-instead of by 1, SYNC_STEP takes n, and A grows by n in the same cycle as T. An edge in the last
-few cycles of a frame has its step applied one boundary later, which gives the same local time
-from then on, because n is taken against the time of the edge. Every running flow is marked
-for the step. In the step frame the sequencer adds n to a marked flow's read position along
-with its ratio and clears the mark in the same cycle. Clock recovery uses the previous A for a
-marked flow (see Clock recovery), so the error that the loop sees does not change when the step
-is applied, and flows started after the step use the stepped time. Running flows and later
+instead of by 1, and SYNC_STEP takes n and A grows by n in the same cycle as T. An edge whose
+SYNC_CAPTURE is 2,554 or more has its step applied one boundary later, which gives the same
+local time from then on, because n is taken against the time of the edge. Every running flow is
+marked for the step. In the step frame the sequencer adds n to a marked flow's read position
+along with its ratio and clears the mark in the same cycle. Clock recovery uses the previous A
+for a marked flow (see Clock recovery), so the error that the loop sees does not change when the
+step is applied, and flows started after the step use the stepped time. Running flows and later
 flows stay aligned. The fraction of a sample is not corrected, because the board's disciplined
 oscillator keeps the phase, and SYNC_CAPTURE shows it. The arm bit clears once the edge is
-processed, whatever n is, and STATUS bit 3 is set.
+processed, whatever n is. STATUS bit 3 is set when an aligned edge, armed or continuous, has
+been processed.
 
 A backward step moves the window back while samples up to the old early edge are still held.
 Beyond four samples, later writes can then replace samples that the taps will still read, so
