@@ -576,12 +576,15 @@ Host interface
 
 ``spi_slave`` shifts commands, addresses and data on the SPI clock, which runs only during a
 frame. Each request crosses to the core as a held word {write, address, data} and a toggle,
-which the core takes through a two-stage ``sync_cell``. The core acknowledges every request by
-returning the toggle, with the data of a read in a second held word. On the SPI side the
-acknowledge passes two SCLK stages on the rising edge, and the read word is loaded into the
-transmit register at the rising edge that launches its MSB. A word whose acknowledge has not
-arrived by then goes out as zero. The held words and toggles on both sides are cleared by
-``rst_n`` alone, so raising ``spi_cs_n`` never disturbs a word still in flight.
+which the core takes through a two-stage ``sync_cell``. The request is copied from the shift
+logic at the rising edge before the falling edge that captures its last bit. That falling edge
+loads the held word from the copy and ``spi_mosi`` and flips the toggle. ``spi_cs_n`` may rise
+with it and clear the shift logic, but has no path into the copy or the held word. The core
+acknowledges every request by returning the toggle, with the data of a read in a second held
+word. On the SPI side the acknowledge passes two SCLK stages on the rising edge, and the read
+word is loaded into the transmit register at the rising edge that launches its MSB. A word whose
+acknowledge has not arrived by then goes out as zero. The held words and toggles on both sides
+are cleared by ``rst_n`` alone, so raising ``spi_cs_n`` never disturbs a word still in flight.
 
 The first word of a read is requested at falling edge 24, which captures the last address bit,
 and its MSB leaves at rising edge 32. The acknowledge must therefore reach the first SCLK stage
@@ -636,7 +639,7 @@ stays 1 and bytes are dropped, and the TDM lanes send zero.
      - Bit counter, shift registers, ``spi_miso``
      - Until ``spi_cs_n`` falls
 
-Each length covers what the reset must clear. Every flop takes its reset asynchronously, so
+Each length covers what the reset must clear. Every flop takes the chip reset asynchronously, so
 ``rst_n`` needs no running clock. Its 1 us spans 100 ``pkt_clk`` cycles, 123 core cycles and 25
 SCLK periods, well over the two cycles that each synchronizer needs. The packet-side
 reset must reach ``clk_pkt`` through a synchronizer and hold both FIFO sides together until the
@@ -645,6 +648,15 @@ are 26 ``pkt_clk`` periods. ``pkt_clk`` must run for that reset to end. The data
 cycles cover the 7-stage lane pipeline, a flow-state read-modify-write and the crossing into
 the packet domain. The sweep writes zero at the address of a 9-bit counter, to the banks in all
 512 cycles and to the flow-state macro and frame buffer at the addresses they have.
+
+A soft reset must not move an output pad off its clock edge, because no path from a reset pin to
+a pad is timed. The TDM lanes therefore take the datapath reset through their data inputs. They
+are zeroed at each falling edge of ``tdm_bclk`` from the core cycle of the RESET write, one cycle
+before the reset clears the frame-buffer reads that feed them, until the reset ends. The bit
+clock and ``tdm_fsync`` are cleared by ``rst_n`` alone and run through the datapath reset.
+``pkt_pause`` is set on the packet clock from the output of the packet-side synchronizer, and
+the packet side enters reset two ``pkt_clk`` cycles later, so the asynchronous set finds
+``pkt_pause`` already high. It is held high until the packet side has left reset.
 
 The SPI domain has no clocked reset synchronizer, because its clock runs only during a frame. Its
 reset is released when ``spi_cs_n`` falls, which is timed as a recovery check against the

@@ -4,6 +4,7 @@ module pkt_rx (
   input  logic [7:0] pkt_data,
   input  logic       pkt_valid,
   input  logic       pkt_last,
+  input  logic       pause_hold,
   output logic       pkt_pause,
   output logic       pkt_pause_clk,
   output logic       wr_en,
@@ -42,7 +43,7 @@ module pkt_rx (
     if (!rst_n) begin
       pause_q <= 1'b1;
     end else begin
-      pause_q <= fill_ge16;
+      pause_q <= fill_ge16 | pause_hold;
     end
   end
 

@@ -13,11 +13,14 @@ module reset_ctrl (
   output logic       sweep_en,
   output logic [8:0] sweep_addr,
   output logic       pkt_in_reset,
-  output logic       dp_in_reset
+  output logic       dp_in_reset,
+  output logic       dp_zero,
+  output logic       pkt_pause_hold
 );
 
   logic       core_sync_n;
   logic       pkt_sync_n;
+  logic [1:0] pkt_delay_q;
   logic [5:0] pkt_timer_q;
   logic       pkt_busy;
   logic       dp_busy_q;
@@ -35,13 +38,24 @@ module reset_ctrl (
     .q    (core_sync_n)
   );
 
-  // the packet side leaves reset two packet clocks after the core side releases it
+  // the packet side leaves reset four packet clocks after the core side releases it
   sync_cell u_pkt_sync (
     .clk  (pkt_clk),
     .rst_n(rst_n),
     .d    (pkt_core_rst_q),
     .q    (pkt_sync_n)
   );
+
+  // The packet-side reset lags the synchronizer by two packet clocks, and pkt_pause is held high
+  // on its clock from the synchronizer's output until that reset ends. The asynchronous set then
+  // finds pkt_pause already high, so a soft reset never moves the pad off a clock edge.
+  always_ff @(posedge pkt_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_delay_q <= '0;
+    end else begin
+      pkt_delay_q <= {pkt_delay_q[0], pkt_sync_n};
+    end
+  end
 
   // packet-side soft reset
   always_ff @(posedge core_clk or negedge reg_rst_n) begin
@@ -96,7 +110,7 @@ module reset_ctrl (
   // only the pad reset acts in scan shift
   assign reg_rst_n = test_mode ? rst_n : core_sync_n;
   assign dp_rst_n = test_mode ? rst_n : dp_rst_q;
-  assign pkt_rst_n = test_mode ? rst_n : pkt_sync_n;
+  assign pkt_rst_n = test_mode ? rst_n : pkt_delay_q[1];
   assign pkt_core_rst_n = test_mode ? rst_n : pkt_core_rst_q;
   assign spi_rst_n_core = reg_rst_n;
 
@@ -104,5 +118,9 @@ module reset_ctrl (
   assign sweep_addr = sweep_addr_q;
   assign pkt_in_reset = ~pkt_core_rst_q;
   assign dp_in_reset = dp_busy_q | ~dp_rst_q;
+
+  // TDM lanes held at zero from the cycle of the request, one cycle before dp_rst_n falls
+  assign dp_zero = soft_dp_req | ~dp_rst_q;
+  assign pkt_pause_hold = ~pkt_sync_n | ~pkt_delay_q[1];
 
 endmodule

@@ -35,6 +35,12 @@ module spi_slave (
   logic        load;
   logic        ack_spi;
 
+  logic        take_read_q;
+  logic        take_write_q;
+  logic        take_ahead_q;
+  logic [15:0] take_addr_q;
+  logic [30:0] take_shift_q;
+
   logic        held_write_q;
   logic [15:0] held_addr_q;
   logic [31:0] held_wdata_q;
@@ -118,6 +124,25 @@ module spi_slave (
   // request word to the core
   // The next read of a burst is fetched as the MSB of the word before it goes out. It is
   // marked in wdata bit 0, so the core skips read side effects for it.
+  // A request is taken from the shift logic on the rising edge before its last falling edge,
+  // because spi_cs_n may rise with that falling edge and clear the shift logic. The falling
+  // edge then adds only spi_mosi, so no chip-select time can reach the held word or its toggle.
+  always_ff @(posedge spi_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_read_q <= 1'b0;
+      take_write_q <= 1'b0;
+      take_ahead_q <= 1'b0;
+      take_addr_q <= '0;
+      take_shift_q <= '0;
+    end else begin
+      take_read_q <= (phase_q == PH_ADDRESS) & (bit_q == 5'd15) & ~write_q;
+      take_write_q <= (phase_q == PH_WRITE) & (bit_q == 5'd31);
+      take_ahead_q <= load;
+      take_addr_q <= load ? (addr_q + 16'd1) : addr_q;
+      take_shift_q <= shift_q;
+    end
+  end
+
   always_ff @(negedge spi_sclk or negedge rst_n) begin
     if (!rst_n) begin
       held_write_q <= 1'b0;
@@ -125,21 +150,21 @@ module spi_slave (
       held_wdata_q <= '0;
       req_toggle_q <= 1'b0;
     end else begin
-      if ((phase_q == PH_ADDRESS) & (bit_q == 5'd15) & ~write_q) begin
+      if (take_read_q) begin
         held_write_q <= 1'b0;
-        held_addr_q <= word_in[15:0];
+        held_addr_q <= {take_shift_q[14:0], spi_mosi};
         held_wdata_q <= '0;
         req_toggle_q <= ~req_toggle_q;
       end
-      if ((phase_q == PH_WRITE) & (bit_q == 5'd31)) begin
+      if (take_write_q) begin
         held_write_q <= 1'b1;
-        held_addr_q <= addr_q;
-        held_wdata_q <= word_in;
+        held_addr_q <= take_addr_q;
+        held_wdata_q <= {take_shift_q, spi_mosi};
         req_toggle_q <= ~req_toggle_q;
       end
-      if (load) begin
+      if (take_ahead_q) begin
         held_write_q <= 1'b0;
-        held_addr_q <= addr_q + 16'd1;
+        held_addr_q <= take_addr_q;
         held_wdata_q <= 32'd1;
         req_toggle_q <= ~req_toggle_q;
       end

@@ -2,8 +2,8 @@ module tdm_tx (
   input  logic             bit_clk,
   input  logic             core_clk,
   input  logic             test_mode,
-  input  logic             rst_n,
   input  logic             reg_rst_n,
+  input  logic             dp_zero,
   input  logic [7:0][23:0] lane_word,
   input  logic             slot_load,
   input  logic             frame_load,
@@ -25,9 +25,13 @@ module tdm_tx (
   );
 
   // outputs change on the falling edge, the receiver samples on the rising edge
+  // The datapath reset zeroes the lanes through the data pins, so they still change only on the
+  // falling edge. dp_zero rises a core cycle ahead of the reset that clears lane_word.
   for (genvar l = 0; l < 8; l++) begin : g_lane
-    always_ff @(negedge clk_bit or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(negedge clk_bit or negedge reg_rst_n) begin
+      if (!reg_rst_n) begin
+        shift_q[l] <= '0;
+      end else if (dp_zero) begin
         shift_q[l] <= '0;
       end else if (slot_load) begin
         shift_q[l] <= lane_word[l];

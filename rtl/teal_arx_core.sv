@@ -38,6 +38,8 @@ module teal_arx_core #(
   logic [8:0] sweep_addr;
   logic       pkt_in_reset;
   logic       dp_in_reset;
+  logic       dp_zero;
+  logic       pkt_pause_hold;
   logic       soft_pkt_req;
   logic       soft_dp_req;
 
@@ -207,7 +209,9 @@ module teal_arx_core #(
     .sweep_en      (sweep_en),
     .sweep_addr    (sweep_addr),
     .pkt_in_reset  (pkt_in_reset),
-    .dp_in_reset   (dp_in_reset)
+    .dp_in_reset   (dp_in_reset),
+    .dp_zero       (dp_zero),
+    .pkt_pause_hold(pkt_pause_hold)
   );
 
   // packet port
@@ -217,6 +221,7 @@ module teal_arx_core #(
     .pkt_data     (pkt_data),
     .pkt_valid    (pkt_valid),
     .pkt_last     (pkt_last),
+    .pause_hold   (pkt_pause_hold),
     .pkt_pause    (pkt_pause),
     .pkt_pause_clk(pkt_pause_clk),
     .wr_en        (fifo_wr_en),
@@ -615,8 +620,8 @@ module teal_arx_core #(
     .bit_clk   (bit_clk),
     .core_clk  (core_clk),
     .test_mode (test_mode),
-    .rst_n     (dp_rst_n),
     .reg_rst_n (reg_rst_n),
+    .dp_zero   (dp_zero),
     .lane_word (lane_word_tdm),
     .slot_load (slot_load),
     .frame_load(frame_load),

@@ -99,9 +99,16 @@ reason = "The chip reset is asserted in every domain at once and released in the
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi_slave.held_write_q", "u_core.u_spi_slave.held_addr_q", "u_core.u_spi_slave.held_wdata_q", "u_core.u_spi_slave.req_toggle_q"]
+to = ["u_core.u_spi_slave.held_write_q", "u_core.u_spi_slave.held_addr_q", "u_core.u_spi_slave.held_wdata_q", "u_core.u_spi_slave.req_toggle_q", "u_core.u_spi_slave.take_read_q", "u_core.u_spi_slave.take_write_q", "u_core.u_spi_slave.take_ahead_q", "u_core.u_spi_slave.take_addr_q", "u_core.u_spi_slave.take_shift_q"]
 modes = ["func"]
-reason = "The held request word and its toggle are cleared by rst_n alone, so that raising spi_cs_n never disturbs a request in flight. The host keeps spi_sclk low between frames and spi_cs_n high while rst_n is low and for at least 100 ns after it rises, so the release meets no SCLK edge (the interface, SPI, and the specification, Resets)."
+reason = "The held request word and its toggle, and the copy of the request that the rising SCLK edge takes for them, are cleared by rst_n alone, so that raising spi_cs_n never disturbs a request in flight. The host keeps spi_sclk low between frames and spi_cs_n high while rst_n is low and for at least 100 ns after it rises, so the release meets no SCLK edge (the interface, SPI, and the specification, Resets)."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_reset_ctrl.pkt_delay_q"]
+modes = ["func"]
+reason = "The two packet-clock stages that delay the packet-side reset behind its synchronizer are cleared by rst_n with it. Their input is the synchronizer's output, which stays low for the datapath sequence after rst_n rises, so their release changes no output (the specification, Resets)."
 
 [[crossing]]
 scheme = "other"
