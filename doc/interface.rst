@@ -211,7 +211,8 @@ header's last byte at the pin, and a first packet takes its read position from t
 that cycle (specification, Clock recovery). An RTP header extension adds 11 core cycles, for
 132.1 ns in all, and the CSRC list adds nothing. The bound holds unless the writer, or clock
 recovery holding back an earlier header after a ``ts_sync`` step, has left earlier bytes
-waiting in the FIFO (specification, Packet receiver and Jitter buffer).
+waiting in the FIFO or earlier samples waiting for their window (specification, Packet receiver
+and Jitter buffer).
 
 The payload holds L24 samples, big endian and interleaved by channel. With a flow of C
 channels, sample i of flow channel j starts at payload byte 3 x (i x C + j), and the packet

@@ -215,6 +215,9 @@ channel are divided out while the rest of the header arrives. An extension delay
 hand-over by 11 cycles, or by 2 for a flow with no channels, because the division can start
 only once the extension's length is known. Clock recovery takes T and A in the hand-over cycle
 (see Clock recovery), and the interface, Packet port, gives the resulting bound at the pins.
+The parser reads the first payload byte in the hand-over cycle and unpacks the payload while
+clock recovery decides the header, so the samples reach the writer ahead of their window (see
+Jitter buffer).
 
 Flow table
 ----------
@@ -276,6 +279,18 @@ A sample is written only when all of the following hold:
 
 A late sample counts in CNT_LATE and an early one in CNT_EARLY. Packets dropped while their flow
 fills, or while a first packet must wait (see Clock recovery), count in neither.
+
+Samples wait unchecked in the writer's queue of 12 entries until their header's window arrives.
+The window checks then take them in arrival order, one per cycle, and the odd write slots take
+checked samples from the head of the queue. Clock recovery passes a window at most 36 core
+cycles after the hand-over, for a running flow (four state reads and three writes in alternate
+cycles, and both loop terms), and at most 28 for a first packet (the fallback window and the
+wait of the position write included). The checks start in the next cycle. At one byte per
+10 ns, at most 10 of the packet's samples arrive in those 37 cycles (301 ns), and the other two
+entries are the margin for writes that wait. Clock recovery takes a header only when no sample
+is left unchecked, so the writer keeps one window. The checks of a packet end at most 49 cycles
+after its hand-over, before the next accepted frame's 54 header bytes have arrived, so only a
+header held back after a ``ts_sync`` step can delay the next one.
 
 Each flow keeps the newest sample index that it has received. At every accepted packet that has
 a sample in the window, the newest index becomes ts + ns - 1 (ts is the RTP timestamp and ns
@@ -341,9 +356,10 @@ Clock recovery
 --------------
 
 Clock recovery runs once for each accepted packet, when its RTP header completes, with the
-local media time T and the accumulated step A (see Media clock) of that cycle. It takes one
-header at a time. It reads the flow's four state words in odd cycles, decides, and writes back
-in odd cycles before it reads for the next header, so its own read-modify-write needs no
+local media time T and the accumulated step A (see Media clock) of that cycle. It takes LOOP,
+RESTART and LINK_OFFSET in the same cycle and uses only those values for the packet. It takes
+one header at a time. It reads the flow's four state words in odd cycles, decides, and writes
+back in odd cycles before it reads for the next header, so its own read-modify-write needs no
 bypass. After a ``ts_sync`` step a header may wait for the flow's trailing zero writes before
 its window goes to the writer (see Jitter buffer).
 

@@ -12,7 +12,7 @@ UNIT_PI_FAULTS := sign integrator
 UNIT_PI_LINE_sign := assign error_shifted = 48'(error) <<< 15;
 UNIT_PI_FAULT_sign := assign error_shifted = 48'(-error) <<< 15;
 UNIT_PI_EXPECT_sign := is more than .* ppm from the sender
-UNIT_PI_LINE_integrator := term_i_wide <= error_shifted >>> ki_shift;
+UNIT_PI_LINE_integrator := term_i_wide <= error_shifted >>> integral_shift;
 UNIT_PI_FAULT_integrator := term_i_wide <= '0;
 UNIT_PI_EXPECT_integrator := points differ from the model
 

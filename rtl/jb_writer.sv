@@ -5,14 +5,19 @@ module jb_writer (
   input  logic             smp_valid,
   output logic             smp_ready,
   input  logic [3:0]       smp_flow,
+  input  logic             smp_packet,
   input  logic [5:0]       smp_chan,
+  // the high half of a sample index is taken from its window's timestamp
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      smp_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [23:0]      smp_data,
   input  logic             win_valid,
   input  logic             win_accept,
   input  logic [3:0]       win_flow,
   input  logic [31:0]      win_lo,
   input  logic [31:0]      win_hi,
+  input  logic [31:0]      win_ts,
   input  logic [15:0]      cfg_enable,
   input  logic [15:0][5:0] cfg_first,
   input  logic [15:0][6:0] cfg_count,
@@ -34,11 +39,13 @@ module jb_writer (
   output logic             wr_both,
   output logic [31:0]      wr_data,
   output logic [15:0]      filling,
+  output logic             undecided,
   output logic             cnt_late_inc,
   output logic             cnt_early_inc
 );
 
   localparam logic [7:0] SILENCE = 8'd128;
+  localparam int DEPTH = 12;
 
   function automatic logic [3:0] lowest_flow(input logic [15:0] mask);
     logic [3:0] index;
@@ -49,6 +56,10 @@ module jb_writer (
       end
     end
     return index;
+  endfunction
+
+  function automatic logic [3:0] next_slot(input logic [3:0] slot);
+    return (slot == 4'(DEPTH - 1)) ? 4'd0 : slot + 4'd1;
   endfunction
 
   function automatic logic [6:0] channel_end(input logic [5:0] first, input logic [6:0] count);
@@ -65,8 +76,17 @@ module jb_writer (
   logic [3:0]  window_flow;
   logic [31:0] window_lo;
   logic [31:0] window_hi;
+  logic [31:0] window_ts;
+  logic        window_packet;
 
-  // sample queue, two entries decided on entry
+  // sample queue, decided in arrival order with the window of the samples' own packet
+  typedef struct packed {
+    logic [3:0]  flow;
+    logic [5:0]  chan;
+    logic [15:0] index;
+    logic [23:0] data;
+  } sample_t;
+
   typedef struct packed {
     logic        owned;
     logic        late;
@@ -77,17 +97,28 @@ module jb_writer (
     logic [23:0] data;
   } entry_t;
 
-  entry_t      entry_in;
-  entry_t      queue [2];
-  logic [1:0]  queue_count;
-  logic [1:0]  queue_count_next;
-  logic        queue_push;
-  logic        queue_pop;
-  logic        head_valid;
-  entry_t      head;
-  logic        head_write;
-  logic        output_free;
-  logic        sample_take;
+  sample_t          samples [DEPTH];
+  logic [DEPTH-1:0] owned;
+  logic [DEPTH-1:0] late;
+  logic [DEPTH-1:0] early;
+  logic [3:0]       tail_slot;
+  logic [3:0]       decide_slot;
+  logic [3:0]       head_slot;
+  logic [3:0]       queue_count;
+  logic [3:0]       queue_count_next;
+  logic [3:0]       undecided_count;
+  logic             queue_push;
+  logic             queue_pop;
+  logic             decide;
+  logic [3:0]       decide_flow;
+  logic [15:0]      decide_low;
+  logic             index_wrapped;
+  logic [31:0]      decide_index;
+  logic             head_valid;
+  entry_t           head;
+  logic             head_write;
+  logic             output_free;
+  logic             sample_take;
 
   // zero fill
   logic [15:0] fill_pending;
@@ -135,51 +166,84 @@ module jb_writer (
       window_flow   <= '0;
       window_lo     <= '0;
       window_hi     <= '0;
+      window_ts     <= '0;
+      window_packet <= 1'b0;
     end else if (win_valid) begin
       window_accept <= win_accept;
       window_flow   <= win_flow;
       window_lo     <= win_lo;
       window_hi     <= win_hi;
+      window_ts     <= win_ts;
+      window_packet <= ~window_packet;
     end
   end
 
   // queue entry
-  // The window checks are made as a sample enters, and smp_ready comes from a register, so the
-  // parser never waits on the decision logic.
-  assign entry_in.owned = window_accept & (smp_flow == window_flow);
-  assign entry_in.late  = $signed(smp_index - window_lo) < 0;
-  assign entry_in.early = $signed(smp_index - window_hi) > 0;
-  assign entry_in.flow  = smp_flow;
-  assign entry_in.chan  = smp_chan;
-  assign entry_in.index = smp_index[14:0];
-  assign entry_in.data  = smp_data;
-
+  // Clock recovery takes a header only when no sample is left undecided, so the undecided
+  // samples belong to the last header handed over, and the window is theirs once window_packet
+  // matches smp_packet. smp_ready comes from a register, so the parser never waits on the
+  // decision logic.
   assign queue_push       = smp_valid & smp_ready;
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
-  assign head_valid       = (queue_count != 2'd0);
-  assign head             = queue[0];
+  assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
+  assign decide           = (undecided_count != 4'd0) & (window_packet == smp_packet);
+  assign undecided        = (undecided_count != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
-      smp_ready   <= 1'b1;
+      tail_slot       <= '0;
+      decide_slot     <= '0;
+      head_slot       <= '0;
+      queue_count     <= '0;
+      undecided_count <= '0;
+      smp_ready       <= 1'b1;
     end else begin
-      queue_count <= queue_count_next;
-      smp_ready   <= (queue_count_next < 2'd2);
+      if (queue_push) begin
+        tail_slot <= next_slot(tail_slot);
+      end
+      if (decide) begin
+        decide_slot <= next_slot(decide_slot);
+      end
+      if (queue_pop) begin
+        head_slot <= next_slot(head_slot);
+      end
+      queue_count     <= queue_count_next;
+      undecided_count <= undecided_count + 4'(queue_push) - 4'(decide);
+      smp_ready       <= (queue_count_next < 4'(DEPTH));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue[0] <= queue[1];
-    end
     if (queue_push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue[0] <= entry_in;
-      end else begin
-        queue[1] <= entry_in;
-      end
+      samples[tail_slot] <= {smp_flow, smp_chan, smp_index[15:0], smp_data};
     end
+  end
+
+  // window checks, one sample per cycle
+  // A packet's sample indices lie within 2^16 of its timestamp, so the low half of the index
+  // and the timestamp give the whole index.
+  assign decide_flow   = samples[decide_slot].flow;
+  assign decide_low    = samples[decide_slot].index;
+  assign index_wrapped = decide_low < window_ts[15:0];
+  assign decide_index  = {window_ts[31:16] + {15'd0, index_wrapped}, decide_low};
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      owned[decide_slot] <= window_accept & (decide_flow == window_flow);
+      late[decide_slot]  <= $signed(decide_index - window_lo) < 0;
+      early[decide_slot] <= $signed(decide_index - window_hi) > 0;
+    end
+  end
+
+  assign head_valid = (queue_count != undecided_count);
+
+  always_comb begin
+    head.owned = owned[head_slot];
+    head.late  = late[head_slot];
+    head.early = early[head_slot];
+    head.flow  = samples[head_slot].flow;
+    head.chan  = samples[head_slot].chan;
+    head.index = samples[head_slot].index[14:0];
+    head.data  = samples[head_slot].data;
   end
 
   // queue head

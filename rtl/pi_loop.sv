@@ -22,6 +22,7 @@ module pi_loop (
   input  logic [15:0]       run_mask,
   input  logic [15:0]       step_clear,
   input  logic [15:0]       scrub_hold,
+  input  logic              undecided,
   output logic              fs_req,
   output logic              fs_we,
   output logic [5:0]        fs_addr,
@@ -32,6 +33,7 @@ module pi_loop (
   output logic [3:0]        win_flow,
   output logic [31:0]       win_lo,
   output logic [31:0]       win_hi,
+  output logic [31:0]       win_ts,
   output logic [15:0]       running,
   output logic [15:0]       waiting_first,
   output logic [15:0]       averaging,
@@ -170,6 +172,8 @@ module pi_loop (
   logic [31:0] limit_negative;
   logic [15:0] limit_negated;
   logic [7:0]  restart_limit;
+  logic [4:0]  proportional_shift;
+  logic [4:0]  integral_shift;
 
   // writes
   logic [1:0]  write_step;
@@ -188,28 +192,40 @@ module pi_loop (
   logic        clear_averaging;
   logic        quiet;
 
-  // static settings, registered where they are used
+  // header hand-over
+  // A header is taken only once the writer has decided every sample of the one before, because
+  // the writer keeps one window.
+  assign hdr_ready = (state == IDLE) & hdr_valid & ~undecided;
+
+  // settings of one packet, taken with its header
+  // A host write during the decision then changes only the next packet.
   assign limit_negated = 16'd0 - ratio_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link           <= 7'd64;
-      one_less_link  <= 16'hFFC1;
-      restart_limit  <= 8'd8;
-      limit          <= '0;
-      limit_negative <= '0;
+      link               <= 7'd64;
+      one_less_link      <= 16'hFFC1;
+      restart_limit      <= 8'd8;
+      limit              <= '0;
+      limit_negative     <= '0;
+      proportional_shift <= '0;
+      integral_shift     <= '0;
     end else begin
-      if (link_offset < 7'd17) begin
-        link <= 7'd17;
-      end else if (link_offset > 7'd111) begin
-        link <= 7'd111;
-      end else begin
-        link <= link_offset;
+      if (hdr_ready) begin
+        if (link_offset < 7'd17) begin
+          link <= 7'd17;
+        end else if (link_offset > 7'd111) begin
+          link <= 7'd111;
+        end else begin
+          link <= link_offset;
+        end
+        restart_limit      <= (restart_count == 8'd0) ? 8'd1 : restart_count;
+        limit              <= {ratio_limit, 7'd0};
+        limit_negative     <= (ratio_limit == 16'd0) ? 32'd0 : {9'h1FF, limit_negated, 7'd0};
+        proportional_shift <= kp_shift;
+        integral_shift     <= ki_shift;
       end
-      one_less_link  <= 16'd1 - {9'd0, link};
-      restart_limit  <= (restart_count == 8'd0) ? 8'd1 : restart_count;
-      limit          <= {ratio_limit, 7'd0};
-      limit_negative <= (ratio_limit == 16'd0) ? 32'd0 : {9'h1FF, limit_negated, 7'd0};
+      one_less_link <= 16'd1 - {9'd0, link};
     end
   end
 
@@ -239,7 +255,7 @@ module pi_loop (
       end
       case (state)
         IDLE: begin
-          if (hdr_valid && !hdr_ready) begin
+          if (hdr_ready) begin
             flow         <= hdr_flow;
             ts           <= hdr_ts;
             samples_zero <= (hdr_samples == 16'd0);
@@ -546,8 +562,8 @@ module pi_loop (
         error_raw      <= {error_q[31:16] - set_point[31:16] - {15'd0, low_f[16]}, low_f[15:0]};
       end
       LOOP_SHIFT: begin
-        term_i_wide <= error_shifted >>> ki_shift;
-        term_p_wide <= error_shifted >>> kp_shift;
+        term_i_wide <= error_shifted >>> integral_shift;
+        term_p_wide <= error_shifted >>> proportional_shift;
       end
       LOOP_SATURATE: begin
         if (term_i_wide > TERM_LIMIT) begin
@@ -691,13 +707,11 @@ module pi_loop (
       win_flow        <= '0;
       win_lo          <= '0;
       win_hi          <= '0;
-      hdr_ready       <= 1'b0;
       cnt_restart_inc <= 1'b0;
       fill_request    <= '0;
       silence_clear   <= '0;
     end else begin
       win_valid       <= (state == FINISH);
-      hdr_ready       <= (state == FINISH);
       cnt_restart_inc <= (state == FINISH) & ~drop & restart;
       fill_request    <= '0;
       silence_clear   <= '0;
@@ -715,6 +729,9 @@ module pi_loop (
       end
     end
   end
+
+  // ts holds until the next header is taken, at the earliest in the cycle of win_valid
+  assign win_ts = ts;
 
   // The flow of the header in hand holds off its silence fill until the header is decided, so a
   // header that arrives just before a frame boundary still clears the count in time.

@@ -18,6 +18,7 @@ module pkt_parser (
   output logic              smp_valid,
   input  logic              smp_ready,
   output logic [3:0]        smp_flow,
+  output logic              smp_packet,
   output logic [5:0]        smp_chan,
   output logic [31:0]       smp_index,
   output logic [23:0]       smp_data,
@@ -118,6 +119,7 @@ module pkt_parser (
   logic [15:0]  ns_q;
   logic [15:0]  ns_m1_q;
   logic         hdr_valid_q;
+  logic         packet_q;
 
   // payload
   logic [1:0]   byte_sel_q;
@@ -145,7 +147,7 @@ module pkt_parser (
 
   assign header_state = (state_q == ST_ETH) | (state_q == ST_VLAN) | (state_q == ST_IP) | (state_q == ST_UDP) | (state_q == ST_RTP) | (state_q == ST_CSRC) | (state_q == ST_EXT_HEAD) | (state_q == ST_EXT_BODY);
   assign consuming = header_state | (state_q == ST_PAYLOAD) | (state_q == ST_SKIP) | (state_q == ST_DROP);
-  assign rd_ready = consuming & ~(smp_valid_q & ~smp_ready);
+  assign rd_ready = (consuming | ((state_q == ST_HEADER) & hdr_ready & ~frame_ended_q)) & ~(smp_valid_q & ~smp_ready);
   assign take = rd_valid & rd_ready;
   assign in_frame = (state_q != ST_ETH) | (offset_q != 8'd0);
   assign ext_len_in = {high_byte_q, byte_in};
@@ -282,6 +284,7 @@ module pkt_parser (
       ns_q <= '0;
       ns_m1_q <= '0;
       hdr_valid_q <= 1'b0;
+      packet_q <= 1'b0;
       byte_sel_q <= '0;
       sample_b0_q <= '0;
       sample_b1_q <= '0;
@@ -311,6 +314,32 @@ module pkt_parser (
       if (done_pending_q & ~(smp_valid_q & ~smp_ready)) begin
         done_pending_q <= 1'b0;
         pkt_done_q <= 1'b1;
+      end
+
+      // header hand-over
+      // Clock recovery takes the header in this cycle, and the first payload byte is read in
+      // the same cycle (below), so the parser never waits at a header.
+      if (state_q == ST_HEADER) begin
+        ns_m1_q <= ns_q - 16'd1;
+        byte_sel_q <= '0;
+        j_q <= '0;
+        i_q <= '0;
+        chan_q <= {1'b0, first_q};
+        index_q <= ts_q;
+        if (hdr_ready) begin
+          hdr_valid_q <= 1'b0;
+          packet_q <= ~packet_q;
+          accepted_q <= 1'b1;
+          if (frame_ended_q) begin
+            state_q <= ST_ETH;
+            done_pending_q <= 1'b1;
+            abort_q <= frame_cut_q;
+          end else if (ns_q == 16'd0) begin
+            state_q <= ST_SKIP;
+          end else begin
+            state_q <= ST_PAYLOAD;
+          end
+        end
       end
 
       if (take & abort_in) begin
@@ -530,6 +559,17 @@ module pkt_parser (
             end
           end
 
+          ST_HEADER: begin
+            byte_sel_q <= 2'd1;
+            sample_b0_q <= byte_in;
+            if (last_in) begin
+              state_q <= ST_ETH;
+              offset_q <= '0;
+              done_pending_q <= 1'b1;
+              abort_q <= udp_short;
+            end
+          end
+
           ST_PAYLOAD: begin
             byte_sel_q <= byte_sel_q + 2'd1;
             if (byte_sel_q == 2'd0) begin
@@ -637,28 +677,6 @@ module pkt_parser (
             end
           end
 
-          ST_HEADER: begin
-            ns_m1_q <= ns_q - 16'd1;
-            byte_sel_q <= '0;
-            j_q <= '0;
-            i_q <= '0;
-            chan_q <= {1'b0, first_q};
-            index_q <= ts_q;
-            if (hdr_ready) begin
-              hdr_valid_q <= 1'b0;
-              accepted_q <= 1'b1;
-              if (frame_ended_q) begin
-                state_q <= ST_ETH;
-                done_pending_q <= 1'b1;
-                abort_q <= frame_cut_q;
-              end else if (ns_q == 16'd0) begin
-                state_q <= ST_SKIP;
-              end else begin
-                state_q <= ST_PAYLOAD;
-              end
-            end
-          end
-
           default: ;
         endcase
       end
@@ -672,6 +690,7 @@ module pkt_parser (
 
   assign smp_valid = smp_valid_q;
   assign smp_flow = flow_q;
+  assign smp_packet = packet_q;
   assign smp_chan = smp_chan_q;
   assign smp_index = smp_index_q;
   assign smp_data = smp_data_q;

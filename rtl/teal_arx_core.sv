@@ -57,6 +57,7 @@ module teal_arx_core #(
   logic        smp_valid;
   logic        smp_ready;
   logic [3:0]  smp_flow;
+  logic        smp_packet;
   logic [5:0]  smp_chan;
   logic [31:0] smp_index;
   logic [23:0] smp_data;
@@ -133,6 +134,8 @@ module teal_arx_core #(
   logic [3:0]  win_flow;
   logic [31:0] win_lo;
   logic [31:0] win_hi;
+  logic [31:0] win_ts;
+  logic        undecided;
   logic [15:0] running;
   logic [15:0] waiting_first;
   logic [15:0] averaging;
@@ -259,6 +262,7 @@ module teal_arx_core #(
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
     .smp_flow        (smp_flow),
+    .smp_packet      (smp_packet),
     .smp_chan        (smp_chan),
     .smp_index       (smp_index),
     .smp_data        (smp_data),
@@ -409,6 +413,7 @@ module teal_arx_core #(
     .run_mask       (run_mask),
     .step_clear     (step_clear),
     .scrub_hold     (scrub_hold),
+    .undecided      (undecided),
     .fs_req         (fs_req),
     .fs_we          (fs_we),
     .fs_addr        (fs_addr),
@@ -419,6 +424,7 @@ module teal_arx_core #(
     .win_flow       (win_flow),
     .win_lo         (win_lo),
     .win_hi         (win_hi),
+    .win_ts         (win_ts),
     .running        (running),
     .waiting_first  (waiting_first),
     .averaging      (averaging),
@@ -437,6 +443,7 @@ module teal_arx_core #(
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready),
     .smp_flow     (smp_flow),
+    .smp_packet   (smp_packet),
     .smp_chan     (smp_chan),
     .smp_index    (smp_index),
     .smp_data     (smp_data),
@@ -445,6 +452,7 @@ module teal_arx_core #(
     .win_flow     (win_flow),
     .win_lo       (win_lo),
     .win_hi       (win_hi),
+    .win_ts       (win_ts),
     .cfg_enable   (cfg_enable),
     .cfg_first    (cfg_first),
     .cfg_count    (cfg_count),
@@ -466,6 +474,7 @@ module teal_arx_core #(
     .wr_both      (wr_both),
     .wr_data      (wr_data),
     .filling      (filling),
+    .undecided    (undecided),
     .cnt_late_inc (cnt_late_inc),
     .cnt_early_inc(cnt_early_inc)
   );

@@ -44,6 +44,7 @@ module pi_loop_tb;
   logic [3:0]  win_flow;
   logic [31:0] win_lo;
   logic [31:0] win_hi;
+  logic [31:0] win_ts;
   logic [15:0] running;
   logic [15:0] waiting_first;
   logic [15:0] averaging;
@@ -79,6 +80,7 @@ module pi_loop_tb;
     .run_mask       (run_mask),
     .step_clear     (16'd0),
     .scrub_hold     (16'd0),
+    .undecided      (1'b0),
     .fs_req         (fs_req),
     .fs_we          (fs_we),
     .fs_addr        (fs_addr),
@@ -89,6 +91,7 @@ module pi_loop_tb;
     .win_flow       (win_flow),
     .win_lo         (win_lo),
     .win_hi         (win_hi),
+    .win_ts         (win_ts),
     .running        (running),
     .waiting_first  (waiting_first),
     .averaging      (averaging),
