@@ -59,6 +59,7 @@ module teal_arx_core #(
   logic        smp_valid;
   logic        smp_ready;
   logic [3:0]  smp_flow;
+  logic        smp_packet;
   logic [5:0]  smp_chan;
   logic [31:0] smp_index;
   logic [23:0] smp_data;
@@ -135,6 +136,8 @@ module teal_arx_core #(
   logic [3:0]  win_flow;
   logic [31:0] win_lo;
   logic [31:0] win_hi;
+  logic [31:0] win_ts;
+  logic        undecided;
   logic [15:0] running;
   logic [15:0] waiting_first;
   logic [15:0] averaging;
@@ -264,6 +267,7 @@ module teal_arx_core #(
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
     .smp_flow        (smp_flow),
+    .smp_packet      (smp_packet),
     .smp_chan        (smp_chan),
     .smp_index       (smp_index),
     .smp_data        (smp_data),
@@ -414,6 +418,7 @@ module teal_arx_core #(
     .run_mask       (run_mask),
     .step_clear     (step_clear),
     .scrub_hold     (scrub_hold),
+    .undecided      (undecided),
     .fs_req         (fs_req),
     .fs_we          (fs_we),
     .fs_addr        (fs_addr),
@@ -424,6 +429,7 @@ module teal_arx_core #(
     .win_flow       (win_flow),
     .win_lo         (win_lo),
     .win_hi         (win_hi),
+    .win_ts         (win_ts),
     .running        (running),
     .waiting_first  (waiting_first),
     .averaging      (averaging),
@@ -442,6 +448,7 @@ module teal_arx_core #(
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready),
     .smp_flow     (smp_flow),
+    .smp_packet   (smp_packet),
     .smp_chan     (smp_chan),
     .smp_index    (smp_index),
     .smp_data     (smp_data),
@@ -450,6 +457,7 @@ module teal_arx_core #(
     .win_flow     (win_flow),
     .win_lo       (win_lo),
     .win_hi       (win_hi),
+    .win_ts       (win_ts),
     .cfg_enable   (cfg_enable),
     .cfg_first    (cfg_first),
     .cfg_count    (cfg_count),
@@ -471,6 +479,7 @@ module teal_arx_core #(
     .wr_both      (wr_both),
     .wr_data      (wr_data),
     .filling      (filling),
+    .undecided    (undecided),
     .cnt_late_inc (cnt_late_inc),
     .cnt_early_inc(cnt_early_inc)
   );
