@@ -299,9 +299,9 @@ lower bound is 64 plus the delay. The value of LINK_OFFSET is clamped to 17 to 1
 used.
 
 Zero fills write zero words to all 64 words of each of a flow's channels through odd cycles
-that the writer queue leaves free. A fill takes C x 64 writes, at most 4,096 for 64 channels.
-With the port at full rate at least 28 million odd cycles per second stay free, so a full fill
-ends within 150 us. A flow is filled in three cases:
+that the writer queue leaves free. A fill takes 64 writes for each channel that the flow owns,
+at most 4,096 for 64 channels. With the port at full rate at least 28 million odd cycles per
+second stay free, so a full fill ends within 150 us. A flow is filled in three cases:
 
 - when its enable rises, after which it waits for a first packet,
 - when it restarts, after which it also waits for a first packet, and

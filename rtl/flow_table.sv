@@ -19,13 +19,9 @@ module flow_table (
   logic [3:0]  flow;
   logic [2:0]  field;
   logic        refused_q;
-  logic [6:0]  count_in;
 
   assign flow = ft_addr[6:3];
   assign field = ft_addr[2:0];
-
-  // counts above 64 are stored as 64
-  assign count_in = (ft_wdata[14:8] > 7'd64) ? 7'd64 : ft_wdata[14:8];
 
   // one clock gate per entry, open for a write to that entry
   // The gates also open during reset, so that simulation clears the entries even when the
@@ -75,7 +71,7 @@ module flow_table (
             3'd2: rtp_offset_q <= ft_wdata;
             3'd3: begin
               first_q <= ft_wdata[5:0];
-              count_q <= count_in;
+              count_q <= ft_wdata[14:8];
             end
             default: ;
           endcase

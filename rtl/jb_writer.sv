@@ -96,6 +96,7 @@ module jb_writer (
   logic [6:0]  fill_channel;
   logic [6:0]  fill_end;
   logic [5:0]  fill_word;
+  logic        fill_busy;
   logic        fill_take;
   logic [3:0]  fill_next;
   logic        fill_any;
@@ -205,7 +206,8 @@ module jb_writer (
   // with the new read position may lie in the slots that the request clears.
   assign scrub_busy = scrub_active & (scrub_channel < scrub_end);
   assign scrub_take = scrub_busy & output_free;
-  assign fill_take  = fill_active & output_free & ~scrub_busy & ~(head_valid & head_write);
+  assign fill_busy  = fill_active & cfg_enable[fill_flow] & (fill_channel < fill_end);
+  assign fill_take  = fill_busy & output_free & ~scrub_busy & ~(head_valid & head_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,7 +334,7 @@ module jb_writer (
       enable_q     <= cfg_enable;
       fill_pending <= (fill_pending | enable_rise | fill_request | silence_fill) & cfg_enable;
       if (fill_active) begin
-        if (!cfg_enable[fill_flow] || fill_channel >= fill_end) begin
+        if (!fill_busy) begin
           fill_active <= 1'b0;
         end else if (fill_take) begin
           fill_word <= fill_word + 6'd1;

@@ -87,7 +87,7 @@ module pkt_parser (
   logic [5:0]   first_q;
   logic [6:0]   count_q;
   logic [6:0]   count_m1_q;
-  logic [7:0]   divisor_q;
+  logic [8:0]   divisor_q;
 
   // checksum and lengths
   logic [7:0]   sum_high_q;
@@ -107,14 +107,14 @@ module pkt_parser (
   logic [15:0]  div_dividend;
   logic         div_busy_q;
   logic [2:0]   div_iter_q;
-  logic [7:0]   rem_q;
+  logic [8:0]   rem_q;
   logic [15:0]  quo_q;
-  logic [8:0]   trial_high;
+  logic [9:0]   trial_high;
   logic         fits_high;
-  logic [7:0]   rem_high;
-  logic [8:0]   trial_low;
+  logic [8:0]   rem_high;
+  logic [9:0]   trial_low;
   logic         fits_low;
-  logic [7:0]   rem_low;
+  logic [8:0]   rem_low;
   logic [15:0]  ns_q;
   logic [15:0]  ns_m1_q;
   logic         hdr_valid_q;
@@ -200,10 +200,10 @@ module pkt_parser (
 
   assign trial_high = {rem_q, quo_q[15]};
   assign fits_high = trial_high >= {1'b0, divisor_q};
-  assign rem_high = fits_high ? 8'(trial_high - {1'b0, divisor_q}) : trial_high[7:0];
+  assign rem_high = fits_high ? 9'(trial_high - {1'b0, divisor_q}) : trial_high[8:0];
   assign trial_low = {rem_high, quo_q[14]};
   assign fits_low = trial_low >= {1'b0, divisor_q};
-  assign rem_low = fits_low ? 8'(trial_low - {1'b0, divisor_q}) : trial_low[7:0];
+  assign rem_low = fits_low ? 9'(trial_low - {1'b0, divisor_q}) : trial_low[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,10 +314,10 @@ module pkt_parser (
       end
 
       if (take & abort_in) begin
-        // a cut frame ends wherever it stands
+        // a cut frame ends wherever it stands, and a rejected one counts no abort
         state_q <= ST_ETH;
         offset_q <= '0;
-        abort_q <= in_frame;
+        abort_q <= in_frame & (state_q != ST_DROP);
         if ((state_q == ST_PAYLOAD) | (state_q == ST_SKIP)) begin
           done_pending_q <= 1'b1;
         end
@@ -433,7 +433,7 @@ module pkt_parser (
                 udp_len_q[7:0] <= byte_in;
                 udp_left_q <= {udp_len_q[15:8], byte_in} - 16'd6;
                 count_m1_q <= count_q - 7'd1;
-                divisor_q <= {count_q, 1'b0} + {1'b0, count_q};
+                divisor_q <= {1'b0, count_q, 1'b0} + {2'b00, count_q};
               end
               8'd7: begin
                 state_q <= ST_RTP;
@@ -547,7 +547,12 @@ module pkt_parser (
                 smp_data_q <= {sample_b0_q, sample_b1_q, byte_in};
               end
               j_q <= j_q + 7'd1;
-              chan_q <= chan_q + 7'd1;
+
+              // held at 64 past the last chip channel, so that a count up to 127 never wraps it
+              if (~chan_q[6]) begin
+                chan_q <= chan_q + 7'd1;
+              end
+
               if (group_done) begin
                 j_q <= '0;
                 chan_q <= {1'b0, first_q};
