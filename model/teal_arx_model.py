@@ -391,7 +391,11 @@ class Chip:
         """Apply one frame at the current local time, after the resampler has run this frame."""
         parsed = parse_frame(frame, self.flows, aborted)
         if parsed.verdict != "accept":
-            self.counters.rejected += 1
+            # an abort inside the headers before any check has failed is not a rejection
+            if aborted and parsed.reason == "short":
+                self.counters.abort += 1
+            else:
+                self.counters.rejected += 1
             return parsed
         self.counters.accepted += 1
         if parsed.aborted:
