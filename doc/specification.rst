@@ -280,17 +280,19 @@ A sample is written only when all of the following hold:
 A late sample counts in CNT_LATE and an early one in CNT_EARLY. Packets dropped while their flow
 fills, or while a first packet must wait (see Clock recovery), count in neither.
 
-Samples wait unchecked in the writer's queue of 12 entries until their header's window arrives.
-The window checks then take them in arrival order, one per cycle, and the odd write slots take
-checked samples from the head of the queue. Clock recovery passes a window at most 36 core
+Samples wait unchecked in a queue of 12 entries in the writer until their header's window
+arrives. The window checks then take them in arrival order, one per cycle, in two register
+steps (the sample's number in its packet from the low halves of its index and the timestamp,
+then its comparison with the window's edges), and pass them to a queue of two checked samples,
+from whose head the odd write slots take them. Clock recovery passes a window at most 36 core
 cycles after the hand-over, for a running flow (four state reads and three writes in alternate
 cycles, and both loop terms), and at most 28 for a first packet (the fallback window and the
 wait of the position write included). The checks start in the next cycle. At one byte per
 10 ns, at most 10 of the packet's samples arrive in those 37 cycles (301 ns), and the other two
-entries are the margin for writes that wait. Clock recovery takes a header only when no sample
-is left unchecked, so the writer keeps one window. The checks of a packet end at most 49 cycles
-after its hand-over, before the next accepted frame's 54 header bytes have arrived, so only a
-header held back after a ``ts_sync`` step can delay the next one.
+entries are the margin for the second check step and for writes that wait. Clock recovery takes
+a header only when no sample is left unchecked, so the writer keeps one window. The checks of a
+packet end at most 50 cycles after its hand-over, before the next accepted frame's 54 header
+bytes have arrived, so only a header held back after a ``ts_sync`` step can delay the next one.
 
 Each flow keeps the newest sample index that it has received. At every accepted packet that has
 a sample in the window, the newest index becomes ts + ns - 1 (ts is the RTP timestamp and ns

@@ -77,9 +77,11 @@ module jb_writer (
   logic [31:0] window_lo;
   logic [31:0] window_hi;
   logic [31:0] window_ts;
+  logic [31:0] window_lo_offset;
+  logic [31:0] window_hi_offset;
   logic        window_packet;
 
-  // sample queue, decided in arrival order with the window of the samples' own packet
+  // samples waiting for their packet's window
   typedef struct packed {
     logic [3:0]  flow;
     logic [5:0]  chan;
@@ -97,28 +99,30 @@ module jb_writer (
     logic [23:0] data;
   } entry_t;
 
-  sample_t          samples [DEPTH];
-  logic [DEPTH-1:0] owned;
-  logic [DEPTH-1:0] late;
-  logic [DEPTH-1:0] early;
-  logic [3:0]       tail_slot;
-  logic [3:0]       decide_slot;
-  logic [3:0]       head_slot;
-  logic [3:0]       queue_count;
-  logic [3:0]       queue_count_next;
-  logic [3:0]       undecided_count;
-  logic             queue_push;
-  logic             queue_pop;
-  logic             decide;
-  logic [3:0]       decide_flow;
-  logic [15:0]      decide_low;
-  logic             index_wrapped;
-  logic [31:0]      decide_index;
-  logic             head_valid;
-  entry_t           head;
-  logic             head_write;
-  logic             output_free;
-  logic             sample_take;
+  sample_t     samples [DEPTH];
+  logic [3:0]  tail_slot;
+  logic [3:0]  check_slot;
+  logic [3:0]  waiting_count;
+  logic [3:0]  waiting_count_next;
+  logic        waiting_push;
+  logic        check_issue;
+  logic        check_valid;
+  sample_t     check_sample;
+  logic [15:0] check_number;
+  logic [31:0] check_number_wide;
+
+  // sample queue, two entries decided with their own packet's window
+  entry_t      entry_in;
+  entry_t      queue [2];
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
+  logic        queue_push;
+  logic        queue_pop;
+  logic        head_valid;
+  entry_t      head;
+  logic        head_write;
+  logic        output_free;
+  logic        sample_take;
 
   // zero fill
   logic [15:0] fill_pending;
@@ -163,88 +167,114 @@ module jb_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_accept <= 1'b0;
-      window_flow   <= '0;
-      window_lo     <= '0;
-      window_hi     <= '0;
-      window_ts     <= '0;
-      window_packet <= 1'b0;
+      window_accept    <= 1'b0;
+      window_flow      <= '0;
+      window_lo        <= '0;
+      window_hi        <= '0;
+      window_ts        <= '0;
+      window_lo_offset <= '0;
+      window_hi_offset <= '0;
+      window_packet    <= 1'b0;
     end else if (win_valid) begin
-      window_accept <= win_accept;
-      window_flow   <= win_flow;
-      window_lo     <= win_lo;
-      window_hi     <= win_hi;
-      window_ts     <= win_ts;
-      window_packet <= ~window_packet;
+      window_accept    <= win_accept;
+      window_flow      <= win_flow;
+      window_lo        <= win_lo;
+      window_hi        <= win_hi;
+      window_ts        <= win_ts;
+      window_lo_offset <= win_lo - win_ts;
+      window_hi_offset <= win_hi - win_ts;
+      window_packet    <= ~window_packet;
     end
   end
 
-  // queue entry
-  // Clock recovery takes a header only when no sample is left undecided, so the undecided
-  // samples belong to the last header handed over, and the window is theirs once window_packet
-  // matches smp_packet. smp_ready comes from a register, so the parser never waits on the
-  // decision logic.
-  assign queue_push       = smp_valid & smp_ready;
-  assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
-  assign decide           = (undecided_count != 4'd0) & (window_packet == smp_packet);
-  assign undecided        = (undecided_count != 4'd0);
+  // waiting samples
+  // Clock recovery takes a header only when no sample is left undecided, so the waiting samples
+  // belong to the last header handed over, and the window is theirs once window_packet matches
+  // smp_packet. smp_ready and undecided come from registers, so neither the parser nor clock
+  // recovery waits on the queue's logic.
+  assign waiting_push       = smp_valid & smp_ready;
+  assign waiting_count_next = waiting_count + 4'(waiting_push) - 4'(check_issue);
+  assign check_issue  = (waiting_count != 4'd0) & (window_packet == smp_packet)
+                      & ({1'b0, queue_count} + {2'b00, check_valid} < 3'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_slot       <= '0;
-      decide_slot     <= '0;
-      head_slot       <= '0;
-      queue_count     <= '0;
-      undecided_count <= '0;
-      smp_ready       <= 1'b1;
+      tail_slot     <= '0;
+      check_slot    <= '0;
+      waiting_count <= '0;
+      undecided     <= 1'b0;
+      smp_ready     <= 1'b1;
     end else begin
-      if (queue_push) begin
+      if (waiting_push) begin
         tail_slot <= next_slot(tail_slot);
       end
-      if (decide) begin
-        decide_slot <= next_slot(decide_slot);
+      if (check_issue) begin
+        check_slot <= next_slot(check_slot);
       end
-      if (queue_pop) begin
-        head_slot <= next_slot(head_slot);
-      end
-      queue_count     <= queue_count_next;
-      undecided_count <= undecided_count + 4'(queue_push) - 4'(decide);
-      smp_ready       <= (queue_count_next < 4'(DEPTH));
+      waiting_count <= waiting_count_next;
+      undecided     <= (waiting_count_next != 4'd0) | check_issue;
+      smp_ready     <= (waiting_count_next < 4'(DEPTH));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (waiting_push) begin
       samples[tail_slot] <= {smp_flow, smp_chan, smp_index[15:0], smp_data};
     end
   end
 
-  // window checks, one sample per cycle
-  // A packet's sample indices lie within 2^16 of its timestamp, so the low half of the index
-  // and the timestamp give the whole index.
-  assign decide_flow   = samples[decide_slot].flow;
-  assign decide_low    = samples[decide_slot].index;
-  assign index_wrapped = decide_low < window_ts[15:0];
-  assign decide_index  = {window_ts[31:16] + {15'd0, index_wrapped}, decide_low};
-
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      owned[decide_slot] <= window_accept & (decide_flow == window_flow);
-      late[decide_slot]  <= $signed(decide_index - window_lo) < 0;
-      early[decide_slot] <= $signed(decide_index - window_hi) > 0;
+  // window checks, one sample per cycle in two steps
+  // A packet's samples follow its timestamp by fewer than 2^16, so the sample's number in its
+  // packet comes from the low halves, and the checks compare that number with the window's
+  // edges taken against the timestamp, in the same 32-bit wrap as index - edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= check_issue;
     end
   end
 
-  assign head_valid = (queue_count != undecided_count);
+  always_ff @(posedge clk) begin
+    if (check_issue) begin
+      check_sample <= samples[check_slot];
+      check_number <= samples[check_slot].index - window_ts[15:0];
+    end
+  end
 
-  always_comb begin
-    head.owned = owned[head_slot];
-    head.late  = late[head_slot];
-    head.early = early[head_slot];
-    head.flow  = samples[head_slot].flow;
-    head.chan  = samples[head_slot].chan;
-    head.index = samples[head_slot].index[14:0];
-    head.data  = samples[head_slot].data;
+  assign check_number_wide = {16'd0, check_number};
+  assign entry_in.owned = window_accept & (check_sample.flow == window_flow);
+  assign entry_in.late  = $signed(check_number_wide - window_lo_offset) < 0;
+  assign entry_in.early = $signed(check_number_wide - window_hi_offset) > 0;
+  assign entry_in.flow  = check_sample.flow;
+  assign entry_in.chan  = check_sample.chan;
+  assign entry_in.index = check_sample.index[14:0];
+  assign entry_in.data  = check_sample.data;
+
+  assign queue_push       = check_valid;
+  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+  assign head_valid       = (queue_count != 2'd0);
+  assign head             = queue[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+    end
+    if (queue_push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue[0] <= entry_in;
+      end else begin
+        queue[1] <= entry_in;
+      end
+    end
   end
 
   // queue head

@@ -81,6 +81,7 @@ module pi_loop (
   } state_t;
 
   state_t state;
+  logic   idle_q;
 
   // packet
   logic [3:0]  flow;
@@ -194,8 +195,19 @@ module pi_loop (
 
   // header hand-over
   // A header is taken only once the writer has decided every sample of the one before, because
-  // the writer keeps one window.
-  assign hdr_ready = (state == IDLE) & hdr_valid & ~undecided;
+  // the writer keeps one window. idle_q is a copy of state == IDLE in a flop of its own, because
+  // hdr_ready reaches the parser's read enable in the same cycle.
+  assign hdr_ready = idle_q & hdr_valid & ~undecided;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_q <= 1'b1;
+    end else if (state == IDLE) begin
+      idle_q <= ~hdr_ready;
+    end else begin
+      idle_q <= (state >= FINISH);
+    end
+  end
 
   // settings of one packet, taken with its header
   // A host write during the decision then changes only the next packet.
