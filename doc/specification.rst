@@ -1116,8 +1116,9 @@ run passes when it ends with BENCH PASS.
      - Convergence from a sender frequency offset, the ratio limit and the integrator clamp
    * - resets
      - Each reset alone and together, in mid-traffic, at its minimum length, from a random
-       start state and in each cycle of a crossing, the zero sweep, and an access in the first
-       cycle after each reset ends
+       start state and in each cycle of a crossing, the zero sweep, an access in the first
+       cycle after each reset ends, and a datapath reset that takes effect in each of the ten
+       core cycles of a bit period while a lane sends a run of 1 bits
    * - filter
      - The resampler's arithmetic with mixed coefficients and phases, compared output by output
        with the reference model
@@ -1132,6 +1133,13 @@ rate while they place headers against a frame boundary or a cycle of the sequenc
 sends no packet, and the loop and filter runs send only short packets early in each frame, so
 these three run it at 25 MHz throughout. The pause run drives it at 200 MHz, twice the parser's
 byte rate, from its bursts to its FIFO overflow.
+
+In every run the TDM receiver fails the run when ``tdm_data`` or ``tdm_fsync`` changes at any
+time other than a falling edge of ``tdm_bclk``, except while ``rst_n`` is low and before the
+first chip reset. After each RESET write of the datapath reset in the resets run, every lane
+must be zero at each rising edge from 40 core cycles after the falling edge that captures the
+write's last bit to 528 cycles after it. The 40 cycles cover the 24 in which the write takes
+effect, one bit period to the next falling edge and half a period to the rising edge after it.
 
 The hand-over check in the offsets run places each header's last byte on the 10 ns grid of
 ``pkt_clk``, so the latest allowed hand-over falls 1 to 11 ns before the frame boundary. A
@@ -1148,6 +1156,19 @@ the second half's mean with the sender's offset within 25 ppm (``make pi-converg
 ``make pi-convergence-fails`` runs it on two faulted copies of ``pi_loop``, the error's sign
 inverted and the integral term dropped, and passes only if both fail. The second fault leaves the
 mean as it was, so only the comparison with the model finds it.
+
+A zero-delay simulation cannot show whether ``spi_cs_n``, rising up to 18 ns after the last
+falling SCLK edge of a frame, reaches a held request before the registers' clock does. A unit
+bench therefore runs ``spi_slave`` alone with the SCLK at its registers delayed by 0 to 4 ns
+behind the pin, in steps of 0.25 ns, which covers the SPI clock's insertion delay of 2.4 ns
+from its pin in run signoff_first. ``spi_cs_n`` takes no delay, so the difference between the
+two paths is what is swept, and ``spi_mosi`` comes 0.5 ns behind the clock, as hold repair
+leaves a timed input. For each delay ``spi_cs_n`` rises 0 to 18 ns after the last falling edge
+at the pin, in steps of 0.25 ns, after a write of one word, a write one bit short and a read
+that ends with its address. The core side must see the word at its address once, nothing, and
+the read of that address once (``make spi-capture``, in CI). ``make spi-capture-fails`` runs it
+on a copy of ``spi_slave`` whose held write word is loaded from the shift logic again, and
+passes only if every delay from 0.25 ns fails and a delay of zero does not.
 
 Four mutants of sign-off's draw survive the bench because none of them changes a port. A
 one-off trace of every output at both clock edges over the twelve runs, made outside the
@@ -1178,4 +1199,8 @@ project's scripts, gave each of them the same outputs as the unmutated design.
 Besides the bench and the sign-off command, project scripts cover scan shift through every
 chain, a four-state Icarus run in which no control output is unknown after reset, current
 density, utilization, clock-pin slew where the constraints limit it, and the floorplan and scan
-rules.
+rules. Sign-off leaves out the timer's clear-to-Q arcs, so a further script enables them and
+times setup and hold from ``spi_cs_n`` through the clear pins of the SPI shift logic into every
+SPI register that ``rst_n`` alone clears, at the slow and fast corners on sign-off's parasitics
+(``make spi-clear-timing``). It fails on a negative slack, on no such path and on any report
+line that it cannot read.

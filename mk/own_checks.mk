@@ -15,7 +15,7 @@ CURRENT_FRACTION ?= 0.6
 DEFAULT_ACTIVITY := 0.2
 POWER_VOLTS := 1.20
 
-.PHONY: own-checks own-check-fails scan-shift four-state current-density signal-layers antenna-strict
+.PHONY: own-checks own-check-fails scan-shift four-state current-density signal-layers antenna-strict spi-clear-timing
 
 # netlist of a database and the kit's cell models, with 1 ns on every flop and latch output,
 # because with zero-delay models Icarus lets a flop behind more clock buffers see its
@@ -100,9 +100,33 @@ antenna-strict:
 	  openroad -no_init -no_splash -threads 1 -exit scripts/antenna_gates.tcl || status=1; \
 	exit $$status
 
-# all five run, and any failure fails the target
+# spi_cs_n through the clear arcs of the SPI shift logic into the registers that rst_n alone clears,
+# one corner per session on sign-off's parasitics; SPI_CLEAR_NETLIST times a netlist instead, with
+# SPI_CLEAR_CLOCKS propagated or an ideal latency in ns at the SPI registers
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/teal_arx/parasitics
+SPI_CLEAR_NETLIST ?=
+SPI_CLEAR_CLOCKS ?= propagated
+
+spi-clear-timing:
+	@mkdir -p $(OWN_CHECKS)/spi_clear
+	@status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  if [ -n "$(SPI_CLEAR_NETLIST)" ]; then \
+	    test -f $(SPI_CLEAR_NETLIST) || { echo "no netlist $(SPI_CLEAR_NETLIST)"; exit 1; }; \
+	    source="CHECK_NETLIST=$(SPI_CLEAR_NETLIST) CHECK_CLOCKS=$(SPI_CLEAR_CLOCKS)"; \
+	  else \
+	    test -f $(FINAL_ODB) || { echo "no database $(FINAL_ODB)"; exit 1; }; \
+	    test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "no parasitics $(SIGNOFF_PARASITICS)/$$corner.spef"; exit 1; }; \
+	    source="CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef"; \
+	  fi; \
+	  env $$source CHECK_CORNER=$$corner CHECK_OUT=$(OWN_CHECKS)/spi_clear/$$corner \
+	    openroad -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/spi_clear_timing.tcl > $(OWN_CHECKS)/spi_clear/$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -E "^spi_clear|^SPI CLEAR" $(OWN_CHECKS)/spi_clear/$$corner.log || { tail -5 $(OWN_CHECKS)/spi_clear/$$corner.log; status=1; }; \
+	done; exit $$status
+
+# all six run, and any failure fails the target
 own-checks:
-	@status=0; for check in scan-shift four-state current-density signal-layers antenna-strict; do \
+	@status=0; for check in scan-shift four-state current-density signal-layers antenna-strict spi-clear-timing; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own checks: $$check failed"; status=1; }; \
 	done; exit $$status
 

@@ -63,3 +63,44 @@ $(UNIT_PI_FAULTS:%=pi-convergence-fault-%): pi-convergence-fault-%:
 
 pi-convergence-fails:
 	@for fault in $(UNIT_PI_FAULTS); do $(MAKE) --no-print-directory pi-convergence-fault-$$fault || exit 1; done
+
+# spi_slave alone with the SCLK insertion delay swept against the chip select's rise
+UNIT_SPI := $(BUILD)/unit_spi
+UNIT_SPI_SECONDS := 120
+UNIT_SPI_SOURCES := rtl/sync_cell.sv
+UNIT_SPI_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal --top-module spi_slave_tb -CFLAGS -O2 -MAKEFLAGS OPT_FAST=-O2
+
+.PHONY: spi-capture spi-capture-fails spi-capture-run
+
+# builds the bench on UNIT_SPI_SOURCE in UNIT_SPI_CASE; it fails unless the bench prints its PASS line
+spi-capture-run:
+	@mkdir -p $(UNIT_SPI_CASE)
+	@$(UNIT_SPI_VERILATOR) --Mdir $(UNIT_SPI_CASE)/obj -o spi_slave_tb tb/unit/spi_slave_tb.sv $(UNIT_SPI_SOURCE) $(UNIT_SPI_SOURCES) \
+	  > $(UNIT_SPI_CASE)/build.log 2>&1 \
+	  || { tail -20 $(UNIT_SPI_CASE)/build.log; echo "spi-capture: the bench did not build, see $(UNIT_SPI_CASE)/build.log"; exit 1; }
+	@timeout $(UNIT_SPI_SECONDS) $(UNIT_SPI_CASE)/obj/spi_slave_tb > $(UNIT_SPI_CASE)/run.log 2>&1; \
+	grep -E "^(FAIL|clock delay|SPI CAPTURE)" $(UNIT_SPI_CASE)/run.log || echo "spi-capture: no result line"; \
+	grep -qx "SPI CAPTURE PASS: [0-9]* frames" $(UNIT_SPI_CASE)/run.log && ! grep -qE "^(FAIL|SPI CAPTURE FAIL)" $(UNIT_SPI_CASE)/run.log
+
+spi-capture:
+	@$(MAKE) --no-print-directory spi-capture-run UNIT_SPI_CASE=$(UNIT_SPI)/rtl UNIT_SPI_SOURCE=rtl/spi_slave.sv
+
+# The copy loads the held write word from the shift logic again, which spi_cs_n clears
+# (tests/cases/spi_capture_race.patch). The bench must fail on it for every clock delay from
+# 0.25 ns up, and on no frame at a delay of zero, where the clear cannot come first.
+spi-capture-fails:
+	@mkdir -p $(UNIT_SPI)/race
+	cp rtl/spi_slave.sv $(UNIT_SPI)/race/spi_slave.sv
+	patch --quiet --forward --batch --no-backup-if-mismatch --reject-file=- $(UNIT_SPI)/race/spi_slave.sv tests/cases/spi_capture_race.patch
+	@rm -rf $(UNIT_SPI)/race/run
+	@if $(MAKE) --no-print-directory spi-capture-run UNIT_SPI_CASE=$(UNIT_SPI)/race/run UNIT_SPI_SOURCE=$(UNIT_SPI)/race/spi_slave.sv \
+	  > $(UNIT_SPI)/race/make.log 2>&1; then \
+	  cat $(UNIT_SPI)/race/make.log; echo "spi-capture passed the old capture"; exit 1; \
+	fi
+	@test -x $(UNIT_SPI)/race/run/obj/spi_slave_tb || { cat $(UNIT_SPI)/race/make.log; echo "spi-capture-fails: the bench did not build"; exit 1; }
+	@grep -E "^(clock delay|SPI CAPTURE)" $(UNIT_SPI)/race/make.log
+	@grep -qE "^clock delay 0.00 ns: [0-9]+ frames right" $(UNIT_SPI)/race/make.log \
+	  && ! grep -qE "^clock delay 0\.[1-9][0-9] ns: [0-9]+ frames right|^clock delay [1-9]\.[0-9]+ ns: [0-9]+ frames right" $(UNIT_SPI)/race/make.log \
+	  && grep -qE "^FAIL .*: write of .*: no request" $(UNIT_SPI)/race/make.log \
+	  || { echo "spi-capture-fails: the old capture did not fail as expected"; exit 1; }
+	@echo "spi-capture rejected the old capture, as it must"

@@ -19,6 +19,42 @@ int framing_errors;
 int bclk_edges;
 always @(posedge tdm_bclk) bclk_edges++;
 
+// Outputs change only with a falling edge of tdm_bclk. rst_n clears them at once, so a change
+// while it is low, or before the first chip reset has set a known state, is not judged.
+real bclk_fall_ns;
+bit tdm_edges_armed;
+bit [8:0] tdm_outputs_seen;
+always @(negedge tdm_bclk) bclk_fall_ns = $realtime;
+always @(negedge rst_n) tdm_edges_armed = 1'b1;
+
+always @(tdm_data or tdm_fsync) begin
+  if (tdm_edges_armed && rst_n === 1'b1 && $realtime != bclk_fall_ns) begin
+    fail($sformatf("tdm_data %b to %b, tdm_fsync %b to %b, %0.3f ns after the last falling edge of tdm_bclk",
+                   tdm_outputs_seen[7:0], tdm_data, tdm_outputs_seen[8], tdm_fsync, $realtime - bclk_fall_ns));
+  end
+  tdm_outputs_seen = {tdm_fsync, tdm_data};
+end
+
+// every lane zero at each rising edge of a window, such as a datapath reset
+real lanes_zero_from_ns;
+real lanes_zero_until_ns;
+int lanes_zero_edges;
+
+function automatic void expect_lanes_zero(real from_ns, real until_ns);
+  lanes_zero_from_ns = from_ns;
+  lanes_zero_until_ns = until_ns;
+endfunction
+
+always @(posedge tdm_bclk) begin
+  if ($realtime >= lanes_zero_from_ns && $realtime <= lanes_zero_until_ns) begin
+    lanes_zero_edges++;
+    if (tdm_data !== 8'h00) begin
+      fail($sformatf("tdm_data 0x%02h in a datapath reset, %0.1f ns into the window where every lane must be zero",
+                     tdm_data, $realtime - lanes_zero_from_ns));
+    end
+  end
+end
+
 bit slot_enable [64];
 bit [5:0] slot_channel [64];
 
@@ -41,6 +77,12 @@ function automatic void tdm_init();
   time_known = 1'b0;
   current_time = 0;
   tdm_strict = 1'b1;
+  bclk_fall_ns = -1.0;
+  tdm_edges_armed = 1'b0;
+  tdm_outputs_seen = 0;
+  lanes_zero_from_ns = -1.0;
+  lanes_zero_until_ns = -2.0;
+  lanes_zero_edges = 0;
   framing_errors = 0;
   check_enable = 1'b0;
   check_from = 0;

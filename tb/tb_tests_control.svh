@@ -455,6 +455,7 @@ function automatic void expect_datapath_reset();
     flow_out_of_window[f] = 0;
   end
   mirror_zero_all();
+  lanes_zero_in_reset();
   frame_ignored[tdm_frames % 1024] = 1'b1;
   // the sweep zeroes the outputs computed in this frame before they play
   for (int c = 0; c < channel_total; c++) begin
@@ -624,6 +625,8 @@ task automatic test_resets();
   run_frames(6);
   require_verified(0, 4, "resets, after the FIFO sweep");
   require_verified(1, 4, "resets, after the FIFO sweep");
+
+  datapath_reset_bit_phases();
 
   // rst_n in mid-packet at its minimum length, then an SPI access at once
   wait_mid_frame();

@@ -53,6 +53,7 @@ module teal_arx_tb;
   `include "tb_flows.svh"
   `include "tb_tests_stream.svh"
   `include "tb_tests_control.svh"
+  `include "tb_tests_edges.svh"
 
   // run selection
   initial begin
