@@ -152,16 +152,17 @@ nothing of either is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan rule check with its bad-input cases, and the clock-recovery unit bench with its faulted copies |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan rule check with its bad-input cases, the clock-recovery unit bench with its faulted copies, and the SPI capture unit bench with its faulted copy |
 | `make signoff` | every stage to the GDS and the hand-off views, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
 | `make cts`, `make global`, `make route`, `make eco`, `make closure`, `make bit-hold`, `make trunks`, `make margin`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the closure round (setup first on the routed parasitics, then slew, load and hold), the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), the antenna margin round (a diode beside each gate within 90% of an antenna rule), and the GDS with seal ring and fill |
 | `make handoff` | the hand-off views under build/teal_arx/handoff/: GDS, abstract LEF, netlist with and without supply pins, SPEF and Liberty timing model at the slow and fast corners (each model in a session of its corner alone), and each mode's SDC |
-| `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density, signal-layer and process-order antenna checks (the last about an hour), and each check on its bad input |
+| `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density, signal-layer and process-order antenna checks (the last about an hour) and the timing of `spi_cs_n` through the SPI clear pins, and each check but the last on its bad input |
 | `make place` | synthesis, floorplan, pad ring, macros, grid, scan and placement under build/teal_arx/ |
 | `make timing` | slow-corner timing of the placed design |
 | `make congestion` | global route of the placed design and its congestion map |
 | `make bench` | the bench runs through `signoff` |
 | `make pi-convergence`, `make pi-convergence-fails` | clock recovery alone against the reference model's convergence runs at +100 and -100 ppm, and the same bench on two faulted copies, which it must reject |
+| `make spi-capture`, `make spi-capture-fails` | `spi_slave` alone with the SCLK insertion delay swept against the rise of `spi_cs_n`, and the same bench on a copy with the old capture of the last word, which it must reject |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make model` | the two protocol models (outside CI) |
 | `make lanes LANES=n` | cell count at another lane count |
