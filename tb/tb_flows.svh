@@ -857,17 +857,17 @@ task automatic wait_datapath_idle();
   fail("STATUS still shows a reset after 100 polls");
 endtask
 
-task automatic check_counters(string where);
+task automatic check_counters(string where, real settle_ns = 4000.0);
   bit [31:0] counters [7];
   string names [7];
   names = '{"CNT_ACCEPTED", "CNT_REJECTED", "CNT_LATE", "CNT_EARLY", "CNT_MISSING", "CNT_ABORT", "CNT_RESTART"};
   wait_packets_sent();
   #(1000.0);
-  read_counters_settled(counters);
+  read_counters_settled(counters, settle_ns);
   for (int i = 0; i < 7; i++) begin
     if (i == CNT_MISSING) begin
-      if (counter_exact[i] && (counters[i] < 32'(missing_low) || counters[i] > 32'(missing_high))) begin
-        fail($sformatf("%s: CNT_MISSING expected %0d to %0d, read %0d", where, missing_low, missing_high, counters[i]));
+      if (counter_exact[i] && (counters[i] < 32'(settled_low) || counters[i] > 32'(settled_high))) begin
+        fail($sformatf("%s: CNT_MISSING expected %0d to %0d, read %0d", where, settled_low, settled_high, counters[i]));
       end
     end else if (counter_exact[i] && counters[i] != 32'(expected_counters[i])) begin
       fail($sformatf("%s: %s expected %0d, read %0d", where, names[i], expected_counters[i], counters[i]));
@@ -878,10 +878,21 @@ task automatic check_counters(string where);
 endtask
 
 // counters read once the resampler has finished the frame, so that CNT_MISSING holds every tap
-// that the bench has counted
-task automatic read_counters_settled(output bit [31:0] counters [7]);
+// that the bench has counted. The burst fetches CNT_MISSING 5.1 us after it starts, so a read
+// started 4 us into the frame misses the taps of groups after the first 9 us. Runs whose flows
+// reach later groups start it at SETTLE_LATE_NS, which fetches CNT_MISSING after the frame's last
+// output (cycle 2,211, 18 us) and before the next frame begins. The burst then ends in the next
+// frame, so the bench's bounds are taken as it starts.
+localparam real SETTLE_LATE_NS = 14000.0;
+
+longint settled_low;
+longint settled_high;
+
+task automatic read_counters_settled(output bit [31:0] counters [7], input real settle_ns = 4000.0);
   @(frame_begin);
-  #(4000.0);
+  #(settle_ns);
+  settled_low = missing_low;
+  settled_high = missing_high;
   read_counters(counters);
 endtask
 

@@ -53,6 +53,7 @@ module teal_arx_tb;
   `include "tb_flows.svh"
   `include "tb_tests_stream.svh"
   `include "tb_tests_control.svh"
+  `include "tb_tests_port.svh"
 
   // run selection
   initial begin
@@ -87,13 +88,22 @@ module teal_arx_tb;
     power_up();
     case (name)
       "workload": test_workload();
-      "reorder": test_reorder();
+      "reorder": begin
+        test_reorder();
+        test_port_channels();
+      end
       "offsets": test_offsets();
       "restart": test_restart();
       "silence": test_silence();
-      "headers": test_headers();
+      "headers": begin
+        test_headers();
+        test_port_cuts();
+      end
       "spi": test_spi();
-      "pause": test_pause();
+      "pause": begin
+        test_pause();
+        test_port_rate();
+      end
       "tssync": test_tssync();
       "loop": test_loop();
       "resets": test_resets();
