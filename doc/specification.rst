@@ -646,8 +646,8 @@ stays 1 and bytes are dropped, and the TDM lanes send zero.
    * - Packet side
      - RESET bit 0
      - ``pkt_rx`` and both sides of ``rx_fifo``
-     - 32 core cycles (260 ns), released at least 2 ``pkt_clk`` cycles after the request
-       drops
+     - 32 core cycles (260 ns) from 5 core cycles after the write takes effect, released at
+       least 2 ``pkt_clk`` cycles after the request drops
    * - Datapath
      - RESET bit 1
      - All core logic but the registers, flow table, slot map, coefficient macro and its SPI
@@ -665,7 +665,10 @@ Each length covers what the reset must clear. Every flop takes the chip reset as
 SCLK periods, well over the two cycles that each synchronizer needs. The packet-side
 reset must reach ``clk_pkt`` through a synchronizer and hold both FIFO sides together until the
 pointer synchronizers on each side have flushed, two cycles of each clock, and 32 core cycles
-are 26 ``pkt_clk`` periods. ``pkt_clk`` must run for that reset to end. The datapath reset's 16
+are 26 ``pkt_clk`` periods. It starts 5 core cycles (40.7 ns) after the write takes effect, and
+a byte reaches the parser at most 42.6 ns after the edge that takes it at the pin, so every byte
+taken 10 ns or more before the write takes effect has been read, and a frame that ended there is
+complete. A write while the reset runs restarts it at once. ``pkt_clk`` must run for that reset to end. The datapath reset's 16
 cycles cover the 7-stage lane pipeline, a flow-state read-modify-write and the crossing into
 the packet domain. The sweep writes zero at the address of a 9-bit counter, to the banks in all
 512 cycles and to the flow-state macro and frame buffer at the addresses they have.

@@ -22,6 +22,8 @@ module reset_ctrl (
   logic       pkt_sync_n;
   logic [1:0] pkt_delay_q;
   logic [5:0] pkt_timer_q;
+  logic [4:0] pkt_start_q;
+  logic       pkt_start;
   logic       pkt_busy;
   logic       dp_busy_q;
   logic [3:0] hold_count_q;
@@ -58,10 +60,23 @@ module reset_ctrl (
   end
 
   // packet-side soft reset
+  // A request starts the reset five cycles late, so that the parser has read every byte that the
+  // pin took up to 10 ns before the request (42.6 ns from the pin to the read). A request while
+  // the reset runs restarts it at once.
+  assign pkt_start = (soft_pkt_req & pkt_busy) | pkt_start_q[4];
+
+  always_ff @(posedge core_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      pkt_start_q <= '0;
+    end else begin
+      pkt_start_q <= {pkt_start_q[3:0], soft_pkt_req & ~pkt_busy};
+    end
+  end
+
   always_ff @(posedge core_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       pkt_timer_q <= '0;
-    end else if (soft_pkt_req) begin
+    end else if (pkt_start) begin
       pkt_timer_q <= 6'd32;
     end else if (pkt_busy) begin
       pkt_timer_q <= pkt_timer_q - 6'd1;
@@ -103,7 +118,7 @@ module reset_ctrl (
       pkt_core_rst_q <= 1'b0;
     end else begin
       dp_rst_q <= ~dp_busy_q & ~soft_dp_req;
-      pkt_core_rst_q <= ~dp_busy_q & ~pkt_busy & ~soft_dp_req & ~soft_pkt_req;
+      pkt_core_rst_q <= ~dp_busy_q & ~pkt_busy & ~soft_dp_req & ~pkt_start;
     end
   end
 
@@ -116,7 +131,7 @@ module reset_ctrl (
 
   assign sweep_en = sweep_q;
   assign sweep_addr = sweep_addr_q;
-  assign pkt_in_reset = ~pkt_core_rst_q;
+  assign pkt_in_reset = ~pkt_core_rst_q | (|pkt_start_q);
   assign dp_in_reset = dp_busy_q | ~dp_rst_q;
 
   // TDM lanes held at zero from the cycle of the request, one cycle before dp_rst_n falls

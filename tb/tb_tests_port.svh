@@ -240,10 +240,11 @@ task automatic port_single_frames(int f, int frames);
   end
 endtask
 
-// A frame of one sample per channel alone on an idle port, then a packet-side reset that takes
-// effect 45 to 250 ns after the pkt_clk edge that takes the frame's last byte at the pin. The parser
-// has read that byte 42.6 ns after the edge, so the abort comes between frames and is discarded,
-// and every sample of the frame is written. The frames carry samples that no other packet sends, so
+// A frame of one sample per channel alone on an idle port, then a packet-side reset whose write
+// has its last bit captured 10 to 45 ns after the pkt_clk edge that takes the frame's last byte at
+// the pin, so that it takes effect 10 to 250 ns after that edge. The frame's bytes have then all
+// been read before the reset starts, so the abort comes between frames and is discarded, and
+// every sample of the frame is written. The frames carry samples that no other packet sends, so
 // a sample left unwritten plays as zero. The write is placed against the pin time of the last byte
 // at the full port rate.
 task automatic port_reset_after_frame(int f, int trials);
@@ -265,7 +266,7 @@ task automatic port_reset_after_frame(int f, int trials);
     ts = sender_now(f, current_time);
     build_packet(f, ts, 1, sender_salt[f]);
     length = frame_length;
-    target_ns = 45.0 + 3.3 * k;
+    target_ns = 10.0 + 17.5 * k;
     rises = port_pause_rises;
     reset_against_frame(frame_length - 1, target_ns, f, ts, 1, placed_ns);
     sender_next[f] = ts + 1;
