@@ -1089,8 +1089,9 @@ run passes when it ends with BENCH PASS.
        cycles of a frame
    * - restart
      - A sender restart with a new timestamp base whose first taps fall on old halves with the
-       same tag (M1), CNT_RESTART, flows disabled, re-enabled and shrunk while streaming, and
-       the enable fill
+       same tag (M1), CNT_RESTART, flows disabled, re-enabled and shrunk while streaming, the
+       enable fill, and fills of a flow with no channels and fills stopped by a disable, which
+       write nothing into another flow's channels
    * - silence
      - A silent flow past the tag's wrap, by a 32,768-sample ``ts_sync`` step, the silence
        fill, a header at a silence count of 127 (M3) and a silence of 2^31 - 1 samples (M4)
@@ -1113,7 +1114,9 @@ run passes when it ends with BENCH PASS.
        steps of up to 15 samples, one a frame, then bring the read position up to those
        trials' samples
    * - loop
-     - Convergence from a sender frequency offset, the ratio limit and the integrator clamp
+     - Convergence from a sender frequency offset, the ratio limit and the integrator clamp, and
+       LOOP, LINK_OFFSET and RESTART written while clock recovery decides a packet, whose outcome
+       must follow the old or the new value whole
    * - resets
      - Each reset alone and together, in mid-traffic, at its minimum length, from a random
        start state and in each cycle of a crossing, the zero sweep, and an access in the first
@@ -1129,9 +1132,11 @@ that the runs check. Outside that setup the workload and the resets run keep 100
 port, because the workload gives the activity for power and the resets run ends packet-side
 resets at set points of a frame in flight. The offsets, silence and tssync runs keep the full
 rate while they place headers against a frame boundary or a cycle of the sequencer. The spi run
-sends no packet, and the loop and filter runs send only short packets early in each frame, so
-these three run it at 25 MHz throughout. The pause run drives it at 200 MHz, twice the parser's
-byte rate, from its bursts to its FIFO overflow.
+sends no packet, and the filter run and the loop run's replay of the reference model send only
+short packets early in each frame, so they run it at 25 MHz throughout. The loop run's register
+writes against headers then send at 100 MHz, and time each header from a rising edge of the idle
+clock. The pause run drives it at 200 MHz, twice the parser's byte rate, from its bursts to its
+FIFO overflow.
 
 The hand-over check in the offsets run places each header's last byte on the 10 ns grid of
 ``pkt_clk``, so the latest allowed hand-over falls 1 to 11 ns before the frame boundary. A

@@ -10,6 +10,7 @@ real spi_late;
 real spi_gap;
 bit [31:0] spi_buffer [0:1023];
 int spi_transfers;
+real spi_last_fall_ns;
 
 // request to the host process: command, address, then words from spi_buffer (write) or into it
 // (read); a write may end early after tail_bits bits of its last word
@@ -28,6 +29,7 @@ function automatic void spi_init();
   spi_late = 2.0;
   spi_gap = 100.0;
   spi_transfers = 0;
+  spi_last_fall_ns = 0.0;
   spi_request = 1'b0;
 endfunction
 
@@ -78,6 +80,7 @@ task automatic spi_host();
         spi_shift(spi_buffer[i], 32, ignored);
       end
     end
+    spi_last_fall_ns = $realtime;
     #(spi_late);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
@@ -95,6 +98,19 @@ task automatic spi_transfer(bit [7:0] command, bit [15:0] address, bit reading, 
   spi_tail_bits = tail_bits;
   spi_request = 1'b1;
   wait_spi_idle();
+endtask
+
+// a one-word write handed to the host without waiting for it; its last bit is captured
+// 56 SCLK periods later
+task automatic spi_write_start(bit [15:0] address, bit [31:0] data);
+  wait_spi_idle();
+  spi_buffer[0] = data;
+  spi_command = 8'h80;
+  spi_address = address;
+  spi_reading = 1'b0;
+  spi_words = 1;
+  spi_tail_bits = 32;
+  spi_request = 1'b1;
 endtask
 
 task automatic wait_spi_idle();

@@ -53,6 +53,7 @@ module teal_arx_tb;
   `include "tb_flows.svh"
   `include "tb_tests_stream.svh"
   `include "tb_tests_control.svh"
+  `include "tb_tests_update.svh"
 
   // run selection
   initial begin
@@ -89,13 +90,20 @@ module teal_arx_tb;
       "workload": test_workload();
       "reorder": test_reorder();
       "offsets": test_offsets();
-      "restart": test_restart();
+      "restart": begin
+        test_restart();
+        test_empty_fill();
+      end
       "silence": test_silence();
       "headers": test_headers();
       "spi": test_spi();
       "pause": test_pause();
       "tssync": test_tssync();
-      "loop": test_loop();
+      "loop": begin
+        test_loop();
+        test_loop_word();
+        test_link_restart();
+      end
       "resets": test_resets();
       "filter": test_filter();
       default: fail($sformatf("unknown test %s", name));
