@@ -55,6 +55,7 @@ module teal_arx_tb;
   `include "tb_tests_control.svh"
   `include "tb_tests_edges.svh"
   `include "tb_tests_port.svh"
+  `include "tb_tests_update.svh"
 
   // run selection
   initial begin
@@ -94,7 +95,10 @@ module teal_arx_tb;
         test_port_channels();
       end
       "offsets": test_offsets();
-      "restart": test_restart();
+      "restart": begin
+        test_restart();
+        test_empty_fill();
+      end
       "silence": test_silence();
       "headers": begin
         test_headers();
@@ -106,7 +110,11 @@ module teal_arx_tb;
         test_port_rate();
       end
       "tssync": test_tssync();
-      "loop": test_loop();
+      "loop": begin
+        test_loop();
+        test_loop_word();
+        test_link_restart();
+      end
       "resets": test_resets();
       "filter": test_filter();
       default: fail($sformatf("unknown test %s", name));
