@@ -1162,7 +1162,9 @@ run passes when it ends with BENCH PASS.
      - The resampler's arithmetic with mixed coefficients and phases, compared output by output
        with the reference model
 
-The bench drives ``pkt_clk`` at its 100 MHz while packets flow. To save simulation time it drops
+The bench drives ``pkt_clk`` at its 100 MHz while packets flow, and while ``rst_n`` is low, for
+6 us after it rises and from each RESET write that sets bit 0 or 1 to 6 us after its last bit,
+which covers the packet side's reset and its release. To save simulation time it drops
 to 25 MHz while the port is idle and during the register setup after a reset, so a frame queued
 on an idle port starts up to 26 ns after it is queued instead of 11 ns. This changes nothing
 that the runs check. Outside that setup the workload and the resets run keep 100 MHz on an idle
@@ -1213,7 +1215,9 @@ passes only if every delay from 0.25 ns fails and a delay of zero does not.
 
 Four mutants of sign-off's draw survive the bench because none of them changes a port. A
 one-off trace of every output at both clock edges over the twelve runs, made outside the
-project's scripts, gave each of them the same outputs as the unmutated design.
+project's scripts on the RTL of commit dee320e, gave each of them the same outputs as the
+unmutated design. The same four survive on the current RTL, where the reasons below were checked
+against the code but the trace was not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -1229,11 +1233,11 @@ project's scripts, gave each of them the same outputs as the unmutated design.
      - A write then also drives the macro's outputs. The sequencer and clock recovery take the
        outputs only in the fixed cycle after each of their own reads, before a later write can
        reach them.
-   * - ``pi_loop.sv`` line 375: bit 2 of clock recovery's write mask inverted where it is held
+   * - ``pi_loop.sv`` line 403: bit 2 of clock recovery's write mask inverted where it is held
      - The bit then toggles only in states that do not use the mask. Every path from a state
        that sets the mask to the write state passes through none or ten such states, so the
        write state sees the mask as it was set.
-   * - ``pkt_parser.sv`` line 324: total-length check held as passed
+   * - ``pkt_parser.sv`` line 353: total-length check held as passed
      - The UDP-length check (UDP length at most the total length less IHL x 4) and the payload
        check (UDP length at least 20) together imply a total length of at least IHL x 4 + 20.
 

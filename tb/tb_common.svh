@@ -6,6 +6,7 @@ int errors;
 int printed;
 real core_half;
 real pkt_half;
+real pkt_reset_until;
 real watchdog_us;
 bit clocks_stopped;
 real core_start_delay;
@@ -112,9 +113,14 @@ task automatic start_clocks();
     begin
       #(pkt_start_delay);
       forever begin
-        #((pkt_idle && !pkt_steady) ? PKT_IDLE_HALF : pkt_half);
+        #((!rst_n || $realtime < pkt_reset_until) ? 5.0 : ((pkt_idle && !pkt_steady) ? PKT_IDLE_HALF : pkt_half));
         pkt_clk = ~pkt_clk;
       end
+    end
+    // the packet side leaves reset 528 core cycles and four pkt_clk cycles after rst_n rises
+    forever begin
+      @(posedge rst_n);
+      pkt_reset_until = $realtime + 6000.0;
     end
     packet_driver();
     spi_host();
@@ -150,6 +156,7 @@ function automatic void bench_init();
   errors = 0;
   printed = 0;
   pkt_half = 5.0;
+  pkt_reset_until = 0.0;
   watchdog_us = 20000.0;
   core_start_delay = 0.0;
   pkt_start_delay = 0.0;

@@ -57,10 +57,18 @@ task automatic spi_host();
   bit [31:0] received;
   bit [31:0] ignored;
   bit sampled;
+  bit packet_reset;
   forever begin
     while (!spi_request) begin
       `BENCH_CHANGE;
     end
+
+    // pkt_clk at 100 MHz while the packet side is in reset or leaving it (interface, Packet port)
+    packet_reset = !spi_reading && spi_command == 8'h80 && spi_address == REG_RESET && spi_buffer[0][1:0] != 2'b00;
+    if (packet_reset) begin
+      pkt_reset_until = 1.0e18;
+    end
+
     spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
     spi_shift({24'd0, spi_command}, 8, ignored);
@@ -81,6 +89,9 @@ task automatic spi_host();
       end
     end
     spi_last_fall_ns = $realtime;
+    if (packet_reset) begin
+      pkt_reset_until = $realtime + 6000.0;
+    end
     #(spi_late);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
