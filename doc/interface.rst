@@ -258,7 +258,8 @@ start, and the rising edge of period b is core cycle 10 x b of the frame.
 
 The MSB of slot 0 and the ``tdm_fsync`` pulse share bit period 0, with no one-bit delay. A
 slot whose SLOT register is disabled carries zero. While the datapath is in reset every lane
-carries zero, and ``tdm_bclk`` and ``tdm_fsync`` keep running.
+carries zero from the first falling edge of ``tdm_bclk`` after the reset takes effect, and
+``tdm_bclk`` and ``tdm_fsync`` keep running.
 
 SPI
 ---

@@ -7,31 +7,34 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout](runs/signoff_eleventh.png)
+![Global route of the mended RTL, run signoff_fourteenth](runs/signoff_fourteenth_global.png)
 
-The design is not signed off. The RTL is frozen at commit dee320e, and the core outline set at
+![Routed layout of run signoff_eleventh, RTL of commit dee320e](runs/signoff_eleventh.png)
+
+The design is not signed off. The RTL was frozen at commit dee320e, and the core outline set at
 the first freeze (commit 5b87759), a 2,178 um core in a 2,878 um die, holds 52% of cells and
-macros. The latest layout, run signoff_eleventh, was built by the flow of commit 3a6a1f0: scan,
-clock trees, repair against the global routes (95 overflow), a detailed route with no router
-violation, the ECO round in two passes with antenna repeaters, the closure round, the bit
-clock's hold at the fast corner, the last round (shift hold on the routed wires and the clock
-trunks wired again), the antenna margin round, and a GDS with seal ring and fill (the stages up
-to the last round are run signoff_ninth's). `make signoff` from a clean clone has run to its
-end: run signoff_twelfth rebuilt every stage's database of this layout byte for byte from an
-empty build folder in 4 h 33 min, and run signoff_thirteenth, `make signoff` in a clean clone
-of commit 5ef12fd on those databases, ran every check of `signoff run` and every own check in
-3 h 11 min (exit status 0). Every check of `signoff run` passes, drc included, except the
-top-layer row of `routing`, which stays pending as a locked limit that misstates the
-requirement for bond-pad ports. The verdict is therefore SIGNOFF OPEN, not PASS. Setup, hold,
-recovery and removal pass in both modes at every corner (+0.053 ns setup at slow, +0.043 ns
-hold at fast), no pin misses a slew, load or fanout limit, and every own check passes, the
-process-order antenna check included. What fails is listed in signoff/pending and below, and
-the figures name the run behind each.
+macros. On that RTL, runs signoff_twelfth and signoff_thirteenth took `make signoff` from an
+empty build folder through every check: every check of `signoff run` passed, drc included,
+except the top-layer row of `routing`, a locked limit that misstates the requirement for
+bond-pad ports, so the verdict was SIGNOFF OPEN. Seven receiver defects were then mended in the
+RTL (commits 7c86184 to 65b4337): the parser no longer waits at each accepted header for clock
+recovery, flows of up to 127 channels are kept as written, clock recovery takes LOOP, RESTART
+and LINK_OFFSET once per packet, a fill of a flow with no channels writes nothing, a frame that
+fails a check and is then cut counts once, a datapath reset zeroes the TDM lanes at a falling
+edge of `tdm_bclk`, and the last SPI word is captured so that no chip-select time the interface
+allows can change it. The bench has a case for each that fails on the RTL of commit dee320e, and
+all 12 runs pass on the mended RTL. The mends change the netlist, so the layout is being built
+again: run signoff_fourteenth has reached detailed routing (global route with 13 overflow,
++0.04 ns setup and +0.05 ns hold at slow), and `signoff run` and the own checks have not run on
+the mended RTL. The figures in the table below are those of run signoff_thirteenth, on the RTL
+of commit dee320e; they are not yet figures of the current design.
 
 ## Targets and results
 
 Run signoff_thirteenth is `make signoff` at commit 5ef12fd on the layout of run
-signoff_eleventh; its timing reports and power equal that run's byte for byte.
+signoff_eleventh; its timing reports and power equal that run's byte for byte. Its RTL is that
+of commit dee320e, before the receiver mends, so the table describes that layout, not the
+current RTL, whose layout (run signoff_fourteenth) has not yet been signed off.
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
@@ -53,11 +56,19 @@ Closed:
 
 - the specification, interface and design review table (doc/), with the protocol models
   (`make model`) and the reference model (model/)
-- the RTL of every unit at full size, with LANES = 1, frozen at commit dee320e
-- the self-checking bench, all 12 runs passing, with coverage (98.6% of lines, 97.3% of
-  branches) and mutants (27 of 30 and 19 of 20 caught, the four survivors equivalent at the
-  ports) passing in CI; the tssync run covers forward steps of 1, 2, 3 and 5 samples, which
-  lost received samples in 9 of 12 trial flows on the RTL before commit dee320e
+- the RTL of every unit at full size, with LANES = 1, frozen at commit dee320e and mended at
+  commits 7c86184 to 65b4337 for seven receiver defects (the parser's wait at each header, flows
+  above 64 channels, LOOP words mixed in one packet, a stray fill write, a cut frame counted
+  twice, the TDM lanes at a datapath reset, and the last SPI word against `spi_cs_n`)
+- the self-checking bench, all 12 runs passing, with coverage (98.4% of lines, 97.2% of
+  branches on commit 65b4337) and mutants (27 of 30 and 19 of 20 caught, the same four
+  survivors as on commit dee320e, equivalent at the ports) passing in CI; the tssync run covers
+  forward steps of 1, 2, 3 and 5 samples, which lost received samples in 9 of 12 trial flows on
+  the RTL before commit dee320e; the reorder, headers, pause, restart, loop and resets runs have
+  the cases of the seven mends, each seen to fail on the RTL of commit dee320e
+- a unit bench of `spi_slave` with the SCLK insertion delay swept against the rise of
+  `spi_cs_n` (`make spi-capture`, in CI), which fails on the RTL of commit dee320e (272 of 3,723
+  frames) and on a copy with the old capture of the write word, and passes on the mended RTL
 - a unit bench of clock recovery (tb/unit/, `make pi-convergence`, in CI) that matches the
   reference model bit for bit at +100 and -100 ppm over 200,000 frames and rejects two faulted
   copies of `pi_loop`
@@ -107,7 +118,7 @@ Closed:
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
 - the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth, 27.4 s in run
   signoff_eleventh on a loaded machine and 25.2 s in run signoff_thirteenth (37.5 s in run
-  signoff_sixth), since its waits test their condition after each change instead of standing in
+  signoff_sixth), and 33.1 s with the mends' cases on commit 8ced6a2 on a loaded machine, since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
 - CI in 798 s on a clean clone of commit 723ebcb with an empty HOME, with the clock-recovery
@@ -115,6 +126,27 @@ Closed:
 
 Open (signoff/pending lists every miss of runs signoff_eleventh and signoff_thirteenth with its
 figure):
+
+- The mended RTL is not yet laid out and signed off. Run signoff_fourteenth had reached
+  detailed routing when its working window closed; the ECO, closure, bit-clock hold, last and
+  antenna margin rounds, the GDS, `signoff run` and the own checks are still to run on it, and
+  their figures may differ from run signoff_thirteenth's. The timing of `spi_cs_n` through the
+  SPI clear pins (`make spi-clear-timing`, among the own checks) has run only on synthesized
+  netlists, where on the RTL of commit dee320e it passes too, so it has not been seen to fail on
+  a layout, and it has no bad-input case in `make signoff-check-fails`.
+- A packet-side reset that takes effect 10 to 42 ns after a frame's last byte at the pin keeps
+  the frame only because the reset now starts five core cycles after its write takes effect
+  (specification, Resets). The bench can place only the SCLK edge that captures the write, not
+  the cycle in which it takes effect, so its cases (the last bit captured 10, 27.5 and 45 ns
+  after the last byte) pass with and without that delay, and no port-level case shows it.
+- A frame with an RTP header extension still leaves its next bytes waiting up to 11 core cycles
+  while the parser divides out the samples per channel (up to 15 cycles old in the headers and
+  offsets runs), which the specification's four-cycle read bound, Packet receiver, does not
+  except.
+- Bench gaps found while writing the mends' cases: an abort written by a FIFO overflow into a
+  frame that has already failed a check is not tested, nor a flow of more than 64 channels whose
+  first channel is 63; the faulted copy of `make spi-capture-fails` restores the write capture
+  only, not the read request's.
 
 - `make signoff` has not run from an empty build folder to its last check in one working
   window: the flow (4 h 33 min, run signoff_twelfth) and the checks (3 h 11 min, run
