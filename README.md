@@ -146,7 +146,10 @@ figure):
 - Bench gaps found while writing the mends' cases: an abort written by a FIFO overflow into a
   frame that has already failed a check is not tested, nor a flow of more than 64 channels whose
   first channel is 63; the faulted copy of `make spi-capture-fails` restores the write capture
-  only, not the read request's.
+  only, not the read request's; the loop run sees a mixed integrator only through the ratios of
+  later packets, and its RESTART case and the restart run's fills stopped by a disable pass on
+  the RTL of commit dee320e as well (they guard against a mix or a write one past the range,
+  which that RTL did not have).
 
 - `make signoff` has not run from an empty build folder to its last check in one working
   window: the flow (4 h 33 min, run signoff_twelfth) and the checks (3 h 11 min, run
