@@ -69,15 +69,20 @@ place           4          452        setup -1.114 ns at slow with ideal clocks,
 cts             4          368        setup +0.05 ns and hold +0.05 ns after the repair
 global          4          1,087      overflow 13 (95 in run signoff_ninth), setup +0.04 ns,
                                       hold +0.05 ns, 59% utilization
-route           12         running    see below
+route           12         3,002      no router violation after two passes (6,486 -> 0 and,
+                                      after antenna repair, 1,820 -> 0), 5 antenna nets
+                                      left for the ECO round
+eco             12         running    stopped at the end of the working window
 =============== ========== ========== =====================================================
 
-The global-route picture is runs/signoff_fourteenth_global.png.
+The detailed route ended as in run signoff_ninth (no router violation, antenna nets left to the
+ECO round's repeaters), in 3,002 s against 3,067 s, with 13 overflow at global route against
+95. The global-route picture is runs/signoff_fourteenth_global.png.
 
 What was not run
 ----------------
 
-The run had not passed detailed routing when the working window closed, so the ECO round, the
-closure, bit-clock hold, last and antenna margin rounds, the GDS, ``signoff run`` and the own
+The ECO round was running when the working window closed, so it and the closure, bit-clock
+hold, last and antenna margin rounds, the GDS, ``signoff run`` and the own
 checks have not run on the mended RTL. The sign-off figures in the README are still those of
 run signoff_thirteenth, on the RTL of commit dee320e.
