@@ -51,4 +51,4 @@ signoff_tenth,sign-off stopped (parasitics failed on two clock trunks),1,55329,m
 signoff_eleventh,sign-off,1,55329,0.053,0.0,0.043,95,0,2725189
 signoff_twelfth,GDS and hand-off views from a clean clone; sign-off stopped before drc ended,1,55329,0.053,0.0,0.043,95,not run,not recorded
 signoff_thirteenth,make signoff to its end on run signoff_twelfth's build (sign-off with drc and own checks),1,55329,0.053,0.0,0.043,95,0,2725189
-signoff_fourteenth,detailed route of the mended RTL (ECO round stopped),1,59099,0.04,0.0,0.05,13,0 router violations,2795602
+signoff_fourteenth,detailed route of the mended RTL (ECO round stopped),1,59099,0.04,0.0,0.05,13,not run,2795602
