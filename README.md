@@ -48,7 +48,7 @@ current RTL, whose layout (run signoff_fourteenth) has not yet been signed off.
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
 | Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.2 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_thirteenth |
 | Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_thirteenth |
-| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 55,356 from the repeatable synthesis | runs synth_lanes, congestion_units, synth_repeat; specification, Floorplan |
+| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 55,356 from the repeatable synthesis; 59,099 with the receiver mends (commit 65b4337) | runs synth_lanes, congestion_units, synth_repeat, signoff_fourteenth; specification, Floorplan |
 
 ## What is closed and what is open
 
