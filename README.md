@@ -22,12 +22,14 @@ recovery, flows of up to 127 channels are kept as written, clock recovery takes 
 and LINK_OFFSET once per packet, a fill of a flow with no channels writes nothing, a frame that
 fails a check and is then cut counts once, a datapath reset zeroes the TDM lanes at a falling
 edge of `tdm_bclk`, and the last SPI word is captured so that no chip-select time the interface
-allows can change it. The bench has a case for each that fails on the RTL of commit dee320e, and
-all 12 runs pass on the mended RTL. The mends change the netlist, so the layout is being built
-again: run signoff_fourteenth has been detail routed with no router violation (global route
-with 13 overflow, +0.04 ns setup and +0.05 ns hold at slow), its ECO round was running when the
-working window closed, and `signoff run` and the own checks have not run on the mended RTL. The figures in the table below are those of run signoff_thirteenth, on the RTL
-of commit dee320e; they are not yet figures of the current design.
+allows can change it. The bench, and for the SPI word a timed unit bench, has a case for each
+that fails on the RTL of commit dee320e, and all 12 runs pass on the mended RTL. The mends
+change the netlist, so the layout is being built again: run signoff_fourteenth has been detail
+routed with no router violation (global route with 13 overflow, +0.04 ns setup and +0.05 ns hold
+at slow), its ECO round was running when the working window closed, and `signoff run` and the
+own checks have not run on the mended RTL. The figures in the table below are those of run
+signoff_thirteenth, on the RTL of commit dee320e; they are not yet figures of the current
+design.
 
 ## Targets and results
 
