@@ -72,7 +72,7 @@ global          4          1,087      overflow 13 (95 in run signoff_ninth), set
 route           12         3,002      no router violation after two passes (6,486 -> 0 and,
                                       after antenna repair, 1,820 -> 0), 5 antenna nets
                                       left for the ECO round
-eco             12         running    stopped at the end of the working window
+eco             12         stopped    after 11 minutes, see below
 =============== ========== ========== =====================================================
 
 The detailed route ended as in run signoff_ninth (no router violation, antenna nets left to the
@@ -82,7 +82,8 @@ ECO round's repeaters), in 3,002 s against 3,067 s, with 13 overflow at global r
 What was not run
 ----------------
 
-The ECO round was running when the working window closed, so it and the closure, bit-clock
-hold, last and antenna margin rounds, the GDS, ``signoff run`` and the own
+The ECO round took 5,425 s in run signoff_twelfth and could not end within the working window,
+so it was stopped after 11 minutes, to leave the machine to a last CI run. It and the closure,
+bit-clock hold, last and antenna margin rounds, the GDS, ``signoff run`` and the own
 checks have not run on the mended RTL. The sign-off figures in the README are still those of
 run signoff_thirteenth, on the RTL of commit dee320e.

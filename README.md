@@ -26,8 +26,8 @@ allows can change it. The bench, and for the SPI word a timed unit bench, has a 
 that fails on the RTL of commit dee320e, and all 12 runs pass on the mended RTL. The mends
 change the netlist, so the layout is being built again: run signoff_fourteenth has been detail
 routed with no router violation (global route with 13 overflow, +0.04 ns setup and +0.05 ns hold
-at slow), its ECO round was running when the working window closed, and `signoff run` and the
-own checks have not run on the mended RTL. The figures in the table below are those of run
+at slow), its ECO round could not end within the working window and was stopped, and `signoff
+run` and the own checks have not run on the mended RTL. The figures in the table below are those of run
 signoff_thirteenth, on the RTL of commit dee320e; they are not yet figures of the current
 design.
 
@@ -130,9 +130,9 @@ Closed:
 Open (signoff/pending lists every miss of runs signoff_eleventh and signoff_thirteenth with its
 figure):
 
-- The mended RTL is not yet laid out and signed off. Run signoff_fourteenth was in its ECO
-  round, after a detailed route with no router violation, when its working window closed; the
-  ECO, closure, bit-clock hold, last and antenna margin rounds, the GDS, `signoff run` and the own checks are still to run on it, and
+- The mended RTL is not yet laid out and signed off. Run signoff_fourteenth stopped at the start
+  of its ECO round, after a detailed route with no router violation; the ECO, closure,
+  bit-clock hold, last and antenna margin rounds, the GDS, `signoff run` and the own checks are still to run on it, and
   their figures may differ from run signoff_thirteenth's. The timing of `spi_cs_n` through the
   SPI clear pins (`make spi-clear-timing`, among the own checks) has run only on synthesized
   netlists, where on the RTL of commit dee320e it passes too, so it has not been seen to fail on
