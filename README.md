@@ -123,9 +123,10 @@ Closed:
   signoff_sixth), and 33.1 s with the mends' cases on commit 8ced6a2 on a loaded machine, since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
-- CI on a clean clone of commit 8ced6a2 with an empty HOME in 2,562 s, beside the layout run
-  at 12 threads (798 s on commit 723ebcb on a machine to itself), with the clock-recovery and
-  SPI capture unit benches (the sign-off checks run beside the flow to placement)
+- CI on clean clones with an empty HOME: commit 8ced6a2 in 2,562 s beside the layout run, and
+  commit 004aac2 in 2,695 s with nothing else running (798 s on commit 723ebcb, before the
+  mends' cases), with the clock-recovery and SPI capture unit benches; the mutants check, which
+  repeats the longer bench, is most of it, and CI is now over its 20-minute aim
 
 Open (signoff/pending lists every miss of runs signoff_eleventh and signoff_thirteenth with its
 figure):
