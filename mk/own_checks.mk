@@ -15,7 +15,8 @@ CURRENT_FRACTION ?= 0.6
 DEFAULT_ACTIVITY := 0.2
 POWER_VOLTS := 1.20
 
-.PHONY: own-checks own-check-fails scan-shift four-state current-density signal-layers antenna-strict spi-clear-timing
+.PHONY: own-checks own-check-fails scan-shift four-state current-density signal-layers antenna-strict spi-clear-timing \
+	spi-clear-timing-fails
 
 # netlist of a database and the kit's cell models, with 1 ns on every flop and latch output,
 # because with zero-delay models Icarus lets a flop behind more clock buffers see its
@@ -165,4 +166,30 @@ own-check-fails:
 	@awk -F'\t' 'NR > 3 { if ($$3 < 300) long++; else if ($$3 < 900) short++; else late++ } \
 	  END { printf "long wire %d, short wire %d, diode on Metal3 %d markers\n", long, short, late; exit !(long > 0 && short == 0 && late > 0) }' \
 	  $(OWN_CASES)/antenna_long_wire/antenna_strict.rpt
+	@$(MAKE) --no-print-directory spi-clear-timing-fails
 	@echo "own checks: each rejected its broken input"
+
+# The old capture of the held write word (tests/cases/spi_capture_race.patch), synthesized and
+# timed with the SPI registers' clocks 2.5 ns behind the pin, near the insertion delay of the SPI
+# clock tree at the slow corner. The hold from spi_cs_n to the held words must fail at the fast
+# corner, which the unbuffered clear net of a netlist would otherwise cover.
+SPI_RACE := $(OWN_CASES)/spi_race
+SPI_RACE_LATENCY := 2.5
+
+spi-clear-timing-fails:
+	@mkdir -p $(SPI_RACE)
+	cp rtl/spi_slave.sv $(SPI_RACE)/spi_slave.sv
+	patch --quiet --forward --batch --no-backup-if-mismatch --reject-file=- $(SPI_RACE)/spi_slave.sv tests/cases/spi_capture_race.patch
+	python3 -c "import json, sys; d = json.load(open('design.json')); \
+	  d['files'] = [sys.argv[1] if f == 'rtl/spi_slave.sv' else f for f in d['files']]; json.dump(d, sys.stdout, indent=2)" \
+	  $(SPI_RACE)/spi_slave.sv > $(SPI_RACE)/design.json
+	@grep -q '"$(SPI_RACE)/spi_slave.sv"' $(SPI_RACE)/design.json || { echo "spi-clear-timing-fails: spi_slave.sv not in design.json"; exit 1; }
+	BUILD_DIR=$(SPI_RACE) DESIGN_JSON=$(SPI_RACE)/design.json yosys -c flow/synth.tcl > $(SPI_RACE)/synth.log 2>&1 \
+	  || { tail -5 $(SPI_RACE)/synth.log; exit 1; }
+	@if $(MAKE) --no-print-directory spi-clear-timing SPI_CLEAR_NETLIST=$(SPI_RACE)/synth/teal_arx.v \
+	  SPI_CLEAR_CLOCKS=$(SPI_RACE_LATENCY) OWN_CHECKS=$(SPI_RACE) > $(SPI_RACE)/check.log 2>&1; then \
+	  cat $(SPI_RACE)/check.log; echo "spi-clear-timing passed the old capture"; exit 1; fi
+	@grep -E "^spi_clear|^SPI CLEAR" $(SPI_RACE)/check.log
+	@grep -qE "^spi_clear hold fast_1p32V_m40C: [0-9]+ endpoints, [1-9][0-9]* negative, worst slack -[0-9.]+ ns at u_core\.u_spi_slave\.held_wdata_q" \
+	  $(SPI_RACE)/check.log || { echo "spi-clear-timing-fails: the old capture did not fail as expected"; exit 1; }
+	@echo "spi-clear-timing rejected the old capture, as it must"
