@@ -1207,11 +1207,31 @@ behind the pin, in steps of 0.25 ns, which covers the SPI clock's insertion dela
 from its pin in run signoff_first. ``spi_cs_n`` takes no delay, so the difference between the
 two paths is what is swept, and ``spi_mosi`` comes 0.5 ns behind the clock, as hold repair
 leaves a timed input. For each delay ``spi_cs_n`` rises 0 to 18 ns after the last falling edge
-at the pin, in steps of 0.25 ns, after a write of one word, a write one bit short and a read
-that ends with its address. The core side must see the word at its address once, nothing, and
-the read of that address once (``make spi-capture``, in CI). ``make spi-capture-fails`` runs it
-on a copy of ``spi_slave`` whose held write word is loaded from the shift logic again, and
-passes only if every delay from 0.25 ns fails and a delay of zero does not.
+at the pin, in steps of 0.25 ns, after each of five frames:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Frame
+     - Due at the core side
+   * - Write of one word
+     - The word at its address, once
+   * - Write one bit short
+     - Nothing
+   * - Read that ends with its address
+     - The read of that address
+   * - Read that ends with its turnaround
+     - The read and the next address fetched ahead
+   * - Read of two words
+     - The read and the next three addresses fetched ahead, with both words on ``spi_miso``
+
+The last three frames end on the falling edge that requests a read, and every frame is judged
+on its requests in order and on every ``spi_miso`` bit (``make spi-capture``, in CI). ``make
+spi-capture-fails`` runs the bench on two copies of ``spi_slave`` that load a held request from
+the shift logic again, one the write word and the other the first read and the reads fetched
+ahead. It passes only if every delay from 0.25 ns fails on each copy, a delay of zero does not,
+and at 0.25 ns the read copy already fails each of the three read frames.
 
 Four mutants of sign-off's draw survive the bench because none of them changes a port. A
 one-off trace of every output at both clock edges over the twelve runs, made outside the

@@ -85,22 +85,39 @@ spi-capture-run:
 spi-capture:
 	@$(MAKE) --no-print-directory spi-capture-run UNIT_SPI_CASE=$(UNIT_SPI)/rtl UNIT_SPI_SOURCE=rtl/spi_slave.sv
 
-# The copy loads the held write word from the shift logic again, which spi_cs_n clears
-# (tests/cases/spi_capture_race.patch). The bench must fail on it for every clock delay from
-# 0.25 ns up, and on no frame at a delay of zero, where the clear cannot come first.
-spi-capture-fails:
-	@mkdir -p $(UNIT_SPI)/race
-	cp rtl/spi_slave.sv $(UNIT_SPI)/race/spi_slave.sv
-	patch --quiet --forward --batch --no-backup-if-mismatch --reject-file=- $(UNIT_SPI)/race/spi_slave.sv tests/cases/spi_capture_race.patch
-	@rm -rf $(UNIT_SPI)/race/run
-	@if $(MAKE) --no-print-directory spi-capture-run UNIT_SPI_CASE=$(UNIT_SPI)/race/run UNIT_SPI_SOURCE=$(UNIT_SPI)/race/spi_slave.sv \
-	  > $(UNIT_SPI)/race/make.log 2>&1; then \
-	  cat $(UNIT_SPI)/race/make.log; echo "spi-capture passed the old capture"; exit 1; \
+# The faulted copies load a held request from the shift logic again, which spi_cs_n clears. The
+# write copy does so for the write word, and the read copy for the first read and the reads
+# fetched ahead. The bench must fail on each copy for every clock delay from 0.25 ns up, with each
+# of the copy's kinds of failure already at 0.25 ns, and on no frame at a delay of zero, where the
+# clear cannot come first.
+UNIT_SPI_FAULTS := write read
+UNIT_SPI_PATCH_write := tests/cases/spi_capture_race.patch
+UNIT_SPI_EXPECT_write := written
+UNIT_SPI_PATCH_read := tests/cases/spi_read_race.patch
+UNIT_SPI_EXPECT_read := addressed turned burst
+UNIT_SPI_FAILURE_written := write of .*: no request
+UNIT_SPI_FAILURE_addressed := read of .* ended after its address: no request
+UNIT_SPI_FAILURE_turned := read of .* ended after its turnaround: 1 requests seen and 2 due
+UNIT_SPI_FAILURE_burst := read burst of two words from .*: 3 requests seen and 4 due
+
+.PHONY: $(UNIT_SPI_FAULTS:%=spi-capture-fault-%)
+
+$(UNIT_SPI_FAULTS:%=spi-capture-fault-%): spi-capture-fault-%:
+	@mkdir -p $(UNIT_SPI)/$*
+	cp rtl/spi_slave.sv $(UNIT_SPI)/$*/spi_slave.sv
+	patch --quiet --forward --batch --no-backup-if-mismatch --reject-file=- $(UNIT_SPI)/$*/spi_slave.sv $(UNIT_SPI_PATCH_$*)
+	@rm -rf $(UNIT_SPI)/$*/run
+	@if $(MAKE) --no-print-directory spi-capture-run UNIT_SPI_CASE=$(UNIT_SPI)/$*/run UNIT_SPI_SOURCE=$(UNIT_SPI)/$*/spi_slave.sv \
+	  > $(UNIT_SPI)/$*/make.log 2>&1; then \
+	  cat $(UNIT_SPI)/$*/make.log; echo "spi-capture passed fault $*"; exit 1; \
 	fi
-	@test -x $(UNIT_SPI)/race/run/obj/spi_slave_tb || { cat $(UNIT_SPI)/race/make.log; echo "spi-capture-fails: the bench did not build"; exit 1; }
-	@grep -E "^(clock delay|SPI CAPTURE)" $(UNIT_SPI)/race/make.log
-	@grep -qE "^clock delay 0.00 ns: [0-9]+ frames right" $(UNIT_SPI)/race/make.log \
-	  && ! grep -qE "^clock delay 0\.[1-9][0-9] ns: [0-9]+ frames right|^clock delay [1-9]\.[0-9]+ ns: [0-9]+ frames right" $(UNIT_SPI)/race/make.log \
-	  && grep -qE "^FAIL .*: write of .*: no request" $(UNIT_SPI)/race/make.log \
-	  || { echo "spi-capture-fails: the old capture did not fail as expected"; exit 1; }
-	@echo "spi-capture rejected the old capture, as it must"
+	@test -x $(UNIT_SPI)/$*/run/obj/spi_slave_tb || { cat $(UNIT_SPI)/$*/make.log; echo "spi-capture-fails: the bench of fault $* did not build"; exit 1; }
+	@grep -E "^(FAIL clock delay 0\.25 |clock delay|SPI CAPTURE)" $(UNIT_SPI)/$*/make.log
+	@grep -qE "^clock delay 0.00 ns: [0-9]+ frames right" $(UNIT_SPI)/$*/make.log \
+	  && ! grep -qE "^clock delay 0\.[1-9][0-9] ns: [0-9]+ frames right|^clock delay [1-9]\.[0-9]+ ns: [0-9]+ frames right" $(UNIT_SPI)/$*/make.log \
+	  $(foreach kind,$(UNIT_SPI_EXPECT_$*),&& grep -qE "^FAIL clock delay 0\.25 ns, .*: $(UNIT_SPI_FAILURE_$(kind))" $(UNIT_SPI)/$*/make.log) \
+	  || { echo "spi-capture-fails: fault $* did not fail as expected ($(UNIT_SPI_EXPECT_$*))"; exit 1; }
+	@echo "spi-capture rejected fault $*, as it must"
+
+spi-capture-fails:
+	@for fault in $(UNIT_SPI_FAULTS); do $(MAKE) --no-print-directory spi-capture-fault-$$fault || exit 1; done

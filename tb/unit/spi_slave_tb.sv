@@ -16,7 +16,8 @@ module spi_slave_tb;
   localparam real CS_RISE_MAX = 18.0;
   localparam real CS_RISE_STEP = 0.25;
   localparam real FRAME_GAP = 250.0;
-  localparam int FAILURES_SHOWN = 12;
+  localparam int FAILURES_SHOWN = 4;
+  localparam int KINDS = 5;
 
   // pins and what the module sees
   logic        sclk_pin = 1'b0;
@@ -86,10 +87,15 @@ module spi_slave_tb;
   );
 
   // requests seen by the core, and the answer to each read three cycles later
-  int          requests;
-  logic        seen_write;
+  typedef struct packed {
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+  } request_t;
+
+  request_t    seen[$];
+  request_t    due[$];
   logic [15:0] seen_addr;
-  logic [31:0] seen_wdata;
   logic [2:0]  read_due = '0;
 
   always @(posedge clk) begin
@@ -97,23 +103,26 @@ module spi_slave_tb;
     rsp_rdata <= {16'hc0de, seen_addr};
     read_due <= {read_due[1:0], 1'b0};
     if (req_valid) begin
-      requests++;
-      seen_write = req_write;
+      seen.push_back({req_write, req_addr, req_wdata});
       seen_addr = req_addr;
-      seen_wdata = req_wdata;
       if (!req_write) begin
         read_due[0] <= 1'b1;
       end
     end
   end
 
-  // mode 0 host: mosi changes after each falling edge, cs_n rises rise_ns after the last one
-  task automatic send(logic [63:0] bits, int count, real rise_ns);
+  // mode 0 host: mosi changes after each falling edge, miso is sampled at each rising edge,
+  // and cs_n rises rise_ns after the last falling edge
+  logic [127:0] miso_bits;
+
+  task automatic send(logic [127:0] bits, int count, real rise_ns);
+    miso_bits = '0;
     cs_n_pin = 1'b0;
     for (int i = count - 1; i >= 0; i--) begin
       #(MOSI_LATE);
       mosi_pin = bits[i];
       #(SCLK_HALF - MOSI_LATE);
+      miso_bits = {miso_bits[126:0], spi_miso};
       sclk_pin = 1'b1;
       #(SCLK_HALF);
       sclk_pin = 1'b0;
@@ -126,28 +135,48 @@ module spi_slave_tb;
 
   int frames;
   int failures;
+  int kind_failures[KINDS];
   int row_frames;
   int row_failures;
   real row_latest;
 
-  function automatic void judge(string what, int count, logic write, logic [15:0] addr, logic [31:0] wdata,
-                                logic [31:0] wdata_mask, real rise_ns);
-    string seen;
+  // A read's data field is left open except bit 0, which marks a word fetched ahead
+  function automatic logic same_request(request_t got, request_t want);
+    logic [31:0] mask;
+    mask = want.write ? 32'hffffffff : 32'd1;
+    return got.write == want.write && got.addr == want.addr && (got.wdata & mask) == (want.wdata & mask);
+  endfunction
+
+  function automatic void judge(int kind, string what, logic [127:0] miso_due, real rise_ns);
+    string found;
+    int wrong;
     frames++;
     row_frames++;
-    if (count == 1 && requests == 1 && seen_write == write && seen_addr == addr && (seen_wdata & wdata_mask) == (wdata & wdata_mask)) begin
-      return;
+    wrong = -1;
+    for (int i = 0; i < due.size() && i < seen.size(); i++) begin
+      if (wrong < 0 && !same_request(seen[i], due[i])) begin
+        wrong = i;
+      end
     end
-    if (count == 0 && requests == 0) begin
+    if (seen.size() == 0 && due.size() != 0) begin
+      found = "no request";
+    end else if (seen.size() != due.size()) begin
+      found = $sformatf("%0d requests seen and %0d due, the last write %b address 0x%04h data 0x%08h", seen.size(),
+                        due.size(), seen[$].write, seen[$].addr, seen[$].wdata);
+    end else if (wrong >= 0) begin
+      found = $sformatf("request %0d is write %b address 0x%04h data 0x%08h", wrong + 1, seen[wrong].write,
+                        seen[wrong].addr, seen[wrong].wdata);
+    end else if (miso_bits != miso_due) begin
+      found = $sformatf("spi_miso gave 0x%0h", miso_bits);
+    end else begin
       return;
     end
     failures++;
     row_failures++;
     row_latest = rise_ns;
-    if (failures <= FAILURES_SHOWN) begin
-      seen = requests == 0 ? "no request" : $sformatf("%0d requests, the last write %b address 0x%04h data 0x%08h", requests,
-                                                       seen_write, seen_addr, seen_wdata);
-      $display("FAIL clock delay %0.2f ns, cs_n %0.2f ns after the last falling edge: %s: %s", clock_delay, rise_ns, what, seen);
+    kind_failures[kind]++;
+    if (kind_failures[kind] <= FAILURES_SHOWN) begin
+      $display("FAIL clock delay %0.2f ns, cs_n %0.2f ns after the last falling edge: %s: %s", clock_delay, rise_ns, what, found);
     end
   endfunction
 
@@ -175,22 +204,45 @@ module spi_slave_tb;
         address = random[31:16];
         random = random * 32'd1664525 + 32'd1013904223;
         data = random;
-        requests = 0;
-        send(64'({8'h80, address, data}), 56, rise_ns);
-        judge($sformatf("write of 0x%08h to 0x%04h", data, address), 1, 1'b1, address, data, 32'hffffffff, rise_ns);
+        seen.delete();
+        due = '{{1'b1, address, data}};
+        send(128'({8'h80, address, data}), 56, rise_ns);
+        judge(0, $sformatf("write of 0x%08h to 0x%04h", data, address), '0, rise_ns);
 
         // a word one bit short
         random = random * 32'd1664525 + 32'd1013904223;
-        requests = 0;
-        send(64'({8'h80, random[31:16], data ^ random}) >> 1, 55, rise_ns);
-        judge("write frame cut before its last bit", 0, 1'b0, '0, '0, '0, rise_ns);
+        seen.delete();
+        due.delete();
+        send(128'({8'h80, random[31:16], data ^ random}) >> 1, 55, rise_ns);
+        judge(1, "write frame cut before its last bit", '0, rise_ns);
 
         // a read frame that ends with its address
         random = random * 32'd1664525 + 32'd1013904223;
         address = random[31:16];
-        requests = 0;
-        send(64'({8'h00, address}), 24, rise_ns);
-        judge($sformatf("read of 0x%04h ended after its address", address), 1, 1'b0, address, 32'd0, 32'd1, rise_ns);
+        seen.delete();
+        due = '{{1'b0, address, 32'd0}};
+        send(128'({8'h00, address}), 24, rise_ns);
+        judge(2, $sformatf("read of 0x%04h ended after its address", address), '0, rise_ns);
+
+        // The last falling edge of the turnaround and of every read word fetches the next
+        // address ahead, so these frames end on a fetch
+        random = random * 32'd1664525 + 32'd1013904223;
+        address = random[31:16];
+        seen.delete();
+        due = '{{1'b0, address, 32'd0}, {1'b0, address + 16'd1, 32'd1}};
+        send(128'({8'h00, address, random[7:0]}), 32, rise_ns);
+        judge(3, $sformatf("read of 0x%04h ended after its turnaround", address), '0, rise_ns);
+
+        random = random * 32'd1664525 + 32'd1013904223;
+        address = random[31:16];
+        random = random * 32'd1664525 + 32'd1013904223;
+        data = random;
+        seen.delete();
+        due = '{{1'b0, address, 32'd0}, {1'b0, address + 16'd1, 32'd1}, {1'b0, address + 16'd2, 32'd1},
+                {1'b0, address + 16'd3, 32'd1}};
+        send({32'd0, 8'h00, address, data[7:0], data, ~data}, 96, rise_ns);
+        judge(4, $sformatf("read burst of two words from 0x%04h", address),
+              {64'd0, 16'hc0de, address, 16'hc0de, address + 16'd1}, rise_ns);
       end
       if (row_failures == 0) begin
         $display("clock delay %0.2f ns: %0d frames right", clock_delay, row_frames);

@@ -69,8 +69,9 @@ Closed:
   the RTL before commit dee320e; the reorder, headers, pause, restart, loop and resets runs have
   the cases of the seven mends, each seen to fail on the RTL of commit dee320e
 - a unit bench of `spi_slave` with the SCLK insertion delay swept against the rise of
-  `spi_cs_n` (`make spi-capture`, in CI), which fails on the RTL of commit dee320e (272 of 3,723
-  frames) and on a copy with the old capture of the write word, and passes on the mended RTL
+  `spi_cs_n` (`make spi-capture`, in CI), which fails on the RTL of commit dee320e (544 of 6,205
+  frames) and on two copies with the old capture of the write word and of the read requests, and
+  passes on the mended RTL
 - a unit bench of clock recovery (tb/unit/, `make pi-convergence`, in CI) that matches the
   reference model bit for bit at +100 and -100 ppm over 200,000 frames and rejects two faulted
   copies of `pi_loop`
@@ -149,11 +150,10 @@ figure):
   except.
 - Bench gaps found while writing the mends' cases: an abort written by a FIFO overflow into a
   frame that has already failed a check is not tested, nor a flow of more than 64 channels whose
-  first channel is 63; the faulted copy of `make spi-capture-fails` restores the write capture
-  only, not the read request's; the loop run sees a mixed integrator only through the ratios of
-  later packets, and its RESTART case and the restart run's fills stopped by a disable pass on
-  the RTL of commit dee320e as well (they guard against a mix or a write one past the range,
-  which that RTL did not have).
+  first channel is 63; the loop run sees a mixed integrator only through the ratios of later
+  packets, and its RESTART case and the restart run's fills stopped by a disable pass on the RTL
+  of commit dee320e as well (they guard against a mix or a write one past the range, which that
+  RTL did not have).
 
 - `make signoff` has not run from an empty build folder to its last check in one working
   window: the flow (4 h 33 min, run signoff_twelfth) and the checks (3 h 11 min, run
@@ -201,7 +201,7 @@ nothing of either is copied into the repository.
 | `make congestion` | global route of the placed design and its congestion map |
 | `make bench` | the bench runs through `signoff` |
 | `make pi-convergence`, `make pi-convergence-fails` | clock recovery alone against the reference model's convergence runs at +100 and -100 ppm, and the same bench on two faulted copies, which it must reject |
-| `make spi-capture`, `make spi-capture-fails` | `spi_slave` alone with the SCLK insertion delay swept against the rise of `spi_cs_n`, and the same bench on a copy with the old capture of the last word, which it must reject |
+| `make spi-capture`, `make spi-capture-fails` | `spi_slave` alone with the SCLK insertion delay swept against the rise of `spi_cs_n`, and the same bench on two copies with the old capture of the write word and of the read requests, which it must reject |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make model` | the two protocol models (outside CI) |
 | `make lanes LANES=n` | cell count at another lane count |
