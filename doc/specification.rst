@@ -1115,8 +1115,9 @@ run passes when it ends with BENCH PASS.
        Prints ``FIGURE frame_cycles`` (from FRAME_CYCLES), ``channels``, ``flows`` and
        ``peak_start_ns``, and gives the activity for power, IR drop and current density.
    * - reorder
-     - Reordered, duplicated, late and early packets, two packets of one flow, and CNT_LATE,
-       CNT_EARLY and CNT_MISSING
+     - Reordered, duplicated, late and early packets, two packets of one flow, CNT_LATE,
+       CNT_EARLY and CNT_MISSING, and flows of 71 and 127 channels from channel 4 and of 127
+       channels from channel 63
    * - offsets
      - Per-flow RTP offsets and the link offset, a first packet outside the configured
        offset's window, a delayed first packet that the averaged set point absorbs, and first
@@ -1133,7 +1134,8 @@ run passes when it ends with BENCH PASS.
        fill, a header at a silence count of 127 (M3) and a silence of 2^31 - 1 samples (M4)
    * - headers
      - Each header check of the interface, the 802.1Q tag, IP options, CSRC lists, RTP
-       extensions, short and cut frames and the frame counters
+       extensions, short frames, frames cut by a packet-side reset or a FIFO overflow, and the
+       frame counters
    * - spi
      - Every register's reset value and access, refused flow-entry writes, coefficient loading
        and read-back, incomplete words, read-ahead, ``spi_cs_n`` raised between frames and the
@@ -1175,7 +1177,7 @@ sends no packet, and the filter run and the loop run's replay of the reference m
 short packets early in each frame, so they run it at 25 MHz throughout. The loop run's register
 writes against headers then send at 100 MHz, and time each header from a rising edge of the idle
 clock. The pause run drives it at 200 MHz, twice the parser's byte rate, from its bursts to its
-FIFO overflow.
+FIFO overflow, and the headers run at 166.7 MHz for each frame that it cuts by an overflow.
 
 In every run the TDM receiver fails the run when ``tdm_data`` or ``tdm_fsync`` changes at any
 time other than a falling edge of ``tdm_bclk``, except while ``rst_n`` is low and before the

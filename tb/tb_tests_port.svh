@@ -400,8 +400,64 @@ task automatic test_port_cuts();
   add_ip_options(4'd4, 8'd17);
   port_cut("IHL 15, no check failed", 40, 2.0, CUT_ABORTED);
 
+  // the same counts for frames cut by a FIFO overflow
+  build_frame(flow_ip[0], flow_port[0], flow_pt[0], 32'd1000, 20, 1'b0, 0, 100);
+  port_overflow("RTP extension of 100 words, no check failed", CUT_ABORTED);
+
+  build_frame(flow_ip[0], flow_port[0], flow_pt[0], 32'd1000, 100, 1'b0, 0, -1);
+  set_ip_version(4'd6);
+  port_overflow("IP version 6", CUT_REJECTED);
+
+  build_frame(32'hefffffff, flow_port[0], flow_pt[0], 32'd1000, 100, 1'b0, 0, -1);
+  port_overflow("address of no flow", CUT_REJECTED);
+
+  build_frame(flow_ip[0], flow_port[0], flow_pt[0] + 7'd1, 32'd1000, 100, 1'b0, 0, -1);
+  port_overflow("payload type of no flow", CUT_REJECTED);
+
+  build_frame(flow_ip[0], flow_port[0], flow_pt[0], 32'd1000, 100, 1'b0, 0, -1);
+  {frame_bytes[38], frame_bytes[39]} = 16'd19;
+  port_overflow("UDP length 19, payload of -1 bytes", CUT_REJECTED);
+
   pkt_steady = 1'b0;
-  check_counters("headers, frames cut by a packet-side reset");
+  check_counters("headers, frames cut by a packet-side reset or a FIFO overflow");
+endtask
+
+// The frame in frame_bytes is sent at 166.7 MHz by a switch that ignores pkt_pause. From an empty
+// FIFO the fill then grows by at most 0.4 of an entry a byte while the parser keeps the 100 MHz
+// that its four-cycle read bound needs, and by at least 0.26 at one entry per core cycle, so the
+// frame is cut between about bytes 70 and 125. That is past the 54 header bytes of a plain frame,
+// and inside the headers of one with an RTP extension of 100 words.
+task automatic port_overflow(string name, int outcome);
+  bit [31:0] later [7];
+  int rises;
+  int rejected;
+  int aborted;
+  string expected;
+  rises = port_pause_rises;
+  pkt_half = 3.0;
+  pause_ignore = 1'b1;
+  queue_frame();
+  wait_packets_sent();
+  pause_ignore = 1'b0;
+  pkt_half = 5.0;
+  #(1000.0);
+  read_counters(later);
+  rejected = int'(later[CNT_REJECTED] - port_counters[CNT_REJECTED]);
+  aborted = int'(later[CNT_ABORT] - port_counters[CNT_ABORT]);
+  note($sformatf("port: %s, %0d bytes cut by a FIFO overflow: rejected +%0d, abort +%0d", name, frame_length, rejected,
+                 aborted));
+  if (port_pause_rises == rises) begin
+    fail($sformatf("bench: %s: pkt_pause never rose while the %0d-byte frame was sent at 166.7 MHz", name, frame_length));
+  end
+  expected = (outcome == CUT_REJECTED) ? "CNT_REJECTED +1 alone" : "CNT_ABORT +1 alone";
+  if (rejected != ((outcome == CUT_REJECTED) ? 1 : 0) || aborted != ((outcome == CUT_ABORTED) ? 1 : 0)
+      || later[CNT_ACCEPTED] != port_counters[CNT_ACCEPTED]) begin
+    fail($sformatf("%s, cut by a FIFO overflow: CNT_REJECTED +%0d, CNT_ABORT +%0d, CNT_ACCEPTED +%0d, expected %s",
+                   name, rejected, aborted, later[CNT_ACCEPTED] - port_counters[CNT_ACCEPTED], expected));
+  end
+  expected_counters[CNT_REJECTED] += (outcome == CUT_REJECTED) ? 1 : 0;
+  expected_counters[CNT_ABORT] += (outcome == CUT_ABORTED) ? 1 : 0;
+  port_counters = later;
 endtask
 
 // The write takes effect in the core within 24 core cycles (195 ns) of its last bit, which is
@@ -450,7 +506,10 @@ endtask
 
 // Runs after test_reorder on its flow 0 (channels 0 to 3, link offset 17). A flow of C channels from
 // channel 4 plays flow channels 0 to 59 of every sample on chip channels 4 to 63 and drops the rest,
-// which count neither as late nor as early.
+// which count neither as late nor as early. A flow of 127 channels from channel 63 places flow
+// channel 0 alone, on chip channel 63. Flow 0 and a flow of channels 4 to 62 then send the same
+// sample indices ahead of it, so a later flow channel written to any other chip channel, or over
+// channel 63, shows in the outputs.
 task automatic test_port_channels();
   flow_disable(1);
   port_wide_flow(4, 4, 71);
@@ -458,9 +517,17 @@ task automatic test_port_channels();
   flow_disable(4);
   wait_frames(2);
   port_wide_flow(15, 4, 127);
+  wait_mid_frame();
+  flow_disable(15);
+  wait_frames(2);
+  flow_first[4] = 4;
+  flow_count[4] = 59;
+  port_wide_flow(15, 63, 127, 4);
 endtask
 
-task automatic port_wide_flow(int f, int first, int count);
+// flow f of `count` channels from `first`, with flow `beside` (lower in index, so that its packets go
+// first) started on the same time base
+task automatic port_wide_flow(int f, int first, int count, int beside = -1);
   bit [31:0] position;
   flow_first[f] = first;
   flow_count[f] = count;
@@ -469,15 +536,27 @@ task automatic port_wide_flow(int f, int first, int count);
   flow_configure(f);
   spi_expect(REG_FLOW + 16'(8 * f + 3), {17'd0, 7'(count), 2'd0, 6'(first)}, 32'h7f3f);
   flow_enable(f, 1'b0);
+  if (beside >= 0) begin
+    sender_skew[beside] = sender_skew[f];
+    sender_limit[beside] = 2;
+    flow_configure(beside);
+    flow_enable(beside, 1'b0);
+  end
   wait_fills_seen();
 
   // two samples per channel in every packet, one packet every two frames
   wait_mid_frame();
   sender_start(f, 2, int'(current_time % 2), current_time);
+  if (beside >= 0) begin
+    sender_start(beside, 2, int'(current_time % 2), current_time);
+  end
   tick_now();
   clear_verified();
   run_frames(7);
-  require_verified(f, 3, $sformatf("flow of %0d channels", count));
+  require_verified(f, 3, $sformatf("flow of %0d channels from channel %0d", count, first));
+  if (beside >= 0) begin
+    require_verified(beside, 3, $sformatf("flow beside one of %0d channels from channel %0d", count, first));
+  end
 
   // a late packet and an early one
   wait_mid_frame();
@@ -485,5 +564,5 @@ task automatic port_wide_flow(int f, int first, int count);
   send_packet(f, position - 30, 2, 90);
   send_packet(f, position + 112, 2, 91);
   run_frames(2);
-  check_counters($sformatf("flow of %0d channels", count), SETTLE_LATE_NS);
+  check_counters($sformatf("flow of %0d channels from channel %0d", count, first), SETTLE_LATE_NS);
 endtask

@@ -120,7 +120,10 @@ Closed:
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
 - the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth, 27.4 s in run
   signoff_eleventh on a loaded machine and 25.2 s in run signoff_thirteenth (37.5 s in run
-  signoff_sixth), and 33.1 s with the mends' cases on commit 8ced6a2 on a loaded machine, since its waits test their condition after each change instead of standing in
+  signoff_sixth), 33.1 s with the mends' cases on commit 8ced6a2 on a loaded machine, and
+  20.0 s with the cases of frames cut by a FIFO overflow and of a flow from channel 63 (22.2 s
+  without them in the same hour, so the load moves it more than their 0.5 ms of simulated
+  time), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
 - CI on clean clones with an empty HOME: commit 8ced6a2 in 2,562 s beside the layout run, and
@@ -147,13 +150,11 @@ figure):
   while the parser divides out the samples per channel (up to 15 cycles old in the headers and
   offsets runs), which the specification's four-cycle read bound, Packet receiver, does not
   except.
-- Bench gaps found while writing the mends' cases: an abort written by a FIFO overflow into a
-  frame that has already failed a check is not tested, nor a flow of more than 64 channels whose
-  first channel is 63; the faulted copy of `make spi-capture-fails` restores the write capture
-  only, not the read request's; the loop run sees a mixed integrator only through the ratios of
-  later packets, and its RESTART case and the restart run's fills stopped by a disable pass on
-  the RTL of commit dee320e as well (they guard against a mix or a write one past the range,
-  which that RTL did not have).
+- Bench gaps found while writing the mends' cases: the faulted copy of `make spi-capture-fails`
+  restores the write capture only, not the read request's; the loop run sees a mixed integrator
+  only through the ratios of later packets, and its RESTART case and the restart run's fills
+  stopped by a disable pass on the RTL of commit dee320e as well (they guard against a mix or a
+  write one past the range, which that RTL did not have).
 
 - `make signoff` has not run from an empty build folder to its last check in one working
   window: the flow (4 h 33 min, run signoff_twelfth) and the checks (3 h 11 min, run
