@@ -954,6 +954,16 @@ round's router passes left two trunks with partial parasitics. On the last datab
 signoff_ninth that was 57 gate pins on 50 nets, and the process-order check found no marker on
 the GDS of run signoff_eleventh.
 
+A finishing round closes the layout. The margin round's diodes load their nets, and in run
+signoff_fifteenth they left the slot map's read-back in ``reg_file`` 0.017 ns short of setup at
+slow, so the round first repairs setup with both corners by sizing cells and swapping pins
+only, which adds no net for the margin round to judge again. It then times the forwarded
+outputs' hold in a session of the fast corner alone, since two corners loaded together mix the
+forwarded clocks' latency, and puts a delay cell (sg13g2_dlygate4sd1_1) in front of the cell
+that drives the pad of each output within 0.05 ns of its hold. In the same run the closure
+round's buffer at the packet pause register, added for the output's slew, had left
+``pkt_pause`` at -0.014 ns of hold at fast with 1.19 ns of setup slack at slow.
+
 The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
 sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5
 less than half the capacitance that sign-off extracts (0.086 against 0.205 fF/um at the slow

@@ -37,7 +37,7 @@ define run_stage
 	@echo "flow: $(or $(3),$(1)) done in $$(cat $(FLOW_BUILD)/$(1)/$(or $(3),seconds)$(if $(3),_seconds).txt) s"
 endef
 
-.PHONY: synth floorplan place cts global route eco closure bit-hold trunks margin timing congestion early checks check-fails flow-ci lanes picture FORCE
+.PHONY: synth floorplan place cts global route eco closure bit-hold trunks margin finish timing congestion early checks check-fails flow-ci lanes picture FORCE
 
 synth: $(FLOW_BUILD)/synth/teal_arx.v
 floorplan: $(FLOW_BUILD)/floorplan/teal_arx.odb
@@ -144,6 +144,19 @@ $(FLOW_BUILD)/margin/inputs.sha: $(FLOW_BUILD)/trunks/teal_arx.odb FORCE
 
 $(FLOW_BUILD)/margin/teal_arx.odb: $(FLOW_BUILD)/margin/inputs.sha
 	$(call run_stage,margin,ECO_THREADS=8 STAGE_SCRIPT=flow/antenna_margin.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl)
+
+# the finishing round: setup by sizing alone, then the forwarded outputs' hold at the fast corner
+# (flow/finish.tcl)
+FINISH_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/finish.tcl $(SDC_FILES) \
+	$(FLOW_BUILD)/margin/teal_arx.odb
+finish: $(FLOW_BUILD)/finish/teal_arx.odb
+
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/margin/teal_arx.odb FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
+$(FLOW_BUILD)/finish/teal_arx.odb: $(FLOW_BUILD)/finish/inputs.sha
+	$(call run_stage,finish,FINISH_SESSION=setup ECO_THREADS=8 STAGE_SCRIPT=flow/finish.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl,setup)
+	$(call run_stage,finish,FINISH_SESSION=ports ECO_THREADS=8 STAGE_SCRIPT=flow/finish.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl,ports)
 
 $(FLOW_BUILD)/timing/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
 	$(call stamp,$(TIMING_INPUTS))
