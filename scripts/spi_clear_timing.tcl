@@ -82,6 +82,10 @@ if {![llength $cleared] || ![llength $kept]} {
   set verdict FAIL
 }
 
+# The clock pairs without a common period warn into each report on a layout's propagated clocks,
+# and no path judged here joins two clocks, so the warning is kept out of the reports.
+suppress_message STA 1010
+
 # One line per endpoint. A line of any other form, or no path at all, fails, because either
 # means the report no longer shows what is judged here.
 foreach {delay check} {max setup min hold} {
