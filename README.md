@@ -7,50 +7,42 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Global route of the mended RTL, run signoff_fourteenth](runs/signoff_fourteenth_global.png)
+![Routed layout of run signoff_fifteenth, the mended RTL](runs/signoff_fifteenth.png)
 
-![Routed layout of run signoff_eleventh, RTL of commit dee320e](runs/signoff_eleventh.png)
-
-The design is not signed off. The RTL was frozen at commit dee320e, and the core outline set at
-the first freeze (commit 5b87759), a 2,178 um core in a 2,878 um die, holds 52% of cells and
-macros. On that RTL, runs signoff_twelfth and signoff_thirteenth took `make signoff` from an
-empty build folder through every check: every check of `signoff run` passed, drc included,
-except the top-layer row of `routing`, a locked limit that misstates the requirement for
-bond-pad ports, so the verdict was SIGNOFF OPEN. Seven receiver defects were then mended in the
-RTL (commits 7c86184 to 65b4337): the parser no longer waits at each accepted header for clock
-recovery, flows of up to 127 channels are kept as written, clock recovery takes LOOP, RESTART
-and LINK_OFFSET once per packet, a fill of a flow with no channels writes nothing, a frame that
-fails a check and is then cut counts once, a datapath reset zeroes the TDM lanes at a falling
-edge of `tdm_bclk`, and the last SPI word is captured so that no chip-select time the interface
-allows can change it. The bench, and for the SPI word a timed unit bench, has a case for each
-that fails on the RTL of commit dee320e, and all 12 runs pass on the mended RTL. The mends
-change the netlist, so the layout is being built again: run signoff_fourteenth has been detail
-routed with no router violation (global route with 13 overflow, +0.04 ns setup and +0.05 ns hold
-at slow), its ECO round could not end within the working window and was stopped, and `signoff
-run` and the own checks have not run on the mended RTL. The figures in the table below are those of run
-signoff_thirteenth, on the RTL of commit dee320e; they are not yet figures of the current
-design.
+The design is not signed off. On the layout of the mended RTL every check of `signoff run` that
+has ended passed except the top-layer row of `routing`, a locked limit that misstates the
+requirement for bond-pad ports, so the verdict can be no better than SIGNOFF OPEN; its drc had
+not ended when this was written (its last deck, started with the others at 06:49 UTC, was still running at 08:40 UTC). The RTL was frozen at commit dee320e and then mended for seven receiver defects (commits
+7c86184 to 65b4337): the parser no longer waits at each accepted header for clock recovery,
+flows of up to 127 channels are kept as written, clock recovery takes LOOP, RESTART and
+LINK_OFFSET once per packet, a fill of a flow with no channels writes nothing, a frame that fails
+a check and is then cut counts once, a datapath reset zeroes the TDM lanes at a falling edge of
+`tdm_bclk`, and the last SPI word is captured so that no chip-select time the interface allows
+can change it. The bench, and for the SPI word a timed unit bench, has a case for each that
+fails on the RTL of commit dee320e, and all 12 runs pass on the mended RTL. The mended RTL was
+laid out again from synthesis in the core outline set at the first freeze (commit 5b87759), a
+2,178 um core in a 2,878 um die: run signoff_fourteenth to the detailed route and run
+signoff_fifteenth from the ECO round to the GDS, with a finishing round after the antenna
+margin round, then `signoff run` with drc and every own check.
 
 ## Targets and results
 
-Run signoff_thirteenth is `make signoff` at commit 5ef12fd on the layout of run
-signoff_eleventh; its timing reports and power equal that run's byte for byte. Its RTL is that
-of commit dee320e, before the receiver mends, so the table describes that layout, not the
-current RTL, whose layout (run signoff_fourteenth) has not yet been signed off.
+Every figure below is from run signoff_fifteenth (RTL of commit 65b4337, flow of commit
+a8f3705) unless another run is named.
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.053 ns at slow in func, met at every corner in both modes; recovery +0.169 ns and removal +0.154 ns at worst | run signoff_thirteenth |
-| Hold at the slow and fast corners | met in both modes at every corner (+0.043 ns at fast, +0.172 ns at slow) | run signoff_thirteenth |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_thirteenth |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; slack +0.85 ns on the inputs and +0.97 ns on `pkt_pause` at slow, port skew 0.22 ns against 0.5 | run signoff_thirteenth |
-| TDM outputs 35 ns against `tdm_bclk` | slack +2.58 ns at slow; the shift mode strobes them on the falling edge | run signoff_thirteenth |
-| SPI input and output 18 ns | budgets pass `sdc`; the SPI clock's paths have +6.06 ns of setup slack at worst at slow, and the SPI port registers lie within the port skew (1.07 ns against 1.2 at slow) | run signoff_thirteenth |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58% at global route and 57.9% on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; runs signoff_twelfth (global route) and signoff_thirteenth |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.061 ns at slow in func, met at every corner in both modes; recovery +0.110 ns at worst | run signoff_fifteenth |
+| Hold at the slow and fast corners | met in both modes at every corner (+0.049 ns at fast, +0.143 ns at slow) | run signoff_fifteenth |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_fifteenth |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; `pkt_pause` +0.99 ns of setup at slow and +0.069 ns of hold at fast (after the finishing round) | run signoff_fifteenth |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.68 ns at slow; the shift mode strobes them on the falling edge | run signoff_fifteenth |
+| SPI input and output 18 ns | budgets pass `sdc`, and `clocks` holds the SPI port registers within the port skew | run signoff_fifteenth |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 59% at global route (run signoff_fourteenth) and 58.8% by the floorplan rule's count on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.42% on VSS at the peak workload's 86.7 mW (67.2 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_thirteenth |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.367 of that allowance, Metal1 on VSS; TopVia1 0.308; pads 0.045; clock trunks 0.191); the own check passes | run signoff_thirteenth |
-| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 55,356 from the repeatable synthesis; 59,099 with the receiver mends (commit 65b4337) | runs synth_lanes, congestion_units, synth_repeat, signoff_fourteenth; specification, Floorplan |
+| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.45% on VSS at the peak workload's power (71.1 mW in the core, pads left out), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_fifteenth |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.406 of that allowance, TopVia1 on VSS; Metal1 0.300; pads 0.045; clock trunks 0.190); the own check passes | run signoff_fifteenth |
+| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 59,099 with the receiver mends (commit 65b4337) | runs synth_lanes, congestion_units, signoff_fourteenth; specification, Floorplan |
 
 ## What is closed and what is open
 
@@ -62,9 +54,9 @@ Closed:
   commits 7c86184 to 65b4337 for seven receiver defects (the parser's wait at each header, flows
   above 64 channels, LOOP words mixed in one packet, a stray fill write, a cut frame counted
   twice, the TDM lanes at a datapath reset, and the last SPI word against `spi_cs_n`)
-- the self-checking bench, all 12 runs passing, with coverage (98.4% of lines, 97.2% of
-  branches on commit 65b4337) and mutants (27 of 30 and 19 of 20 caught, the same four
-  survivors as on commit dee320e, equivalent at the ports) passing in CI; the tssync run covers
+- the self-checking bench, all 12 runs passing, with coverage (98.7% of lines and 97.5% of branches by the CI run on commit a8f3705 in run
+  signoff_fifteenth) and mutants (27 of 30 and 19 of 20 caught, the same four survivors as on commit dee320e,
+  equivalent at the ports) passing in CI; the tssync run covers
   forward steps of 1, 2, 3 and 5 samples, which lost received samples in 9 of 12 trial flows on
   the RTL before commit dee320e; the reorder, headers, pause, restart, loop and resets runs have
   the cases of the seven mends, each seen to fail on the RTL of commit dee320e
@@ -87,23 +79,31 @@ Closed:
   with antenna rounds, gate moves and repeaters, the ECO round in up to two passes, the closure
   round, the last round (shift hold on the routed wires, clock trunks wired again), the antenna
   margin round (a diode beside each gate within 90% of an antenna rule, the clock trunks wired
-  again), fillers, and the GDS with seal ring and fill
+  again), the finishing round (setup by sizing alone, then the forwarded outputs' hold at the
+  fast corner, added in run signoff_fifteenth), fillers, and the GDS with seal ring and fill
+- every repair is a stage of the flow that works on whatever netlist it is given, so no ECO
+  script or metal patch belongs to the layout of commit dee320e alone, and none was left behind
+  when the mended RTL was laid out again
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
 - setup, hold, recovery and removal in both modes at every corner, and every slew, load and
   fanout limit, the test-mode pad's core net included (missed in run signoff_seventh), pass in
-  runs signoff_ninth and signoff_eleventh
-- every check of `signoff run` on the layout of run signoff_eleventh, `antenna` (no net
+  runs signoff_ninth, signoff_eleventh and signoff_fifteenth
+- every check of `signoff run` but drc on the layout of run signoff_fifteenth, apart from the
+  top-layer row of `routing`, and every check on the layout of run signoff_eleventh, `antenna` (no net
   over a rule; the packet pause register's reset mended by three repeaters since run
   signoff_ninth), `parasitics` (two clock trunks failed in run signoff_tenth) and `drc` (no
   counted marker, 7,688 s) included, apart from the top-layer row of `routing`
 - the hand-off views (`make handoff`, also run by `make signoff`): GDS, abstract LEF, netlists,
   SPEF and a timing model at the slow and fast corners, and each mode's SDC, made for runs
-  signoff_eighth (249 s), signoff_ninth and signoff_eleventh (doc/integration.rst)
+  signoff_eighth (249 s), signoff_ninth, signoff_eleventh and signoff_fifteenth
+  (doc/integration.rst)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
-  rules, and the process-order antenna check) and `make signoff`, each own check seen to fail on
-  a bad input; all pass on runs signoff_eleventh and signoff_thirteenth (the antenna check in
-  3,299 s at four threads in run signoff_thirteenth), and the antenna check failed on run
-  signoff_ninth (three nets just over the rule)
+  rules, the process-order antenna check, and the timing of `spi_cs_n` through the SPI clear
+  pins) and `make signoff`, each own check seen to fail on a bad input (the clear timing on a
+  synthesized copy with the old write capture, `make spi-clear-timing-fails`); all pass on run
+  signoff_fifteenth (the antenna check in 3,649 s at four threads) and all but the clear timing,
+  which did not exist then, on runs signoff_eleventh and signoff_thirteenth, and the antenna
+  check failed on run signoff_ninth (three nets just over the rule)
 - a repeatable flow: `make signoff` in a clean clone of commit b5300d1 with an empty build
   folder (run signoff_twelfth) rebuilt each stage's database, synthesis to the antenna margin
   round, byte for byte equal to those of runs signoff_ninth and signoff_eleventh, and a GDS that
@@ -121,27 +121,28 @@ Closed:
   from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
 - the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth, 27.4 s in run
   signoff_eleventh on a loaded machine and 25.2 s in run signoff_thirteenth (37.5 s in run
-  signoff_sixth), 33.1 s with the mends' cases on commit 8ced6a2 on a loaded machine, and
-  20.0 s with the cases of frames cut by a FIFO overflow and of a flow from channel 63 (22.2 s
+  signoff_sixth), 33.1 s with the mends' cases on commit 8ced6a2 on a loaded machine, 21.5 (CI run on commit a8f3705) s
+  in run signoff_fifteenth, and 20.0 s with the cases of frames cut by a FIFO overflow and of a flow from channel 63 (22.2 s
   without them in the same hour, so the load moves it more than their 0.5 ms of simulated
   time), since its waits test their condition after each change instead of standing in
   `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
   25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
-- CI on clean clones with an empty HOME: commit 8ced6a2 in 2,562 s beside the layout run, and
-  commit 004aac2 in 2,695 s with nothing else running (798 s on commit 723ebcb, before the
+- CI on clean clones with an empty HOME: commit 8ced6a2 in 2,562 s beside the layout run,
+  commit 004aac2 in 2,695 s with nothing else running, and commits e0315ec and a8f3705 in
+  2,733 s and 2,790 s beside run signoff_fifteenth (798 s on commit 723ebcb, before the
   mends' cases), with the clock-recovery and SPI capture unit benches; the mutants check, which
   repeats the longer bench, is most of it, and CI is now over its 20-minute aim
 
-Open (signoff/pending lists every miss of runs signoff_eleventh and signoff_thirteenth with its
-figure):
+Open (signoff/pending lists the miss of run signoff_fifteenth with its figure):
 
-- The mended RTL is not yet laid out and signed off. Run signoff_fourteenth stopped at the start
-  of its ECO round, after a detailed route with no router violation; the ECO, closure,
-  bit-clock hold, last and antenna margin rounds, the GDS, `signoff run` and the own checks are still to run on it, and
-  their figures may differ from run signoff_thirteenth's. The timing of `spi_cs_n` through the
-  SPI clear pins (`make spi-clear-timing`, among the own checks) has run only on synthesized
-  netlists, where on the RTL of commit dee320e it passes too, so it has not been seen to fail on
-  a layout, and it has no bad-input case in `make signoff-check-fails`.
+- The drc of run signoff_fifteenth's GDS (its last deck, started with the others at 06:49 UTC, was still running at 08:40 UTC), and with it the verdict of `signoff run`
+  on the mended RTL and runs/signoff.csv, which that run renews (`--record`) only at its end.
+- The timing of `spi_cs_n` through the SPI clear pins (`make spi-clear-timing`) passes on the
+  layout of run signoff_fifteenth (setup +36.2 ns and hold +20.6 ns at worst over both corners), but it has not run on a layout of the RTL of
+  commit dee320e, whose database no longer exists. Its bad input is that RTL's write capture
+  synthesized and timed with 2.5 ns of ideal latency at the SPI registers, where the hold to
+  the held word fails by 0.569 ns at fast; with the netlist's own unbuffered clock the old
+  capture passes (+0.273 ns), so the case rests on a latency near the layout's.
 - A packet-side reset that takes effect 10 to 42 ns after a frame's last byte at the pin keeps
   the frame only because the reset now starts five core cycles after its write takes effect
   (specification, Resets). The bench can place only the SCLK edge that captures the write, not
@@ -160,9 +161,10 @@ figure):
 
 
 - `make signoff` has not run from an empty build folder to its last check in one working
-  window: the flow (4 h 33 min, run signoff_twelfth) and the checks (3 h 11 min, run
-  signoff_thirteenth) take about 7 h 45 min together, so the two runs each did one part, on the
-  same databases.
+  window. On the mended RTL the flow took about 4 h 20 min (synthesis to the detailed route in
+  run signoff_fourteenth, the ECO round to the GDS in run signoff_fifteenth) and the checks
+  over 2 h (`signoff run` started at 06:27 UTC and its drc was still running at 08:40), with
+  the own checks run beside `signoff run` rather than after it.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
