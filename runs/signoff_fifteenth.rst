@@ -76,6 +76,38 @@ setup, func, slow              -0.017 ns         +0.061 ns        0
 Sign-off
 --------
 
+``signoff run signoff/teal_arx.toml -j 8 --record`` on the finishing round's GDS and database
+ended with exit status 0 after 8,092 s:
+
+.. code-block:: text
+
+   PASS  lock, design (14), size (2), placement (3), structure (7), antenna (1), equiv (6),
+         crossings (13), parasitics (3), electrical (19), slack (39), corners (12), grid (11),
+         lvs (26), power (5), coverage (3), bench (17), constrained (19), clocks (13),
+         exceptions (3), sdc (22), ir (2), macros (15), gatesim (24), rtl (6), mutants (2),
+         goals (3)
+   OPEN  routing      5 of 6 items passed, 3794 s
+           fail top_layer: 40 nets above Metal5: core_clk on TopMetal2 at 390.000 105.000 um, ...
+   PASS  drc          3 of 3 items passed, 8081 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN teal_arx (not signed off): 28 passed; open: routing; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+(Long lines folded and the passing groups joined; the full lines are in the run's log.) drc
+counted no marker; 699 markers inside the kit's black boxes, where a bond pad meets its I/O cell,
+are not counted. The figures, from the run's reports and its figures line:
+
+============================ ================= ================= ==========================
+Sign-off item                  margin round      finishing round   limit
+============================== ================= ================= ==========================
+setup, func, slow              -0.017 ns         +0.061 ns        0
+``pkt_pause`` hold, fast       -0.014 ns         +0.069 ns         0
+``pkt_pause`` setup, slow      +1.19 ns          +0.99 ns          0
+============================== ================= ================= ==========================
+
+Sign-off
+--------
+
 ``signoff run signoff/teal_arx.toml -j 8 --record`` on the finishing round's GDS and database,
 started at 06:27 UTC. At 08:40 UTC every check but drc had ended:
 
@@ -100,7 +132,9 @@ hold, func, fast             +0.049 ns at ``u_core.g_bank[1].u_bank.u_sram.u_mac
 hold, func, slow             +0.143 ns at ``u_core.g_bank[6].u_bank.u_sram.u_macro``
 ``pkt_pause``                +0.99 ns setup at slow, +0.069 ns hold at fast
 TDM outputs                  +2.68 ns setup at slow
+power                        86.8 mW from ``peak_start_ns`` 355,203 ns, 71.1 mW without the pads
 IR drop                      0.44% on VDD, 0.45% on VSS (limit 1.6% at 1.0 x)
+synthesis                    59,072 cells by sign-off's count, 5.89 m of wire
 mutants                      27 of 30 and 19 of 20 caught, the same four survivors
 coverage, bench              98.7% of lines, 97.5% of branches, bench 21.5 s (CI run on commit
                              a8f3705, same RTL and bench)
@@ -128,8 +162,8 @@ Run beside ``signoff run`` on the final database and GDS:
 Misses
 ------
 
-- drc had not ended at the time of writing, so ``signoff run`` has no verdict and
-  runs/signoff.csv still holds run signoff_thirteenth's figures.
+The verdict is SIGNOFF OPEN, not PASS.
+
 - The top-layer row of ``routing``, which signoff/pending lists as a locked limit that
   misstates the requirement for bond-pad ports. The run read the pending row before its count of
   signal nets was renewed to this run's 80,613.

@@ -9,10 +9,9 @@ the flow state and the frame buffer).
 
 ![Routed layout of run signoff_fifteenth, the mended RTL](runs/signoff_fifteenth.png)
 
-The design is not signed off. On the layout of the mended RTL every check of `signoff run` that
-has ended passed except the top-layer row of `routing`, a locked limit that misstates the
-requirement for bond-pad ports, so the verdict can be no better than SIGNOFF OPEN; its drc had
-not ended when this was written (its last deck, started with the others at 06:49 UTC, was still running at 08:40 UTC). The RTL was frozen at commit dee320e and then mended for seven receiver defects (commits
+The design is not signed off. On the layout of the mended RTL every check of `signoff run`
+passed, drc included, except the top-layer row of `routing`, a locked limit that misstates the
+requirement for bond-pad ports, so the verdict is SIGNOFF OPEN. The RTL was frozen at commit dee320e and then mended for seven receiver defects (commits
 7c86184 to 65b4337): the parser no longer waits at each accepted header for clock recovery,
 flows of up to 127 channels are kept as written, clock recovery takes LOOP, RESTART and
 LINK_OFFSET once per packet, a fill of a flow with no channels writes nothing, a frame that fails
@@ -40,7 +39,7 @@ a8f3705) unless another run is named.
 | SPI input and output 18 ns | budgets pass `sdc`, and `clocks` holds the SPI port registers within the port skew | run signoff_fifteenth |
 | Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 59% at global route (run signoff_fourteenth) and 58.8% by the floorplan rule's count on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.45% on VSS at the peak workload's power (71.1 mW in the core, pads left out), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_fifteenth |
+| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.45% on VSS at the peak workload's 86.8 mW (71.1 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_fifteenth |
 | Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.406 of that allowance, TopVia1 on VSS; Metal1 0.300; pads 0.045; clock trunks 0.190); the own check passes | run signoff_fifteenth |
 | About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 59,099 with the receiver mends (commit 65b4337) | runs synth_lanes, congestion_units, signoff_fourteenth; specification, Floorplan |
 
@@ -88,8 +87,9 @@ Closed:
 - setup, hold, recovery and removal in both modes at every corner, and every slew, load and
   fanout limit, the test-mode pad's core net included (missed in run signoff_seventh), pass in
   runs signoff_ninth, signoff_eleventh and signoff_fifteenth
-- every check of `signoff run` but drc on the layout of run signoff_fifteenth, apart from the
-  top-layer row of `routing`, and every check on the layout of run signoff_eleventh, `antenna` (no net
+- every check of `signoff run` on the layout of run signoff_fifteenth, drc included (no counted
+  marker, 8,081 s), apart from the top-layer row of `routing`, and before it on the layout of
+  run signoff_eleventh, `antenna` (no net
   over a rule; the packet pause register's reset mended by three repeaters since run
   signoff_ninth), `parasitics` (two clock trunks failed in run signoff_tenth) and `drc` (no
   counted marker, 7,688 s) included, apart from the top-layer row of `routing`
@@ -135,8 +135,6 @@ Closed:
 
 Open (signoff/pending lists the miss of run signoff_fifteenth with its figure):
 
-- The drc of run signoff_fifteenth's GDS (its last deck, started with the others at 06:49 UTC, was still running at 08:40 UTC), and with it the verdict of `signoff run`
-  on the mended RTL and runs/signoff.csv, which that run renews (`--record`) only at its end.
 - The timing of `spi_cs_n` through the SPI clear pins (`make spi-clear-timing`) passes on the
   layout of run signoff_fifteenth (setup +36.2 ns and hold +20.6 ns at worst over both corners), but it has not run on a layout of the RTL of
   commit dee320e, whose database no longer exists. Its bad input is that RTL's write capture
@@ -163,8 +161,8 @@ Open (signoff/pending lists the miss of run signoff_fifteenth with its figure):
 - `make signoff` has not run from an empty build folder to its last check in one working
   window. On the mended RTL the flow took about 4 h 20 min (synthesis to the detailed route in
   run signoff_fourteenth, the ECO round to the GDS in run signoff_fifteenth) and the checks
-  over 2 h (`signoff run` started at 06:27 UTC and its drc was still running at 08:40), with
-  the own checks run beside `signoff run` rather than after it.
+  2 h 15 min (`signoff run` 8,092 s, drc the longest part), with the own checks run beside
+  `signoff run` rather than after it.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
