@@ -37,8 +37,6 @@ module pkt_parser (
     ST_CSRC,
     ST_EXT_HEAD,
     ST_EXT_BODY,
-    ST_CHECK,
-    ST_DECIDE,
     ST_DIVIDE,
     ST_HEADER,
     ST_PAYLOAD,
@@ -98,14 +96,15 @@ module pkt_parser (
   logic         total_ok_q;
   logic         udp_ok_q;
   logic [17:0]  rtp_base_q;
-  logic [19:0]  payload_q;
-  logic         checks_ok;
+  logic [19:0]  ext_payload;
+  logic         ext_ok;
   logic         base_ok;
   logic         quotient_ready;
 
   // samples per channel
   logic         div_start;
-  logic [15:0]  div_dividend;
+  logic         ext_take;
+  logic [15:0]  quo_less;
   logic         div_busy_q;
   logic [2:0]   div_iter_q;
   logic [8:0]   rem_q;
@@ -195,10 +194,12 @@ module pkt_parser (
   end
 
   // samples per channel by restoring division, two quotient bits per cycle
-  // The division starts on the third byte of the RTP header, so it is done when the
-  // header is. It runs again only when a header extension shortens the payload.
-  assign div_start = (take & ~abort_in & (state_q == ST_RTP) & (offset_q == 8'd2)) | ((state_q == ST_DECIDE) & ext_q);
-  assign div_dividend = (state_q == ST_DECIDE) ? payload_q[15:0] : rtp_base_q[15:0];
+  // The division starts on the third byte of the RTP header, so it is done when the fixed
+  // header is. Each byte of a header extension then takes one byte off the remainder, so the
+  // quotient is ready on the extension's last byte and the parser never stops reading for it.
+  assign div_start = take & ~abort_in & (state_q == ST_RTP) & (offset_q == 8'd2);
+  assign ext_take = take & ~abort_in & ((state_q == ST_EXT_HEAD) | (state_q == ST_EXT_BODY));
+  assign quo_less = (rem_q == 9'd0) ? quo_q - 16'd1 : quo_q;
 
   assign trial_high = {rem_q, quo_q[15]};
   assign fits_high = trial_high >= {1'b0, divisor_q};
@@ -217,7 +218,7 @@ module pkt_parser (
       div_busy_q <= 1'b1;
       div_iter_q <= '0;
       rem_q <= '0;
-      quo_q <= div_dividend;
+      quo_q <= rtp_base_q[15:0];
     end else if (div_busy_q) begin
       div_iter_q <= div_iter_q + 3'd1;
       rem_q <= rem_low;
@@ -225,12 +226,15 @@ module pkt_parser (
       if (div_iter_q == 3'd7) begin
         div_busy_q <= 1'b0;
       end
+    end else if (ext_take) begin
+      quo_q <= quo_less;
+      rem_q <= (rem_q == 9'd0) ? divisor_q - 9'd1 : rem_q - 9'd1;
     end
   end
 
-  assign checks_ok = (folded_q == 16'hffff) & total_ok_q & udp_ok_q & (payload_q[19:16] == 4'd0);
-
-  // without an extension the header is judged on its last byte
+  // the header is judged on its last byte, with or without an extension
+  assign ext_payload = {rtp_base_q[17], rtp_base_q[17], rtp_base_q} - {2'b00, (state_q == ST_EXT_BODY) ? ext_len_q : 16'd0, 2'b00} - 20'd4;
+  assign ext_ok = (folded_q == 16'hffff) & total_ok_q & udp_ok_q & (ext_payload[19:16] == 4'd0);
   assign base_ok = (folded_q == 16'hffff) & total_ok_q & udp_ok_q & (rtp_base_q[17:16] == 2'd0);
   assign quotient_ready = (count_q == 7'd0) | ~div_busy_q;
 
@@ -280,7 +284,6 @@ module pkt_parser (
       total_ok_q <= 1'b0;
       udp_ok_q <= 1'b0;
       rtp_base_q <= '0;
-      payload_q <= '0;
       ns_q <= '0;
       ns_m1_q <= '0;
       hdr_valid_q <= 1'b0;
@@ -543,10 +546,15 @@ module pkt_parser (
               offset_q <= '0;
               ext_len_q <= ext_len_in;
               skip_q <= {ext_len_in, 2'b00} - 18'd1;
-              if (ext_len_in == 16'd0) begin
-                state_q <= ST_CHECK;
-              end else begin
+              if (ext_len_in != 16'd0) begin
                 state_q <= ST_EXT_BODY;
+              end else if (~ext_ok) begin
+                state_q <= ST_DROP;
+                rejected_q <= 1'b1;
+              end else begin
+                state_q <= ST_HEADER;
+                hdr_valid_q <= 1'b1;
+                ns_q <= (count_q == 7'd0) ? 16'd0 : quo_less;
               end
             end
           end
@@ -554,8 +562,15 @@ module pkt_parser (
           ST_EXT_BODY: begin
             skip_q <= skip_q - 18'd1;
             if (skip_q == 18'd0) begin
-              state_q <= ST_CHECK;
               offset_q <= '0;
+              if (~ext_ok) begin
+                state_q <= ST_DROP;
+                rejected_q <= 1'b1;
+              end else begin
+                state_q <= ST_HEADER;
+                hdr_valid_q <= 1'b1;
+                ns_q <= (count_q == 7'd0) ? 16'd0 : quo_less;
+              end
             end
           end
 
@@ -638,7 +653,7 @@ module pkt_parser (
           if (header_done) begin
             frame_ended_q <= 1'b1;
             frame_cut_q <= udp_short;
-            if (~ext_q & ~base_ok) begin
+            if (ext_q ? ~ext_ok : ~base_ok) begin
               state_q <= ST_ETH;
             end
           end else begin
@@ -647,43 +662,10 @@ module pkt_parser (
             rejected_q <= 1'b1;
           end
         end
-      end else begin
-        case (state_q)
-          ST_CHECK: begin
-            payload_q <= {rtp_base_q[17], rtp_base_q[17], rtp_base_q};
-            if (ext_q) begin
-              payload_q <= {rtp_base_q[17], rtp_base_q[17], rtp_base_q} - {2'b00, ext_len_q, 2'b00} - 20'd4;
-            end
-            state_q <= ST_DECIDE;
-          end
-
-          ST_DECIDE: begin
-            ns_q <= '0;
-            if (~checks_ok) begin
-              rejected_q <= 1'b1;
-              if (frame_ended_q) begin
-                state_q <= ST_ETH;
-              end else begin
-                state_q <= ST_DROP;
-              end
-            end else if (count_q == 7'd0) begin
-              state_q <= ST_HEADER;
-              hdr_valid_q <= 1'b1;
-            end else begin
-              state_q <= ST_DIVIDE;
-            end
-          end
-
-          ST_DIVIDE: begin
-            if (quotient_ready) begin
-              ns_q <= (count_q == 7'd0) ? 16'd0 : quo_q;
-              state_q <= ST_HEADER;
-              hdr_valid_q <= 1'b1;
-            end
-          end
-
-          default: ;
-        endcase
+      end else if ((state_q == ST_DIVIDE) & quotient_ready) begin
+        ns_q <= (count_q == 7'd0) ? 16'd0 : quo_q;
+        state_q <= ST_HEADER;
+        hdr_valid_q <= 1'b1;
       end
     end
   end
