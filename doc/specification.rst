@@ -209,12 +209,13 @@ port.
 Unless a writer stall, or a header that clock recovery holds back after a ``ts_sync`` step (see
 Jitter buffer), has left earlier bytes waiting in the FIFO, the parser reads each byte within
 four core cycles of its write (two synchronizer stages, the FIFO's output register and the
-read). Without an RTP header extension the parser hands a header to clock recovery in the
-cycle after it reads the header's last byte, whatever the CSRC count, because the samples per
-channel are divided out while the rest of the header arrives. An extension delays the
-hand-over by 11 cycles, or by 2 for a flow with no channels, because the division can start
-only once the extension's length is known. Clock recovery takes T and A in the hand-over cycle
-(see Clock recovery), and the interface, Packet port, gives the resulting bound at the pins.
+read). The parser hands a header to clock recovery in the cycle after it reads the header's
+last byte, whatever the CSRC count and with or without an RTP header extension, because the
+samples per channel are divided out while the rest of the header arrives. The division starts
+on the third byte of the RTP header and takes eight cycles. Each byte of an extension then takes
+one byte off its remainder, and the parser goes on reading while it does. Clock recovery takes
+T and A in the hand-over cycle (see Clock recovery), and the interface, Packet port, gives the
+resulting bound at the pins.
 The parser reads the first payload byte in the hand-over cycle and unpacks the payload while
 clock recovery decides the header, so the samples reach the writer ahead of their window (see
 Jitter buffer).
