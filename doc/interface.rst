@@ -210,8 +210,8 @@ flow. Clock recovery may still drop it (specification, Clock recovery).
 Clock recovery takes the header of an accepted frame in a core cycle that begins at most
 42.6 ns (one ``pkt_clk`` period and four core cycles) after the ``pkt_clk`` edge that takes the
 header's last byte at the pin, and a first packet takes its read position from the local time of
-that cycle (specification, Clock recovery). An RTP header extension adds 11 core cycles, for
-132.1 ns in all, and the CSRC list adds nothing. The bound holds unless the writer, or clock
+that cycle (specification, Clock recovery). Neither the CSRC list nor an RTP header extension
+adds to it. The bound holds unless the writer, or clock
 recovery holding back an earlier header after a ``ts_sync`` step, has left earlier bytes
 waiting in the FIFO or earlier samples waiting for their window (specification, Packet receiver
 and Jitter buffer).

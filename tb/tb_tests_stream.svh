@@ -197,20 +197,22 @@ task automatic test_offsets();
 endtask
 
 // First packets whose last header byte reaches the pin just early enough for the latest hand-over
-// to clock recovery that the specification allows to fall in the last cycles of a frame. Each must
+// to clock recovery that the interface allows to fall in the last cycles of a frame. Each must
 // take the local time of that frame, which shows in the read position of its first output.
 task automatic first_packets_at_boundary();
-  int csrc [4];
-  int extension [4];
+  int csrc [5];
+  int extension [5];
   int f;
   int header_bytes;
   real bound_ns;
   real boundary_ns;
   real lead_ns;
   pkt_steady = 1'b1;
-  csrc = '{0, 1, 2, 1};
-  extension = '{-1, -1, -1, 2};
-  for (int i = 0; i < 4; i++) begin
+
+  // the last extension holds only its own header word
+  csrc = '{0, 1, 2, 1, 0};
+  extension = '{-1, -1, -1, 2, 0};
+  for (int i = 0; i < 5; i++) begin
     f = 5 + i;
     flow_count[f] = 1;
     flow_alt[f] = 1'b1;
@@ -219,10 +221,11 @@ task automatic first_packets_at_boundary();
   end
   wait_fill_done();
 
-  for (int i = 0; i < 4; i++) begin
+  // one pkt_clk period and four core cycles, whatever the CSRC count and extension
+  bound_ns = 2.0 * pkt_half + 4.0 * 2.0 * core_half;
+  for (int i = 0; i < 5; i++) begin
     f = 5 + i;
     header_bytes = 54 + 4 * csrc[i] + (extension[i] >= 0 ? 4 + 4 * extension[i] : 0);
-    bound_ns = 2.0 * pkt_half + (extension[i] >= 0 ? 15.0 : 4.0) * 2.0 * core_half;
     @(frame_begin);
     boundary_ns = frame_start_ns + 2560.0 * 2.0 * core_half;
 
@@ -247,7 +250,7 @@ task automatic first_packets_at_boundary();
     end
   end
   wait_frames(5);
-  for (int i = 0; i < 4; i++) begin
+  for (int i = 0; i < 5; i++) begin
     f = 5 + i;
     require_verified(f, 2, "first packet at the latest hand-over");
     if (flow_alt_state[f] == 0) begin
