@@ -1152,7 +1152,10 @@ run passes when it ends with BENCH PASS.
        first frame after ``rst_n``, with a plain mode 0 host
    * - pause
      - The pause threshold and release, the switch's 12-cycle reaction, FIFO overflow and its
-       abort
+       abort, and frames of one sample per channel, without an RTP header extension or with
+       one of 0 to 2 words, each followed by a packet-side reset whose write has its last bit
+       captured 10 to 50 ns after the frame's last byte, which must leave the frame complete
+       and count it in CNT_ACCEPTED alone
    * - tssync
      - Armed and continuous alignment, step sign and rounding, a step applied to running flows
        with flows started after it, trailing zero writes after a step (M2), first packets and

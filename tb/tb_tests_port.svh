@@ -46,13 +46,13 @@ task automatic wait_fills_seen();
 endtask
 
 // payload and frame of one packet of flow f, not yet queued
-function automatic void build_packet(int f, bit [31:0] ts, int samples, int salt);
+function automatic void build_packet(int f, bit [31:0] ts, int samples, int salt, int extension_words = -1);
   for (int i = 0; i < samples; i++) begin
     for (int j = 0; j < flow_count[f]; j++) begin
       payload[i * flow_count[f] + j] = sample_value(flow_first[f] + j, ts + i, salt);
     end
   end
-  build_frame(flow_ip[f], flow_port[f], flow_pt[f], ts, samples * flow_count[f], 1'b0, 0, -1);
+  build_frame(flow_ip[f], flow_port[f], flow_pt[f], ts, samples * flow_count[f], 1'b0, 0, extension_words);
 endfunction
 
 // a frame of the same length to an address that no flow has
@@ -209,6 +209,8 @@ task automatic test_port_rate();
   check_counters("port rate", SETTLE_LATE_NS);
   require_verified(0, 8, "port rate");
   require_verified(1, 8, "port rate");
+
+  port_reset_after_extension(9);
 endtask
 
 // An accepted frame of 16 channels with one sample each, alone on an idle port. The parser reads
@@ -301,6 +303,106 @@ task automatic port_reset_after_frame(int f, int trials);
   pkt_steady = 1'b0;
   note($sformatf("port: %0d of %0d frames of flow %0d followed by a packet-side reset were counted otherwise than accepted alone",
                  cut, trials, f));
+endtask
+
+// The same reset after frames with an RTP header extension of 0, 1 or 2 words, from flows 2 to 5
+// of 1 to 4 channels, with the write's last bit captured at `positions` points from 10 to 50 ns
+// after the frame's last byte. An extension delays the hand-over of the header but not the reads
+// of the payload, so the frame is complete and the abort is discarded, as without one. Each frame
+// carries one new sample per channel two frames ahead of the read position, and every such sample
+// must play. Headers are placed from 9 us into a frame on, after the sequencer has read the state
+// of flows 2 to 5, so that a newest index moved by a header counts from the next frame on.
+task automatic port_reset_after_extension(int positions);
+  bit [31:0] earlier [7];
+  bit [31:0] later [7];
+  bit [31:0] abort_before;
+  bit [31:0] abort_after;
+  bit [31:0] ts;
+  real target_ns;
+  real placed_ns;
+  real elapsed;
+  string side;
+  int trials;
+  int f;
+  int words;
+  int length;
+  int rises;
+  int cut;
+  cut = 0;
+  trials = 0;
+  pkt_steady = 1'b1;
+  clear_verified();
+  read_counters(earlier);
+  abort_before = earlier[CNT_ABORT];
+  for (int position = 0; position < positions; position++) begin
+    for (int combination = 0; combination < 12; combination++) begin
+      f = 2 + combination % 4;
+      words = combination / 4;
+      target_ns = 10.0 + 40.0 * position / (positions - 1);
+      if (!flow_running[f]) begin
+        fail($sformatf("bench: flow %0d is not running for the reset after an extension", f));
+      end
+
+      // two trials a frame, each started 7 to 17 us into it
+      elapsed = $realtime - frame_start_ns;
+      if (elapsed > 17000.0) begin
+        wait_mid_frame(7000.0);
+      end else if (elapsed < 7000.0) begin
+        #(7000.0 - elapsed);
+      end
+
+      ts = current_time + flow_delta[f] + 2;
+      if (signed_diff(ts, sender_next[f]) < 0) begin
+        ts = sender_next[f];
+      end
+      build_packet(f, ts, 1, sender_salt[f], words);
+      length = frame_length;
+      rises = port_pause_rises;
+      reset_against_frame(frame_length - 1, target_ns, f, ts, 1, placed_ns);
+      sender_next[f] = ts + 1;
+      trials++;
+      if (trace) begin
+        note($sformatf("packet flow %0d ts %0d samples 1 extension %0d words at local time %0d, then a packet-side reset", f,
+                       ts, words, current_time));
+      end
+      rises = port_rises_at_last - rises;
+      side = (placed_ns < 0.0) ? "before" : "after";
+      if (rises != 0) begin
+        fail($sformatf("reset after an extension: pkt_pause rose and held the %0d-byte frame back by %0.1f ns, so the RESET write's last bit came %0.1f ns %s its last byte instead of %0.1f ns after",
+                       length, port_hold_ns, placed_ns < 0.0 ? -placed_ns : placed_ns, side, target_ns));
+      end else if (placed_ns < target_ns - 0.5 || placed_ns > target_ns + 0.5) begin
+        fail($sformatf("bench: RESET write's last bit %0.1f ns after the frame's last byte, %0.1f ns planned", placed_ns,
+                       target_ns));
+      end
+      wait_packet_reset();
+      queue_flush_frame();
+      wait_packets_sent();
+      #(1000.0);
+      spi_read(REG_CNT_ACCEPTED + 16'(CNT_ABORT), abort_after);
+      if (abort_after != abort_before) begin
+        cut++;
+        fail($sformatf("packet-side reset written %0.1f ns after the last byte of a %0d-byte frame at the pin, RTP extension of %0d words, flow %0d of %0d channels: CNT_ABORT +%0d, expected +0",
+                       placed_ns, length, words, f, flow_count[f], abort_after - abort_before));
+      end
+      abort_before = abort_after;
+    end
+  end
+  pkt_steady = 1'b0;
+  note($sformatf("port: %0d of %0d frames with an RTP extension of 0 to 2 words followed by a packet-side reset were cut",
+                 cut, trials));
+
+  read_counters(later);
+  if (later[CNT_ACCEPTED] != earlier[CNT_ACCEPTED] + trials || later[CNT_REJECTED] != earlier[CNT_REJECTED]
+      || later[CNT_ABORT] != earlier[CNT_ABORT]) begin
+    fail($sformatf("%0d frames with an RTP extension, each followed by a packet-side reset: CNT_ACCEPTED +%0d, CNT_REJECTED +%0d, CNT_ABORT +%0d, expected +%0d, +0 and +0",
+                   trials, later[CNT_ACCEPTED] - earlier[CNT_ACCEPTED], later[CNT_REJECTED] - earlier[CNT_REJECTED],
+                   later[CNT_ABORT] - earlier[CNT_ABORT], trials));
+  end
+  wait_frames(4);
+  check_counters("reset after an extension", SETTLE_LATE_NS);
+  for (int g = 2; g < 6; g++) begin
+    require_verified(g, 3 * positions, "reset after an extension");
+  end
 endtask
 
 // Back-to-back accepted frames of 1 to 4 samples per channel for flows of 1 to 8 channels, then the
