@@ -82,9 +82,8 @@ wrappers ``sram_512x64``, ``sram_64x64``, ``sram_256x32``, ``clock_gate`` (sg13g
 signal of another domain is first sampled.
 
 The sizing parameter ``LANES``, the number of multiply-accumulate lanes, may be 1 to 3 and is
-set to 1. It was chosen after the first synthesis of the full RTL (run synth_lanes, pads and
-SRAMs included, before scan and placement buffers), as the value whose instance count comes
-nearest 31,000.
+set to 1, the value whose instance count in the first synthesis of the full RTL comes nearest
+31,000 (run synth_lanes, pads and SRAMs included, before scan and placement buffers).
 
 .. list-table::
    :header-rows: 1
@@ -773,33 +772,31 @@ cell of its own beside it, so that no constant net spans the core.
 The trees are built behind the test muxes, with clusters of at most eight sinks, because the
 kit's Liberty limits every cell to a fanout of 8. The tree builder stops dividing a tree once a
 region holds no more sinks than that, and a flow-table entry's 101 registers spread over about
-840 x 960 um, so the leaf nets of the entries' gated trees reached 650 um; in run signoff_third
-one of them carried 0.41 pF to a clock pin slewing 564 ps at the typical corner, against the
-limit of 150 ps. Every leaf net whose registers span more than 200 um (x plus y) is therefore
-split at the widest gap across its longer side until each group spans less, and each group gets a buffer
-(sg13g2_buf_4) at its centre, so all registers of that leaf keep the same number of stages.
-The tree builder's dummy loads stay on the split net. A leaf net whose registers span less but
-whose buffer stands far from them (driver and registers together over 400 um) gets one buffer
-at the registers' centre: in run signoff_fourth the split had skipped the leaf nets that carried
-a dummy load, and one flow-table leaf buffer stood 340 um south of its seven registers, whose
-clock pins slewed 219 ps at the typical corner. The core clock's loads are split at the middle
-of the core between two root buffers (sg13g2_buf_16), one beside the clock pad for the south and
-one at the west edge just north of the middle rows for the north, so that each tree is built on
-one side of the middle bank rows; a single tree had 180 of its nets crossing them. The pad's
-trunk reaches the north root buffer through the west zone. The tree builder balances the two
-halves' levels, and their mean insertion delays came out within 0.1 ns of each other (run
-route_crossing). The kit has no falling-edge flop, so each
-group of falling-edge flops is clocked through an inverter, whose output gets a tree of its own
-before the main trees are built. The SRAM clock pins are kept off the trees while they are
-built and are then joined to the tree net whose arrival at slow_1p08V_125C lies nearest 0.7 ns
-before the mean arrival at the registers that take the macro's outputs (review finding R15).
-That lead shrinks the macro inputs' hold need from 1.01 ns to about 0.31 ns and adds the same
-time to the read. The trunks from the three clock pads to the first buffer level get a rule of
-1.2 um width and 0.6 um spacing on Metal2 to Metal5, which holds 1.44 mA within 60% of the
-technology LEF's 2 mA/um. A trunk switches its few picofarads (one buffer input and the wire)
-at most at 122.88 MHz, under 0.1 mA. After the ECO round on the routed database, the trunks are
-wired again from their global routes, because the round's detailed routing reworks their wires
-near its changes and in run signoff_fourth left two of them open with no violation counted.
+840 x 960 um, so a leaf net of the entries' gated trees left whole can run 650 um (run
+signoff_third), and its clock pins then slew far past the limit of 150 ps. Every leaf net whose
+registers span more than 200 um (x plus y) is therefore split at the widest gap across its
+longer side until each group spans less, and each group gets a buffer (sg13g2_buf_4) at its
+centre, so all registers of that leaf keep the same number of stages. A leaf net that carries
+one of the tree builder's dummy loads is split in the same way, and the dummy loads stay on the
+split net. A leaf net whose registers span less but whose buffer stands far from them (driver
+and registers together over 400 um) gets one buffer at the registers' centre. The core clock's
+loads are split at the middle of the core between two root buffers (sg13g2_buf_16), one beside
+the clock pad for the south and one at the west edge just north of the middle rows for the
+north, so that each tree is built on one side of the middle bank rows. The pad's trunk reaches
+the north root buffer through the west zone. The tree builder balances the two halves' levels,
+and their mean insertion delays lie within 0.1 ns of each other (run route_crossing). The kit
+has no falling-edge flop, so each group of falling-edge flops is clocked through an inverter,
+whose output gets a tree of its own before the main trees are built. The SRAM clock pins are
+kept off the trees while they are built and are then joined to the tree net whose arrival at
+slow_1p08V_125C lies nearest 0.7 ns before the mean arrival at the registers that take the
+macro's outputs (review finding R15). That lead shrinks the macro inputs' hold need from 1.01 ns
+to about 0.31 ns and adds the same time to the read. The trunks from the three clock pads to the
+first buffer level get a rule of 1.2 um width and 0.6 um spacing on Metal2 to Metal5, which
+holds 1.44 mA within 60% of the technology LEF's 2 mA/um. A trunk switches its few picofarads
+(one buffer input and the wire) at most at 122.88 MHz, under 0.1 mA. After the ECO round on the
+routed database, the trunks are wired again from their global routes, because the round's
+detailed routing reworks their wires near its changes and can leave a trunk open with no
+violation counted.
 
 Timing budgets
 --------------
@@ -896,96 +893,89 @@ below has its reason.
      - Every scan flop
      - ``scan_en`` is held at 1 while the chains shift, so every scan flop takes SCD, and the
        Liberty conditions the D checks on the scan enable. The timer keeps them whatever the
-       scan enable holds, and in run signoff_third they gave hold misses of up to -0.76 ns from
-       the packet inputs, which the tester does not drive during a shift.
+       scan enable holds, and they then report hold misses from the packet inputs, which the
+       tester does not drive during a shift.
    * - False path, func only
      - To ``scan_out[3:0]``
      - In func the scan outputs only show the last register of each chain.
 
-The flow repairs the mission mode at the slow and fast corners together, with three
-exceptions. With both corners loaded the divided bit clock takes the slow corner's latency up
-to its divider at the fast corner too, so the paths into the bit clock's registers are repaired
-for hold in sessions of one corner each: after the clock trees on placement estimates, and at
-the fast corner once more on the routed wires after the ECO round, which repairs them at the
-slow corner only (in run signoff_fifth two of them held 0.37 ns at slow and missed by up to
--0.0095 ns at fast). The scan data checks, which func switches off, are
-repaired for hold in a scan_shift session of their own, with every other hold check left out:
-once on placement estimates after the clock trees are built, and once more on the routed wires
-in the last round, since in run signoff_fourth the routed tree reached neighbouring registers
-of clock recovery up to 0.5 ns apart and shift hold missed by -0.199 ns at the fast corner.
-The forwarded outputs are judged one corner at a time by sign-off alone.
+The flow repairs the mission mode at the slow and fast corners together, with three exceptions.
+With both corners loaded the divided bit clock takes the slow corner's latency up to its divider
+at the fast corner too, so the paths into the bit clock's registers are repaired for hold in
+sessions of one corner each: after the clock trees on placement estimates, and at the fast
+corner once more on the routed wires after the ECO round, which repairs them at the slow corner
+only and can leave a path that meets hold at slow still short at fast. The scan data checks,
+which func switches off, are repaired for hold in a scan_shift session of their own, with every
+other hold check left out: once on placement estimates after the clock trees are built, and once
+more on the routed wires in the last round, since the routed tree can reach neighbouring
+registers up to 0.5 ns apart (run signoff_fourth), which the estimates do not show. The
+forwarded outputs are judged one corner at a time by sign-off alone.
 
-The ECO round on the routed database repairs from its own extraction, which read the same
-worst setup slack as sign-off in run signoff_fourth (-0.173 ns). Slew and load are repaired
+The ECO round on the routed database repairs from its own extraction, whose worst setup slack
+agrees with sign-off's (-0.173 ns in both, run signoff_fourth). Slew and load are repaired
 with a margin of 10%; a cell that still drives a routed wire too slowly on a path that misses
 (an output slew over 0.75 ns) gets a strong buffer beside it, since the resizer estimates a
 resized net from placement and keeps such a cell's size. The round's own rerouting can lengthen
 nets, so its repair, legalization and routing run a second pass where the first leaves a miss.
 
 A closure round follows the ECO round. Its setup repair runs first, on the routed wires' own
-parasitics, before any other edit re-estimates a net from placement. In run signoff_sixth the
-ECO round's setup repair, which follows its slew, load and buffering steps, found no miss in
-either pass while its own extraction read -0.025 ns on ten registers, and on that run's
-database the same repair, run first, met them with two cells resized and one buffer. The round
-then puts a strong buffer beside each driver that still misses a slew or load limit, repairs
-hold, and wires again only the nets that it touched, in up to two rounds.
+parasitics, before any other edit re-estimates a net from placement. The ECO round's setup
+repair comes after its slew, load and buffering steps, each of which re-estimates the nets that
+it touches from placement, so it can find no miss where the routed wires still have one. The
+closure round then puts a strong buffer beside each driver that still misses a slew or load
+limit, repairs hold, and wires again only the nets that it touched, in up to two rounds.
 
 A gate whose antenna the diode rounds cannot mend is moved toward its driver, to the nearest
 place at least 40 um from any macro or blockage, after its net's diodes are taken out, and the
-diode rounds then run once more. In run signoff_sixth the scan input pad in_scan_in[0] faces an
-SRAM row, and its first gate stood at the end of the channel between two SRAMs, where each
-diode went in 19 to 60 um away and was joined only on Metal3. Only a buffer, inverter or delay
-cell that is its net's single load is moved. Any other such gate keeps its place, since a port
-register must stay beside its pad, and gets repeaters (sg13g2_buf_2) every 250 um on the
-straight line to its driver instead. In run signoff_eighth the packet pause register's reset ran
-823 um on Metal2 from its driver and broke the rule at 506 against 200, and three repeaters
-mended it in run antenna_repeater_trial and in the layout of run signoff_ninth.
+diode rounds then run once more. Near a macro or a blocked channel the diodes go in far from
+such a gate, and the router can join them to the net on a higher layer alone, which leaves the
+lower piece at the gate unprotected. Only a buffer, inverter or delay cell that is its net's
+single load is moved. Any other such gate keeps its place, since a port register must stay
+beside its pad, and gets repeaters (sg13g2_buf_2) every 250 um on the straight line to its
+driver instead, which cut a long piece of lower metal into short ones.
 
 The antenna rule of the kit (Ant.b, 200 for the metal areas from Metal1 up summed over the gate
 area) is judged in process order: a diffusion protects a gate only from the layer on which the
 net reaches it, since the lower metals are etched before the higher ones exist. The router's
 check also judges in process order, but it passes a net up to the rule itself and leaves out the
-cells' own Metal1 (the hold buffer's input below read 199.98 there). On the layout of run signoff_ninth the
-process-order check (the own check ``antenna-strict``) found three nets that the router passed
-and that break the rule by 0.1% to 1.9% (203.85, 200.49 and 200.21). An antenna margin round
-therefore follows the last round: every gate pin whose partial or cumulative ratio on some layer,
-by the router's own figures, exceeds 90% of the rule that applies there gets a diode beside it,
-and the touched nets are wired again, with the clock trunks, since in run signoff_tenth the
-round's router passes left two trunks with partial parasitics. On the last database of run
-signoff_ninth that was 57 gate pins on 50 nets, and the process-order check found no marker on
-the GDS of run signoff_eleventh.
+cells' own Metal1, so a net that it passes can still lie just over the rule in the project's own
+process-order check (``antenna-strict``). An antenna margin round therefore follows the last
+round: every gate pin whose partial or cumulative ratio on some layer, by the router's own
+figures, exceeds 90% of the rule that applies there gets a diode beside it, and the touched nets
+are wired again, with the clock trunks, since the round's router passes rework wires near the
+new diodes and can leave a trunk with partial parasitics. The process-order check finds no
+marker on the GDS of run signoff_eleventh.
 
-A finishing round closes the layout. The margin round's diodes load their nets, and in run
-signoff_fifteenth they left the slot map's read-back in ``reg_file`` 0.017 ns short of setup at
-slow, so the round first repairs setup with both corners by sizing cells and swapping pins
-only, which adds no net for the margin round to judge again. It then times the forwarded
-outputs' hold in a session of the fast corner alone, since two corners loaded together mix the
-forwarded clocks' latency, and puts a delay cell (sg13g2_dlygate4sd1_1) in front of the cell
-that drives the pad of each output within 0.05 ns of its hold. In the same run the closure
-round's buffer at the packet pause register, added for the output's slew, had left
-``pkt_pause`` at -0.014 ns of hold at fast with 1.19 ns of setup slack at slow.
+A finishing round closes the layout. The margin round's diodes load their nets and can leave a
+path short of setup, so the round first repairs setup with both corners by sizing cells and
+swapping pins only, which adds no net for the margin round to judge again. It then times the
+forwarded outputs' hold in a session of the fast corner alone, since two corners loaded
+together mix the forwarded clocks' latency, and puts a delay cell (sg13g2_dlygate4sd1_1) in
+front of the cell that drives the pad of each output within 0.05 ns of its hold. The earlier
+rounds leave the forwarded outputs out of their own timing for the same reason, so a buffer that
+the closure round puts behind an output register for its slew can bring the data to the pad
+ahead of the forwarded clock.
 
 The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
 sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5
 less than half the capacitance that sign-off extracts (0.086 against 0.205 fF/um at the slow
-corner), and on the long Metal5 routes round the macros the repairs then saw loads of about half
-their real value.
+corner), so with that table the repairs would see about half the real load on the long Metal5
+routes round the macros.
 
 Floorplan
 ---------
 
-The die is square, and the core outline is set at RTL freeze so that the cells and macros of
-the frozen design fill 52% of it. The RTL was first frozen at commit 5b87759, when the
-synthesized netlist had 55,522 cells of 873,722 um\ :sup:`2` and 9,786 flops, and the outline
-was derived from that netlist. A failing bench case (a forward ``ts_sync`` step of two or more
-samples, see Jitter buffer) called for one more change, and the RTL is now frozen at commit
-dee320e. Its netlist has 55,533 cells of 875,017 um\ :sup:`2`. Scan replacement adds
-14.5 um\ :sup:`2` to each of its 9,803 flops (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1), which gives
-1,017,161 um\ :sup:`2` of cells, and the eleven macros take 1,450,899 um\ :sup:`2`. The sum,
-2,468,060 um\ :sup:`2`, is 52.0% of a core 2,178 um square (4.744 mm\ :sup:`2`), so the
-outline stands. The pad ring takes 350 um on each side (180 um pads,
-70 um bond pads and the seal ring), so the die is 2,878 um square. Clock trees, repair buffers,
-hold buffers, antenna diodes and fillers come on top of the 52%.
+The die is square, and the core outline is set at RTL freeze so that the cells and macros of the
+frozen design fill 52% of it. The outline is derived from the synthesized netlist of the RTL at
+commit 5b87759 (55,522 cells of 873,722 um\ :sup:`2` and 9,786 flops). The frozen RTL of commit
+dee320e, which also holds back a header's window after a forward ``ts_sync`` step of two or more
+samples (see Jitter buffer), synthesizes to 55,533 cells of 875,017 um\ :sup:`2`. Scan
+replacement adds 14.5 um\ :sup:`2` to each of its 9,803 flops (sg13g2_dfrbpq_1 to
+sg13g2_sdfrbpq_1), which gives 1,017,161 um\ :sup:`2` of cells, and the eleven macros take
+1,450,899 um\ :sup:`2`. The sum, 2,468,060 um\ :sup:`2`, is 52.0% of a core 2,178 um square
+(4.744 mm\ :sup:`2`), so the outline holds for it. The pad ring takes 350 um on each side
+(180 um pads, 70 um bond pads and the seal ring), so the die is 2,878 um square. Clock trees,
+repair buffers, hold buffers, antenna diodes and fillers come on top of the 52%.
 
 .. code-block:: text
 
@@ -1021,21 +1011,21 @@ band near the sequencer, and the frame buffer and playout at the east end of the
 beside the TDM pads. Halos are 40 um at pin edges. On every edge, rows stop at least 2.5 um from
 a macro, because a macro's n-well reaches its edges, a cell's n-well reaches 0.39 um past its
 row, and the kit wants 1.8 um between n-wells of different nets (rule NW.b1). Along the frame
-buffer's south edge, which has no other keep-out, the rows met the macro in 132 places in run
-signoff_third, and a row 2.035 um away still left 1.645 um of gap in run signoff_fourth; with
-2.5 um, run signoff_fifth has none. The deck also marks 258 places inside the flow-state macro,
-1.66 um gaps between the macro's own n-wells in the top 18.9 um where its array supply pins
-run, in every run; they lie inside the macro's black box, which sign-off leaves out. Macro
-positions, halos and channel blockages are set by query in the floorplan script.
+buffer's south edge, which has no other keep-out, this margin alone keeps the rows clear, and
+the deck marks no place there (run signoff_fifth). The deck marks 258 places inside the
+flow-state macro on every layout, 1.66 um gaps between the macro's own n-wells in the top
+18.9 um where its array supply pins run. They lie inside the macro's black box, which sign-off
+leaves out. Macro positions, halos and channel blockages are set by query in the floorplan
+script.
 
 The middle rows block Metal1 to Metal4 over 1,689 um, so every net from one band to the other
 crosses them on the vertical layers either in the west zone, whose whole width is left free of
 macros at their height, or in the gap between the two banks of each row, which takes no cells so
-that its tracks stay free. The first plan (a 40 um gap, the coefficient macro at the west end of
-the middle rows with a 160 um channel beside it) left 7,742 global-route overflow on the routed
-clock-tree database, with about 500 nets going round the rows over the pads; the gap of 120 um,
-the coefficient macro in the south-west and the measures under Clocking and scan (run
-route_crossing) bring it to 75. Each band's four-to-one read selection is a module of its own
+that its tracks stay free. With the gap of 120 um, the coefficient macro in the south-west and
+the measures under Clocks and modes, the global route of the clock-tree database has 75 overflow
+(run route_crossing). A 40 um gap with the coefficient macro at the west end of the middle rows
+and a 160 um channel beside it sends about 500 nets round the rows over the pads (7,742
+overflow, run route_global). Each band's four-to-one read selection is a module of its own
 (``band_select``), built from the banks of its band alone, so its 256 input wires stay in the
 band and only its 64-bit output crosses to the lane.
 
@@ -1078,15 +1068,13 @@ outer VDD ring. The strap is drawn as fingers at most 22 um wide and 5 um apart,
 wants a slit in top metal wider than 30 um and 5 um between wide TopMetal2 shapes, and no slit
 falls on a core strap of the same net. Its TopVia2 arrays (0.9 um cuts at a 1.96 um pitch) leave
 out the places where the grid generator's own vias join a core strap to the ring, so that no two
-arrays overlap or stand closer than the kit's 1.06 um (run signoff_third had 401 such TopVia2
-markers and ten slit markers on the straps drawn at the pins' full width). Finger edges and
-array centres are snapped to the kit's 5 nm manufacturing grid, which run signoff_fourth's
-straps missed in 516 shapes. Cells use Metal1 rails. TopMetal1 straps run north to south and
-TopMetal2 straps east to west over the whole core. Over the bank rows, Metal5 stripes join the macros' Metal4 supply pins
-(VDD!, VDDARRAY!, VSS!) to TopMetal1. The bands get no Metal5 straps, because the read buses and
-clock trunks need those tracks. Every SRAM outside the rows has a grid of its own: Metal5 stripes
-across the flow-state macro and the frame buffer, and TopMetal1 stacks across the rotated
-coefficient macro, whose Metal4 pins run east to west.
+arrays overlap or stand closer than the kit's 1.06 um. Finger edges and array centres are
+snapped to the kit's 5 nm manufacturing grid. Cells use Metal1 rails. TopMetal1 straps run north
+to south and TopMetal2 straps east to west over the whole core. Over the bank rows, Metal5
+stripes join the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!) to TopMetal1. The bands get
+no Metal5 straps, because the read buses and clock trunks need those tracks. Every SRAM outside
+the rows has a grid of its own: Metal5 stripes across the flow-state macro and the frame buffer,
+and TopMetal1 stacks across the rotated coefficient macro, whose Metal4 pins run east to west.
 
 Static drop scales with current, so the limit of 2% at 1.25 times the peak workload's power is 2
 / 1.25 = 1.6% per rail at the peak power itself, which is what sign-off computes. The peak
@@ -1219,8 +1207,8 @@ mean as it was, so only the comparison with the model finds it.
 A zero-delay simulation cannot show whether ``spi_cs_n``, rising up to 18 ns after the last
 falling SCLK edge of a frame, reaches a held request before the registers' clock does. A unit
 bench therefore runs ``spi_slave`` alone with the SCLK at its registers delayed by 0 to 4 ns
-behind the pin, in steps of 0.25 ns, which covers the SPI clock's insertion delay of 2.4 ns
-from its pin in run signoff_first. ``spi_cs_n`` takes no delay, so the difference between the
+behind the pin, in steps of 0.25 ns, which covers the SPI clock's insertion delay from its pin
+(2.4 ns in run signoff_first). ``spi_cs_n`` takes no delay, so the difference between the
 two paths is what is swept, and ``spi_mosi`` comes 0.5 ns behind the clock, as hold repair
 leaves a timed input. For each delay ``spi_cs_n`` rises 0 to 18 ns after the last falling edge
 at the pin, in steps of 0.25 ns, after each of five frames:
@@ -1249,11 +1237,11 @@ the shift logic again, one the write word and the other the first read and the r
 ahead. It passes only if every delay from 0.25 ns fails on each copy, a delay of zero does not,
 and at 0.25 ns the read copy already fails each of the three read frames.
 
-Four mutants of sign-off's draw survive the bench because none of them changes a port. A
-one-off trace of every output at both clock edges over the twelve runs, made outside the
-project's scripts on the RTL of commit dee320e, gave each of them the same outputs as the
-unmutated design. The same four survive on the current RTL, where the reasons below were checked
-against the code but the trace was not repeated.
+Four mutants of sign-off's draw survive the bench because none of them changes a port. The
+reasons below are checked against the code of the current RTL. A one-off trace of every output
+at both clock edges over the twelve runs, made outside the project's scripts, gives each of them
+the same outputs as the unmutated design on the RTL of commit dee320e, and has not been repeated
+on the current RTL.
 
 .. list-table::
    :header-rows: 1

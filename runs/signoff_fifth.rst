@@ -8,6 +8,11 @@ with ``make gds`` (``BUILD=/var/cache/teal_arx_build/fifth``) by the flow of com
 (clock tree), 38804a7 (ECO round) and 49b9b28 (last round), and signed off from a snapshot of
 commit 49b9b28. The layout picture is runs/signoff_fifth.png.
 
+The freeze moved from commit 5b87759 to dee320e because a bench case failed: a forward
+``ts_sync`` step of two or more samples cleared received samples (the tsstep case, in 9 of 12
+trial flows). The new netlist has 55,533 cells against 55,522, and with scan flops and macros
+it fills 52.0% of the core outline derived at the first freeze, so the outline was kept.
+
 Changes
 -------
 

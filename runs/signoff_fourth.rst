@@ -119,6 +119,13 @@ Worst setup path, slow_1p08V_125C, func (-0.173 ns): clock recovery's timestamp 
 The recovery misses (-0.088 ns, 8 endpoints) run from the datapath reset register through
 three hold delay cells (1.9 ns) and a buffer chain to the writer's scrub registers.
 
+The clock-pin slew misses (219.5 ps at 19 flow-table pins) lie on leaf nets that the split left
+whole, because it skipped every leaf net that carries one of the tree builder's dummy loads, and
+one flow-table leaf buffer stands 340 um south of its seven registers. The shift-mode hold
+misses (-0.199 ns at fast) come from the routed tree, which reaches neighbouring registers of
+clock recovery up to 0.5 ns apart, while the shift mode was repaired for hold on placement
+estimates alone.
+
 drc ran on its own (three cores) on the GDS of the first ECO build, which has the same grid,
 placement and trunk breaks as the ECO round's output (``--only drc --out build/drc_eco1``,
 9,248 s), and was started on the ECO round's and on the final GDS, which had not ended when

@@ -123,9 +123,12 @@ enable register drives a chain of placement buffers of the smallest sizes, with 
                                         -0.0253   slack (VIOLATED)
 
 The ECO round's own extraction read the same -0.025 ns after its second and last pass, so its
-figure agrees with sign-off's. Its passes gained only 10 ps each. The first pass buffered 36
-detoured nets and 28 weak drivers, and its rerouting then lengthened other nets. The same holds
-for the electrical misses. The ECO round read all four after its second pass:
+figure agrees with sign-off's. Its passes gained only 10 ps each. Its setup repair, which
+follows the slew, load and buffering steps, reported no setup violation in either pass; run
+closure_trial gives the cause, and there the same repair, run first on the routed parasitics of
+this database, met the endpoints with two cells resized and one buffer. The first pass buffered
+36 detoured nets and 28 weak drivers, and its rerouting then lengthened other nets. The same
+holds for the electrical misses. The ECO round read all four after its second pass:
 
 =========================================== =========== ==========
 Pin                                         Value       Limit

@@ -162,8 +162,10 @@ repair at global route left as they were:
 
 The clock-pin slew misses are new. The flow-table entries' registers are spread over the
 west zone, and the leaf nets of their gated trees span up to 430 um with six loads on a
-buf_16 (``clknet_4_15__leaf_u_core.u_flow_table.g_entry[6].gclk``). In signoff_second the worst
-was the lockup latch, which now sits beside its clock's leaves.
+buf_16 (``clknet_4_15__leaf_u_core.u_flow_table.g_entry[6].gclk``). Routed with detours, those
+leaf nets run 400 to 650 um, and one of them carries 0.41 pF to the clock pin that slews 564 ps,
+against the limit of 150 ps. In signoff_second the worst was the lockup latch, which now sits
+beside its clock's leaves.
 
 Own checks
 ----------
