@@ -561,7 +561,7 @@ has the most groups:
    * - 1
      - Any 64 channels
      - 64
-     - 2,211, measured
+     - 2,211, measured (bench run workload)
    * - 2
      - 16 flows, every count odd
      - 40
@@ -909,7 +909,8 @@ which func switches off, are repaired for hold in a scan_shift session of their 
 other hold check left out: once on placement estimates after the clock trees are built, and once
 more on the routed wires in the last round, since the routed tree can reach neighbouring
 registers up to 0.5 ns apart (run signoff_fourth), which the estimates do not show. The
-forwarded outputs are judged one corner at a time by sign-off alone.
+forwarded outputs are left out of these repairs, since two corners loaded together mix the
+forwarded clocks' latency, and the finishing round times their hold at the fast corner alone.
 
 The ECO round on the routed database repairs from its own extraction, whose worst setup slack
 agrees with sign-off's (-0.173 ns in both, run signoff_fourth). Slew and load are repaired

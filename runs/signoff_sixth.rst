@@ -130,14 +130,14 @@ this database, met the endpoints with two cells resized and one buffer. The firs
 36 detoured nets and 28 weak drivers, and its rerouting then lengthened other nets. The same
 holds for the electrical misses. The ECO round read all four after its second pass:
 
-=========================================== =========== ==========
-Pin                                         Value       Limit
-=========================================== =========== ==========
-u_core.g_bank[7].u_bank.odd_q/Q             378.9 fF    300 fF
-place23471/X                                321.9 fF    300 fF
-u_core.u_pi_loop._11719_/Y                  302.7 fF    300 fF
-u_core.g_bank[0].u_bank.u_sram.u_macro/A_WEN 0.641 ns   0.595 ns
-=========================================== =========== ==========
+============================================ =========== ==========
+Pin                                          Value       Limit
+============================================ =========== ==========
+u_core.g_bank[7].u_bank.odd_q/Q              378.9 fF    300 fF
+place23471/X                                 321.9 fF    300 fF
+u_core.u_pi_loop._11719_/Y                   302.7 fF    300 fF
+u_core.g_bank[0].u_bank.u_sram.u_macro/A_WEN  0.641 ns    0.595 ns
+============================================ =========== ==========
 
 Antenna
 -------
