@@ -68,7 +68,7 @@ same setup code.
 ============================== ================= ================= ==========================
 Sign-off item                  margin round      finishing round   limit
 ============================== ================= ================= ==========================
-setup, func, slow              -0.017 ns         +0.061 ns        0
+setup, func, slow              -0.017 ns         +0.061 ns         0
 ``pkt_pause`` hold, fast       -0.014 ns         +0.069 ns         0
 ``pkt_pause`` setup, slow      +1.19 ns          +0.99 ns          0
 ============================== ================= ================= ==========================
@@ -96,32 +96,6 @@ ended with exit status 0 after 8,092 s:
 (Long lines folded and the passing groups joined; the full lines are in the run's log.) drc
 counted no marker; 699 markers inside the kit's black boxes, where a bond pad meets its I/O cell,
 are not counted. The figures, from the run's reports and its figures line:
-
-============================ ================= ================= ==========================
-Sign-off item                  margin round      finishing round   limit
-============================== ================= ================= ==========================
-setup, func, slow              -0.017 ns         +0.061 ns        0
-``pkt_pause`` hold, fast       -0.014 ns         +0.069 ns         0
-``pkt_pause`` setup, slow      +1.19 ns          +0.99 ns          0
-============================== ================= ================= ==========================
-
-Sign-off
---------
-
-``signoff run signoff/teal_arx.toml -j 8 --record`` on the finishing round's GDS and database,
-started at 06:27 UTC. At 08:40 UTC every check but drc had ended:
-
-.. code-block:: text
-
-   PASS  lock, design (14), size (2), placement (3), structure (7), antenna (1), equiv (6),
-         crossings (13), parasitics (3), electrical (19), slack (39), corners (12), grid (11),
-         lvs (26), power (5), coverage (3), bench (17), constrained (19), clocks (13),
-         exceptions (3), sdc (22), ir (2), macros (15), gatesim (24), rtl (6), mutants (2)
-   OPEN  routing      5 of 6 items passed, 3794 s
-           fail top_layer: 40 nets above Metal5: core_clk on TopMetal2 at 390.000 105.000 um, ...
-
-drc (its last deck, begun at 06:49 UTC) had not ended, so the run has no verdict yet and has not
-renewed runs/signoff.csv. The figures below are read from the run's reports:
 
 ============================ =====================================================================
 Figure                       This run
