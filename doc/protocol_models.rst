@@ -249,7 +249,7 @@ These were found while the models were scaled and are not model counterexamples.
   early edge at I + 110, and is dropped as early. The valid range must end at 111.
 * A ``ts_sync`` step backwards by more than four samples moves the window back while samples up to
   the old I + 110 are held, so later writes replace samples that the taps will still read. The
-  silence counter also adds |n| for such a step and can start a silence fill over readable samples.
+  silence counter also adds \|n\| for such a step and can start a silence fill over readable samples.
   The silence counter should add n only for n > 0, and a backward step of more than four samples
   loses samples by design.
 * The silence fill is safe by one sample only: after 128 frames at the lowest ratio the oldest tap

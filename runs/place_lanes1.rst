@@ -25,19 +25,19 @@ register. It is wire delay on a weak gate, not logic depth:
 The packet port's input path is the pad alone (0.91 ns after the 6.5 ns budget), with 1.57 ns
 of slack.
 
-===================== ================== ===================
+===================== ==================== ===================
 Figure                Before (place_fifth) This run
-===================== ================== ===================
-LANES                 2                  1
-cells after synthesis 50,789             51,299
-clk_core setup WNS    -2.402 ns          -0.390 ns
-clk_core setup TNS    -20.8 ns           -2.717 ns
-hold WNS              1.771 ns           1.288 ns
-packet input          1.660 ns           1.567 ns
-SPI input / output    4.63 / 15.2 ns     15.85 / 14.65 ns
-pause output          4.2 ns             4.12 ns (estimate)
-TDM output            -0.33 ns           -0.93 ns (estimate)
-===================== ================== ===================
+===================== ==================== ===================
+LANES                 2                    1
+cells after synthesis 50,789               51,299
+clk_core setup WNS    -2.402 ns            -0.390 ns
+clk_core setup TNS    -20.8 ns             -2.717 ns
+hold WNS              1.771 ns             1.288 ns
+packet input          1.660 ns             1.567 ns
+SPI input / output    4.63 / 15.2 ns       15.85 / 14.65 ns
+pause output          4.2 ns               4.12 ns (estimate)
+TDM output            -0.33 ns             -0.93 ns (estimate)
+===================== ==================== ===================
 
 The clk_core target at placement (no worse than -0.41 ns, 5% of the period) is met. The pause and
 TDM figures propagate the forwarded clock through its own pad without a clock tree, so they are

@@ -1,5 +1,5 @@
 Crossing the middle bank rows: tie cells, clock halves, scan order and the floorplan
-===================================================================================
+====================================================================================
 
 The global route of the first clock-tree database (run route_global) left 7,742 overflow, and
 its detailed route, started anyway, was not converging: 39,857 violations after the first pass,

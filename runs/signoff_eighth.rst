@@ -1,5 +1,5 @@
 Eighth whole run: the pads' core-side pins repaired, and no register moved for an antenna
-=======================================================================================
+=========================================================================================
 
 Run signoff_seventh missed one slew limit, at the test-mode pad's output to the core, because
 every round's slew and load repair left out each pin of a pad cell. It also moved the packet

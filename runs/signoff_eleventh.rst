@@ -1,5 +1,5 @@
 Eleventh whole run: the antenna margin round with the clock trunks wired again
-=============================================================================
+==============================================================================
 
 Run signoff_tenth showed that the antenna margin round clears the own process-order antenna
 check, and that its router passes left two clock trunks with partial parasitics. This run builds

@@ -39,15 +39,15 @@ head is fixed. The next placement showed the hand-over path from the queue's cou
 ``hdr_ready`` into the parser's read enable (-0.751 ns, 8 endpoints of ``i_q`` and 21 of
 ``sum_q``), so ``undecided`` and the IDLE decode of clock recovery now come from flops.
 
-=========================================== =========== =========== ==========
+============================================ =========== =========== ==========
 Placement (slow corner, ideal clocks)        WNS (ns)    TNS (ns)    Endpoints
-=========================================== =========== =========== ==========
+============================================ =========== =========== ==========
 commit dee320e (run synth_repeat)            -1.246      -8.7        not read
 first mend, single-cycle check               -1.870      -77.2       about 400
 two-step check and fixed head                -0.777      -24.2       not read
 undecided and idle from flops                -0.635      -7.3        23
 with the packet-reset delay (commit 65b4337) -1.114      not read    18
-=========================================== =========== =========== ==========
+============================================ =========== =========== ==========
 
 The paths left at placement are the slot map's read-back in ``reg_file`` (-0.6 to -1.4 ns from
 one placement to the next, as before the mend) and the parser's state decode, which the flow's

@@ -1,5 +1,5 @@
 Ninth whole run: the packet pause register's reset mended by repeaters, and antenna passes
-=========================================================================================
+==========================================================================================
 
 Run signoff_eighth left one net over an antenna rule, the reset of the packet pause register: its
 driver stands 824 um away, the router ran the wire as one 823 um piece of Metal2, and the diodes

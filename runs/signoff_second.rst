@@ -17,9 +17,9 @@ query of the routed database, ``report_wire_length``):
 ================================================ ====== ================== =================
 Nets                                             Count  Excess wire (mm)   Over 300 um extra
 ================================================ ====== ================== =================
-pins on both sides of the middle bank rows        457   281                287
-pins on both sides of the flow-state macro        264   181                202
-all others                                        55,397 338               55
+pins on both sides of the middle bank rows       457    281                287
+pins on both sides of the flow-state macro       264    181                202
+all others                                       55,397 338                55
 ================================================ ====== ================== =================
 
 The worst path of that run (``u_pi_loop.state[4]`` to ``low_a[1]``) ran through

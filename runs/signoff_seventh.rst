@@ -1,5 +1,5 @@
 Seventh whole run: the closure round and repeatable synthesis built
-==================================================================
+===================================================================
 
 Run signoff_sixth missed setup by 0.025 ns on ten bank data registers, four slew and load limits
 and the antenna rule on the scan input pad's net. This run builds the repeatable synthesis

@@ -1,5 +1,5 @@
 Tenth run: the antenna margin round clears the process-order antenna check, and opens two clock trunks
-=====================================================================================================
+======================================================================================================
 
 The own process-order antenna check found three nets just over the rule of 200 on run
 signoff_ninth's GDS (203.85, 200.49, 200.21) that the router's check passes (199.98, 198.05,
