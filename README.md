@@ -7,22 +7,15 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout of run signoff_fifteenth, the mended RTL](runs/signoff_fifteenth.png)
+![Routed layout of run signoff_fifteenth](runs/signoff_fifteenth.png)
 
-The design is not signed off. On the layout of the mended RTL every check of `signoff run`
+The design is not signed off. The RTL was frozen at commit dee320e and mended since for eight
+receiver defects, the last at commit 66c9479, where the parser reads on through an RTP header
+extension. The layout of that RTL (run signoff_sixteenth, from synthesis in the core outline set
+at the freeze) has not yet reached sign-off. The figures below are those of run
+signoff_fifteenth, the layout of the RTL of commit 65b4337, on which every check of `signoff run`
 passed, drc included, except the top-layer row of `routing`, a locked limit that misstates the
-requirement for bond-pad ports, so the verdict is SIGNOFF OPEN. The RTL was frozen at commit dee320e and then mended for seven receiver defects (commits
-7c86184 to 65b4337): the parser no longer waits at each accepted header for clock recovery,
-flows of up to 127 channels are kept as written, clock recovery takes LOOP, RESTART and
-LINK_OFFSET once per packet, a fill of a flow with no channels writes nothing, a frame that fails
-a check and is then cut counts once, a datapath reset zeroes the TDM lanes at a falling edge of
-`tdm_bclk`, and the last SPI word is captured so that no chip-select time the interface allows
-can change it. The bench, and for the SPI word a timed unit bench, has a case for each that
-fails on the RTL of commit dee320e, and all 12 runs pass on the mended RTL. The mended RTL was
-laid out again from synthesis in the core outline set at the first freeze (commit 5b87759), a
-2,178 um core in a 2,878 um die: run signoff_fourteenth to the detailed route and run
-signoff_fifteenth from the ECO round to the GDS, with a finishing round after the antenna
-margin round, then `signoff run` with drc and every own check.
+requirement for bond-pad ports, so its verdict is SIGNOFF OPEN.
 
 ## Targets and results
 
@@ -34,14 +27,14 @@ a8f3705) unless another run is named.
 | Core clock 122.88 MHz (8.138 ns), setup | routed: +0.061 ns at slow in func, met at every corner in both modes; recovery +0.110 ns at worst | run signoff_fifteenth |
 | Hold at the slow and fast corners | met in both modes at every corner (+0.049 ns at fast, +0.143 ns at slow) | run signoff_fifteenth |
 | Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_fifteenth |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; `pkt_pause` +0.99 ns of setup at slow and +0.069 ns of hold at fast (after the finishing round) | run signoff_fifteenth |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; `pkt_pause` +0.99 ns of setup at slow and +0.069 ns of hold at fast | run signoff_fifteenth |
 | TDM outputs 35 ns against `tdm_bclk` | slack +2.68 ns at slow; the shift mode strobes them on the falling edge | run signoff_fifteenth |
 | SPI input and output 18 ns | budgets pass `sdc`, and `clocks` holds the SPI port registers within the port skew | run signoff_fifteenth |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 59% at global route (run signoff_fourteenth) and 58.8% by the floorplan rule's count on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58.8% by the floorplan rule's count on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_fifteenth |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
 | Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.45% on VSS at the peak workload's 86.8 mW (71.1 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_fifteenth |
 | Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.406 of that allowance, TopVia1 on VSS; Metal1 0.300; pads 0.045; clock trunks 0.190); the own check passes | run signoff_fifteenth |
-| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis; 55,522 at the first freeze and 55,533 at commit dee320e, with the units kept as modules for placement; 59,099 with the receiver mends (commit 65b4337) | runs synth_lanes, congestion_units, signoff_fourteenth; specification, Floorplan |
+| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis, 59,072 on the final layout, with the units kept as modules for placement | runs synth_lanes, signoff_fifteenth; specification, Floorplan |
 
 ## What is closed and what is open
 
@@ -50,19 +43,14 @@ Closed:
 - the specification, interface and design review table (doc/), with the protocol models
   (`make model`) and the reference model (model/)
 - the RTL of every unit at full size, with LANES = 1, frozen at commit dee320e and mended at
-  commits 7c86184 to 65b4337 for seven receiver defects (the parser's wait at each header, flows
-  above 64 channels, LOOP words mixed in one packet, a stray fill write, a cut frame counted
-  twice, the TDM lanes at a datapath reset, and the last SPI word against `spi_cs_n`)
-- the self-checking bench, all 12 runs passing, with coverage (98.7% of lines and 97.5% of branches by the CI run on commit a8f3705 in run
-  signoff_fifteenth) and mutants (27 of 30 and 19 of 20 caught, the same four survivors as on commit dee320e,
-  equivalent at the ports) passing in CI; the tssync run covers
-  forward steps of 1, 2, 3 and 5 samples, which lost received samples in 9 of 12 trial flows on
-  the RTL before commit dee320e; the reorder, headers, pause, restart, loop and resets runs have
-  the cases of the seven mends, each seen to fail on the RTL of commit dee320e
+  commits 7c86184 to 66c9479 for eight receiver defects, each with a bench case that fails on
+  the RTL before its mend
+- the self-checking bench, all 12 runs passing, with coverage and mutants in CI (98.7% of lines
+  and 97.5% of branches in CI on commit a8f3705, and 27 of 30 and 19 of 20 mutants caught in run
+  signoff_fifteenth; the four survivors are equivalent at the ports)
 - a unit bench of `spi_slave` with the SCLK insertion delay swept against the rise of
-  `spi_cs_n` (`make spi-capture`, in CI), which fails on the RTL of commit dee320e (544 of 6,205
-  frames) and on two copies with the old capture of the write word and of the read requests, and
-  passes on the mended RTL
+  `spi_cs_n` (`make spi-capture`, in CI), which rejects two copies with the old capture of the
+  write word and of the read requests
 - a unit bench of clock recovery (tb/unit/, `make pi-convergence`, in CI) that matches the
   reference model bit for bit at +100 and -100 ppm over 200,000 frames and rejects two faulted
   copies of `pi_loop`
@@ -75,113 +63,63 @@ Closed:
   clock's tree in a north and a south half, buffered clock gates and muxes, long and remote
   clock leaves split, the SRAM clock lead (review finding R15), the trunk rule, hold repair one
   corner or mode at a time, global routing with repair against the routes, detailed routing
-  with antenna rounds, gate moves and repeaters, the ECO round in up to two passes, the closure
-  round, the last round (shift hold on the routed wires, clock trunks wired again), the antenna
-  margin round (a diode beside each gate within 90% of an antenna rule, the clock trunks wired
-  again), the finishing round (setup by sizing alone, then the forwarded outputs' hold at the
-  fast corner, added in run signoff_fifteenth), fillers, and the GDS with seal ring and fill
+  with antenna rounds, gate moves and repeaters, the ECO round, the closure round, the bit
+  clock's hold round, the last round (shift hold on the routed wires, clock trunks wired again),
+  the antenna margin round, the finishing round (setup by sizing alone, then the forwarded
+  outputs' hold at the fast corner), fillers, and the GDS with seal ring and fill
 - every repair is a stage of the flow that works on whatever netlist it is given, so no ECO
-  script or metal patch belongs to the layout of commit dee320e alone, and none was left behind
-  when the mended RTL was laid out again
+  script or metal patch belongs to one layout
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
-- setup, hold, recovery and removal in both modes at every corner, and every slew, load and
-  fanout limit, the test-mode pad's core net included (missed in run signoff_seventh), pass in
-  runs signoff_ninth, signoff_eleventh and signoff_fifteenth
-- every check of `signoff run` on the layout of run signoff_fifteenth, drc included (no counted
-  marker, 8,081 s), apart from the top-layer row of `routing`, and before it on the layout of
-  run signoff_eleventh, `antenna` (no net
-  over a rule; the packet pause register's reset mended by three repeaters since run
-  signoff_ninth), `parasitics` (two clock trunks failed in run signoff_tenth) and `drc` (no
-  counted marker, 7,688 s) included, apart from the top-layer row of `routing`
 - the hand-off views (`make handoff`, also run by `make signoff`): GDS, abstract LEF, netlists,
-  SPEF and a timing model at the slow and fast corners, and each mode's SDC, made for runs
-  signoff_eighth (249 s), signoff_ninth, signoff_eleventh and signoff_fifteenth
+  SPEF and a timing model at the slow and fast corners, and each mode's SDC
   (doc/integration.rst)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules, the process-order antenna check, and the timing of `spi_cs_n` through the SPI clear
-  pins) and `make signoff`, each own check seen to fail on a bad input (the clear timing on a
-  synthesized copy with the old write capture, `make spi-clear-timing-fails`); all pass on run
-  signoff_fifteenth (the antenna check in 3,649 s at four threads) and all but the clear timing,
-  which did not exist then, on runs signoff_eleventh and signoff_thirteenth, and the antenna
-  check failed on run signoff_ninth (three nets just over the rule)
-- a repeatable flow: `make signoff` in a clean clone of commit b5300d1 with an empty build
-  folder (run signoff_twelfth) rebuilt each stage's database, synthesis to the antenna margin
-  round, byte for byte equal to those of runs signoff_ninth and signoff_eleventh, and a GDS that
-  differs only in the dates of its headers, in 4 h 33 min
-- `make signoff` to its end: in a clean clone of commit 5ef12fd with run signoff_twelfth's
-  build folder (run signoff_thirteenth), every stage stamp matched, and `signoff run` with drc,
-  the floorplan and scan rules and every own check ran in 3 h 11 min with exit status 0; its
-  verdict is SIGNOFF OPEN on the top-layer row alone
-- repeatable timing models: the model writer lists a pin's arcs in an order that changes from
-  one session to the next (run signoff_twelfth's slow model, and both models of a third session
-  on the same layout), so `make handoff` puts them in one order (scripts/sort_liberty_arcs.py,
-  tested by `make liberty-order` in CI); the models of runs signoff_eleventh and
-  signoff_twelfth and of the third session are then byte for byte equal (commit 03176ec)
-- repeatable synthesis: flow/synth.tcl sorts the design after each `splitnets`, and three runs
-  from two paths gave byte-equal netlists (commit 7b24528, run synth_repeat)
-- the bench's twelve runs in 25.0 s by sign-off's count in run signoff_ninth, 27.4 s in run
-  signoff_eleventh on a loaded machine and 25.2 s in run signoff_thirteenth (37.5 s in run
-  signoff_sixth), 33.1 s with the mends' cases on commit 8ced6a2 on a loaded machine, 21.5 (CI run on commit a8f3705) s
-  in run signoff_fifteenth, and 20.0 s with the cases of frames cut by a FIFO overflow and of a flow from channel 63 (22.2 s
-  without them in the same hour, so the load moves it more than their 0.5 ms of simulated
-  time), since its waits test their condition after each change instead of standing in
-  `wait ()`, which this Verilator resumes at every evaluation, and the packet clock idles at
-  25 MHz while the port has nothing to send (commit d018e26; specification, Verification)
-- CI on clean clones with an empty HOME: commit 8ced6a2 in 2,562 s beside the layout run,
-  commit 004aac2 in 2,695 s with nothing else running, and commits e0315ec and a8f3705 in
-  2,733 s and 2,790 s beside run signoff_fifteenth (798 s on commit 723ebcb, before the
-  mends' cases), with the clock-recovery and SPI capture unit benches; the mutants check, which
-  repeats the longer bench, is most of it, and CI is now over its 20-minute aim
+  pins), each seen to fail on a bad input; all pass on run signoff_fifteenth
+- a repeatable flow: `make signoff` in a clean clone with an empty build folder rebuilt each
+  stage's database byte for byte (run signoff_twelfth), synthesis sorts the design after each
+  `splitnets` (run synth_repeat), and `make handoff` puts the timing models' arcs in one order
+  (scripts/sort_liberty_arcs.py, tested by `make liberty-order` in CI)
+- CI on a clean clone with an empty HOME, in 2,774 s on commit 8526163
 
-Open (signoff/pending lists the miss of run signoff_fifteenth with its figure):
+Open (signoff/pending lists the miss with its figure):
 
-- The timing of `spi_cs_n` through the SPI clear pins (`make spi-clear-timing`) passes on the
-  layout of run signoff_fifteenth (setup +36.2 ns and hold +20.6 ns at worst over both corners), but it has not run on a layout of the RTL of
-  commit dee320e, whose database no longer exists. Its bad input is that RTL's write capture
-  synthesized and timed with 2.5 ns of ideal latency at the SPI registers, where the hold to
-  the held word fails by 0.569 ns at fast; with the netlist's own unbuffered clock the old
-  capture passes (+0.273 ns), so the case rests on a latency near the layout's.
-- A packet-side reset that takes effect 10 to 42 ns after a frame's last byte at the pin keeps
-  the frame only because the reset now starts five core cycles after its write takes effect
-  (specification, Resets). The bench can place only the SCLK edge that captures the write, not
-  the cycle in which it takes effect, so its cases (the last bit captured 10, 27.5 and 45 ns
-  after the last byte) pass with and without that delay, and no port-level case shows it.
-- A frame with an RTP header extension still leaves its next bytes waiting up to 11 core cycles
-  while the parser divides out the samples per channel (up to 15 cycles old in the headers and
-  offsets runs), which the specification's four-cycle read bound, Packet receiver, does not
-  except.
-- Bench gaps: the loop run sees a mixed integrator only through the ratios of later packets,
-  and its RESTART case and the restart run's fills stopped by a disable pass on the RTL of commit
-  dee320e as well (they guard against a mix or a write one past the range, which that RTL did
-  not have). The headers run's frames cut by a FIFO overflow after a failed check cannot show
-  where the cut lands, which rests on the parser draining at its four-cycle read bound, and no
-  case cuts such a frame inside its headers.
-
-
-- `make signoff` has not run from an empty build folder to its last check in one working
-  window. On the mended RTL the flow took about 4 h 20 min (synthesis to the detailed route in
-  run signoff_fourteenth, the ECO round to the GDS in run signoff_fifteenth) and the checks
-  2 h 15 min (`signoff run` 8,092 s, drc the longest part), with the own checks run beside
-  `signoff run` rather than after it.
+- The layout of the RTL of commit 66c9479 (run signoff_sixteenth) has not been signed off.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
+- `make signoff` has not run from an empty build folder to its last check in one working
+  window: the flow takes about 4 h 20 min and the checks about 2 h 15 min (`signoff run`,
+  drc the longest part).
+- The timing of `spi_cs_n` through the SPI clear pins (`make spi-clear-timing`) has its bad
+  input in a synthesized copy with the old write capture, timed with 2.5 ns of ideal latency at
+  the SPI registers, where the hold to the held word fails by 0.569 ns at fast. With the
+  netlist's own unbuffered clock that copy passes (+0.273 ns), so the case rests on a latency
+  near the layout's, and the check has never run on a layout with the old capture.
+- A packet-side reset that takes effect 10 to 42 ns after a frame's last byte at the pin keeps
+  the frame because the reset starts five core cycles after its write takes effect
+  (specification, Resets). The bench can place only the SCLK edge that captures the write, not
+  the cycle in which it takes effect, so its cases pass with and without that delay, and no
+  port-level case shows the delay itself.
+- Bench gaps: the loop run sees a mixed integrator only through the ratios of later packets,
+  and its RESTART case and the restart run's fills stopped by a disable guard against faults
+  that no earlier RTL had. The headers run's frames cut by a FIFO overflow after a failed check
+  cannot show where the cut lands, which rests on the parser draining at its four-cycle read
+  bound, and no case cuts such a frame inside its headers.
 - The router keeps a freed file name from an earlier call and writes one congestion report a
-  round under a name of stray bytes in the working folder (runs signoff_eighth and
-  signoff_ninth), once over an
-  antenna report. OpenROAD's global router stores the pointer to the characters of
-  `-congestion_report_file` and not a copy (GlobalRouter::setCongestionReportFile in its
-  source), so a later routing round writes to whatever those bytes hold by then. The layout
-  does not depend on these files, but a build leaves them in the checkout's root.
+  round under a name of stray bytes in the working folder. OpenROAD's global router stores the
+  pointer to the characters of `-congestion_report_file` and not a copy
+  (GlobalRouter::setCongestionReportFile in its source), so a later routing round writes to
+  whatever those bytes hold by then. The layout does not depend on these files, but a build
+  leaves them in the checkout's root.
 - Clock recovery does not settle on a small offset. Timestamps are whole samples, so at the reset
   gains a sender off by 100 ppm drives the ratio to its 1,000 ppm limit for about 1,100 frames at
-  each whole-sample step (every 10,000 frames) and leaves it at exactly 1.0 between steps. The mean
-  ratio equals the offset, and the RTL matches the reference model bit for bit at +100 and
-  -100 ppm over 200,000 frames (`make pi-convergence`), but the ratio's ripple is a property of
-  the frozen design (specification, Clock recovery).
-- The bench's run time moves with the machine's load (sign-off's count of the same bench varied
-  by up to 40% with load before commit d018e26).
+  each whole-sample step (every 10,000 frames) and leaves it at exactly 1.0 between steps. The
+  mean ratio equals the offset (`make pi-convergence`), but the ripple is a property of the
+  frozen design (specification, Clock recovery).
+- The bench's run time moves with the machine's load, and CI, whose mutants check repeats the
+  longer bench, is over its 20-minute aim.
 
 ## Tools
 
