@@ -13,6 +13,7 @@ task automatic test_headers();
   int payload_position;
   int per_channel;
   bit aborted;
+  bit [31:0] abort_count;
   int available;
   bit [31:0] ts;
   bit [15:0] frame_flows;
@@ -77,11 +78,11 @@ task automatic test_headers();
       end
       available = (length - payload_position) / 3;
       expect_packet(f, ts, per_channel, current_time, available);
-      if (aborted) begin
-        expected_counters[CNT_ABORT]++;
-      end
     end else begin
       expected_counters[CNT_REJECTED]++;
+    end
+    if (aborted) begin
+      expected_counters[CNT_ABORT]++;
     end
     frame_length = length;
     queue_frame();
@@ -95,9 +96,16 @@ task automatic test_headers();
       expected_counters[CNT_ACCEPTED] = spi_buffer[0];
       expected_counters[CNT_REJECTED] = spi_buffer[1];
     end
+    spi_read(REG_CNT_ACCEPTED + 16'(CNT_ABORT), abort_count);
+    if (abort_count != 32'(expected_counters[CNT_ABORT])) begin
+      fail($sformatf("header case %0d (abort +%0d expected): CNT_ABORT %0d, expected %0d", k, aborted, abort_count,
+                     expected_counters[CNT_ABORT]));
+      expected_counters[CNT_ABORT] = abort_count;
+    end
   end
   check_equal("header counters in the vector file", expected_counters[CNT_ACCEPTED], frames[position]);
   check_equal("header counters in the vector file", expected_counters[CNT_REJECTED], frames[position + 1]);
+  check_equal("header counters in the vector file", expected_counters[CNT_ABORT], frames[position + 2]);
   wait_frames(4);
   check_counters("headers");
   require_verified(0, 2, "headers");
