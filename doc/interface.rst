@@ -227,12 +227,12 @@ Cut frames
 ~~~~~~~~~~
 
 CNT_ABORT counts every frame cut short that has not failed a check, once. A frame is cut by a
-FIFO overflow or a packet-side reset (an abort), or when it ends with ``pkt_last`` after its
-headers but before its UDP payload does. A cut frame that has passed the header checks keeps
+FIFO overflow or a packet-side reset (an abort), or when it ends with ``pkt_last`` on its last
+header byte or later but before its UDP payload does. A cut frame that has passed the header checks keeps
 every sample whose three bytes arrived before the cut and counts in CNT_ACCEPTED as well. A
 frame that an abort cuts inside its headers before any check has failed counts in CNT_ABORT
 alone and is not rejected. The byte at which each check is made is free. A frame that ends with
-``pkt_last`` inside its headers, or that fails a check, counts in CNT_REJECTED alone. An abort
+``pkt_last`` before its last header byte, or that fails a check, counts in CNT_REJECTED alone. An abort
 that reaches the parser between frames is discarded and not counted.
 
 TDM port
