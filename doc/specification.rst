@@ -957,6 +957,12 @@ rounds leave the forwarded outputs out of their own timing for the same reason, 
 the closure round puts behind an output register for its slew can bring the data to the pad
 ahead of the forwarded clock.
 
+A macro output can still exceed its load limit after these rounds (0.064 pF at the SRAM data
+outputs), because the margin round's wiring again lengthens nets that met before it, and a
+macro output cannot be sized. The last stage moves the single cell that such an output drives
+toward the pin, to a free spot at least a quarter nearer, so the macro drives the shorter wire
+and the cell the longer one, and it wires the touched nets again with the clock trunks.
+
 The flow estimates wires with per-layer capacitance and resistance fitted by least squares to
 sign-off's extraction of a routed layout of this design. The kit flow's own table gives Metal5
 less than half the capacitance that sign-off extracts (0.086 against 0.205 fF/um at the slow

@@ -37,7 +37,7 @@ define run_stage
 	@echo "flow: $(or $(3),$(1)) done in $$(cat $(FLOW_BUILD)/$(1)/$(or $(3),seconds)$(if $(3),_seconds).txt) s"
 endef
 
-.PHONY: synth floorplan place cts global route eco closure bit-hold trunks margin finish timing congestion early checks check-fails flow-ci lanes picture FORCE
+.PHONY: synth floorplan place cts global route eco closure bit-hold trunks margin finish loads timing congestion early checks check-fails flow-ci lanes picture FORCE
 
 synth: $(FLOW_BUILD)/synth/teal_arx.v
 floorplan: $(FLOW_BUILD)/floorplan/teal_arx.odb
@@ -157,6 +157,18 @@ $(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/margin/teal_arx.odb FORCE
 $(FLOW_BUILD)/finish/teal_arx.odb: $(FLOW_BUILD)/finish/inputs.sha
 	$(call run_stage,finish,FINISH_SESSION=setup ECO_THREADS=8 STAGE_SCRIPT=flow/finish.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl,setup)
 	$(call run_stage,finish,FINISH_SESSION=ports ECO_THREADS=8 STAGE_SCRIPT=flow/finish.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl,ports)
+
+# macro outputs over their load limit: the cell that each drives moved toward its pin
+# (flow/macro_loads.tcl)
+LOADS_INPUTS := flow/run.tcl flow/settings.tcl flow/rc.tcl flow/checks.tcl flow/incremental.tcl flow/macro_loads.tcl $(SDC_FILES) \
+	$(FLOW_BUILD)/finish/teal_arx.odb
+loads: $(FLOW_BUILD)/loads/teal_arx.odb
+
+$(FLOW_BUILD)/loads/inputs.sha: $(FLOW_BUILD)/finish/teal_arx.odb FORCE
+	$(call stamp,$(LOADS_INPUTS))
+
+$(FLOW_BUILD)/loads/teal_arx.odb: $(FLOW_BUILD)/loads/inputs.sha
+	$(call run_stage,loads,ECO_THREADS=8 STAGE_SCRIPT=flow/macro_loads.tcl openroad -no_init -no_splash -threads 8 -exit flow/run.tcl)
 
 $(FLOW_BUILD)/timing/inputs.sha: $(FLOW_BUILD)/place/teal_arx.odb FORCE
 	$(call stamp,$(TIMING_INPUTS))

@@ -1,4 +1,4 @@
-GDS_SOURCE_ODB ?= $(FLOW_BUILD)/finish/teal_arx.odb
+GDS_SOURCE_ODB ?= $(FLOW_BUILD)/loads/teal_arx.odb
 GDS_DIR := $(FLOW_BUILD)/final
 GDS_SCRATCH := $(BUILD)/gds
 GDS_INPUTS := mk/gds.mk flow/settings.tcl flow/gds.tcl scripts/stream_gds.py scripts/fill_gds.py scripts/check_gds.py \

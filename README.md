@@ -66,7 +66,8 @@ Closed:
   with antenna rounds, gate moves and repeaters, the ECO round, the closure round, the bit
   clock's hold round, the last round (shift hold on the routed wires, clock trunks wired again),
   the antenna margin round, the finishing round (setup by sizing alone, then the forwarded
-  outputs' hold at the fast corner), fillers, and the GDS with seal ring and fill
+  outputs' hold at the fast corner), the macro-load stage, fillers, and the GDS with seal ring
+  and fill
 - every repair is a stage of the flow that works on whatever netlist it is given, so no ECO
   script or metal patch belongs to one layout
 - wire estimates fitted to sign-off's extraction (`scripts/fit_rc.py` writes `flow/rc.tcl`)
@@ -135,7 +136,7 @@ nothing of either is copied into the repository.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, then synthesis, floorplan and placement, `signoff run --early` on the placed database, the floorplan and scan rule check with its bad-input cases, the clock-recovery unit bench with its faulted copies, and the SPI capture unit bench with its faulted copy |
 | `make signoff` | every stage to the GDS and the hand-off views, then `signoff run`, the floorplan and scan rules on the final database and the own checks (hours, outside CI) |
-| `make cts`, `make global`, `make route`, `make eco`, `make closure`, `make bit-hold`, `make trunks`, `make margin`, `make finish`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the closure round (setup first on the routed parasitics, then slew, load and hold), the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), the antenna margin round (a diode beside each gate within 90% of an antenna rule), the finishing round (setup by sizing alone, then the forwarded outputs' hold at the fast corner), and the GDS with seal ring and fill |
+| `make cts`, `make global`, `make route`, `make eco`, `make closure`, `make bit-hold`, `make trunks`, `make margin`, `make finish`, `make loads`, `make gds` | the clock trees, global and detailed routing, the ECO round on the routed database, the closure round (setup first on the routed parasitics, then slew, load and hold), the bit clock's hold at the fast corner on the routed wires, the last round (shift hold on the routed wires, the clock trunks wired again), the antenna margin round (a diode beside each gate within 90% of an antenna rule), the finishing round (setup by sizing alone, then the forwarded outputs' hold at the fast corner), the macro-load stage (the cell that a macro output over its load limit drives moved toward the pin), and the GDS with seal ring and fill |
 | `make handoff` | the hand-off views under build/teal_arx/handoff/: GDS, abstract LEF, netlist with and without supply pins, SPEF and Liberty timing model at the slow and fast corners (each model in a session of its corner alone), and each mode's SDC |
 | `make own-checks`, `make signoff-check-fails` | the scan shift, four-state, current-density, signal-layer and process-order antenna checks (the last about an hour) and the timing of `spi_cs_n` through the SPI clear pins, and each check but the last on its bad input |
 | `make place` | synthesis, floorplan, pad ring, macros, grid, scan and placement under build/teal_arx/ |
