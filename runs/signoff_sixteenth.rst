@@ -66,3 +66,67 @@ again with the clock trunks. It moved wire35986 from (853, 1850) to (934.3, 1900
 from the pin, and ended with 0 nets over a limit, setup and hold met by the flow's extraction,
 0 router violations and 0 antenna nets. That first sign-off run was stopped once the stage's GDS
 existed, with drc and lvs still running.
+
+Sign-off
+--------
+
+``signoff run signoff/teal_arx.toml -j 8 --record`` on the macro-load stage's GDS and database,
+started at 19:28 UTC, with the own checks beside it (current density and the SPI clear timing once
+it had written its power and parasitics). By 22:25 UTC every check but drc had ended:
+
+.. code-block:: text
+
+   PASS  lock, design (14), size (2), placement (3), structure (7), antenna (1), equiv (6),
+         crossings (13), parasitics (3), electrical (19), slack (39), corners (12),
+         constrained (19), clocks (13), exceptions (3), sdc (22), grid (11), lvs (26),
+         bench (17), coverage (3), power (5), macros (15), gatesim (24), ir (2), rtl (6),
+         mutants (2)
+   OPEN  routing      5 of 6 items passed, 4432 s
+           fail top_layer: 40 nets above Metal5: core_clk on TopMetal2 at 390.000 105.000 um, ...
+
+drc's last deck (the kit's extra rules, part 0, begun at 19:59 UTC) was still running, so the
+run had no verdict and did not renew runs/signoff.csv. The figures below are read from the
+run's timing tables, power and drop logs:
+
+============================ =====================================================================
+Figure                       This run
+============================ =====================================================================
+setup, func, slow            +0.081 ns (``u_core.u_rs_sequencer.fs_din_q[43]``); recovery
+                             +0.229 ns
+hold, func, fast             +0.050 ns at ``u_core.g_bank[7].u_bank.u_sram.u_macro`` A_DIN[13]
+hold, func, slow             +0.191 ns at ``u_core.g_bank[6].u_bank.u_sram.u_macro`` A_DIN[20]
+``pkt_pause``                +0.64 ns setup at slow, +0.192 ns hold at fast
+TDM outputs                  +2.65 ns setup at slow
+power                        92.4 mW summed over sign-off's instance power from
+                             ``peak_start_ns`` 355,203 ns, 72.9 mW without the pads
+IR drop                      0.44% on VDD, 0.45% on VSS (limit 1.6% at 1.0 x)
+mutants                      27 of 30 and 19 of 20 caught, the same four survivors
+============================ =====================================================================
+
+The pads draw 19.5 mW against 15.7 mW in run signoff_fifteenth. The scan outputs follow the
+last flop of each chain in the mission mode, and the chains are stitched by placement, so their
+activity differs from one layout to the next; this was not traced further.
+
+Own checks
+----------
+
+- floorplan and scan rules: none broken, 58.9% of the core (at most 62%), four chains of 2,630,
+  2,630, 2,629 and 2,629 flops
+- scan shift: pass, 0 wrong bits on all four chains
+- four-state: pass, 166,515 output samples over 2,700 core cycles, none unknown
+- signal layers: pass, 80,770 routed signal nets, none above Metal5
+- process-order antenna check: pass, no marker under its 31 rules
+- current density at 1.25 times the workload's power: pass, worst 0.331 of the allowance
+  (TopVia1 on VSS), Metal1 0.323, supply pads 0.047, clock trunks 0.226
+- SPI clear timing: pass, setup +34.894 / +38.643 ns and hold +21.796 / +20.660 ns at slow /
+  fast, 50 endpoints each
+
+The bad-input cases of the own checks (``make signoff-check-fails``) were not run on this layout.
+
+Misses
+------
+
+- drc had not ended, so the run has no verdict.
+- The top-layer row of ``routing``, which signoff/pending lists as a locked limit that
+  misstates the requirement for bond-pad ports.
+- The own checks ran beside ``signoff run``, not after it as ``make signoff`` orders them.

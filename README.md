@@ -7,34 +7,35 @@ polyphase interpolator, and plays the channels out on eight TDM lanes. The core 
 with 56 pads, the core logic and 11 SRAM macros (eight sample banks, the coefficient memory,
 the flow state and the frame buffer).
 
-![Routed layout of run signoff_fifteenth](runs/signoff_fifteenth.png)
+![Routed layout of run signoff_sixteenth](runs/signoff_sixteenth.png)
 
 The design is not signed off. The RTL was frozen at commit dee320e and mended since for eight
 receiver defects, the last at commit 66c9479, where the parser reads on through an RTP header
-extension. The layout of that RTL (run signoff_sixteenth, from synthesis in the core outline set
-at the freeze) has not yet reached sign-off. The figures below are those of run
-signoff_fifteenth, the layout of the RTL of commit 65b4337, on which every check of `signoff run`
-passed, drc included, except the top-layer row of `routing`, a locked limit that misstates the
-requirement for bond-pad ports, so its verdict is SIGNOFF OPEN.
+extension. That RTL was laid out again from synthesis in the core outline set at the freeze
+(run signoff_sixteenth). On its layout every check of `signoff run` that has ended passed,
+except the top-layer row of `routing`, a locked limit that misstates the requirement for
+bond-pad ports, and every own check passes. Its drc had not ended when this was written (the
+last deck still running after 2 h 25 min), so the run has no verdict yet. On the layout of run
+signoff_fifteenth the same checks, drc included, gave SIGNOFF OPEN on the top-layer row alone.
 
 ## Targets and results
 
-Every figure below is from run signoff_fifteenth (RTL of commit 65b4337, flow of commit
-a8f3705) unless another run is named.
+Every figure below is from run signoff_sixteenth (RTL of commit 66c9479, flow of commit
+4cefd0f) unless another run is named.
 
 | Target (slow corner 1.08 V 125 C, 5% OCV) | Result | Source |
 |---|---|---|
-| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.061 ns at slow in func, met at every corner in both modes; recovery +0.110 ns at worst | run signoff_fifteenth |
-| Hold at the slow and fast corners | met in both modes at every corner (+0.049 ns at fast, +0.143 ns at slow) | run signoff_fifteenth |
-| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_fifteenth |
-| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; `pkt_pause` +0.99 ns of setup at slow and +0.069 ns of hold at fast | run signoff_fifteenth |
-| TDM outputs 35 ns against `tdm_bclk` | slack +2.68 ns at slow; the shift mode strobes them on the falling edge | run signoff_fifteenth |
-| SPI input and output 18 ns | budgets pass `sdc`, and `clocks` holds the SPI port registers within the port skew | run signoff_fifteenth |
-| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58.8% by the floorplan rule's count on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_fifteenth |
+| Core clock 122.88 MHz (8.138 ns), setup | routed: +0.081 ns at slow in func, met at every corner in both modes; recovery +0.229 ns at worst | run signoff_sixteenth |
+| Hold at the slow and fast corners | met in both modes at every corner (+0.050 ns at fast, +0.191 ns at slow) | run signoff_sixteenth |
+| Setup uncertainty 0.25 / 0.30 / 1.0 ns, hold 0.05 ns | in the constraints; `sdc` passes, with the pad-port budgets counted from the clock pin | run signoff_sixteenth |
+| Packet port input 6.5 ns, `pkt_pause` output 6.5 ns against `pkt_pause_clk` | budgets pass `sdc`; `pkt_pause` +0.64 ns of setup at slow and +0.192 ns of hold at fast | run signoff_sixteenth |
+| TDM outputs 35 ns against `tdm_bclk` | slack +2.65 ns at slow; the shift mode strobes them on the falling edge | run signoff_sixteenth |
+| SPI input and output 18 ns | budgets pass `sdc`, and `clocks` holds the SPI port registers within the port skew | run signoff_sixteenth |
+| Starting utilization 52% | 52.0% at freeze by construction (core 2,178 um); 58.9% by the floorplan rule's count on the final layout, with scan, tie cells, repair and hold buffers | specification, Floorplan; run signoff_sixteenth |
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
-| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.45% on VSS at the peak workload's 86.8 mW (71.1 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_fifteenth |
-| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.406 of that allowance, TopVia1 on VSS; Metal1 0.300; pads 0.045; clock trunks 0.190); the own check passes | run signoff_fifteenth |
-| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis, 59,072 on the final layout, with the units kept as modules for placement | runs synth_lanes, signoff_fifteenth; specification, Floorplan |
+| Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.45% on VSS at the peak workload's 92.4 mW (72.9 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_sixteenth |
+| Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.331 of that allowance, TopVia1 on VSS; Metal1 0.323; pads 0.047; clock trunks 0.226); the own check passes | run signoff_sixteenth |
+| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis, 58,969 at synthesis of commit 66c9479, with the units kept as modules for placement | runs synth_lanes, signoff_sixteenth; specification, Floorplan |
 
 ## What is closed and what is open
 
@@ -45,9 +46,9 @@ Closed:
 - the RTL of every unit at full size, with LANES = 1, frozen at commit dee320e and mended at
   commits 7c86184 to 66c9479 for eight receiver defects, each with a bench case that fails on
   the RTL before its mend
-- the self-checking bench, all 12 runs passing, with coverage and mutants in CI (98.7% of lines
-  and 97.5% of branches in CI on commit a8f3705, and 27 of 30 and 19 of 20 mutants caught in run
-  signoff_fifteenth; the four survivors are equivalent at the ports)
+- the self-checking bench, all 12 runs passing, with coverage and mutants in CI (both pass in run
+  signoff_sixteenth, with 27 of 30 and 19 of 20 mutants caught, the four survivors equivalent
+  at the ports; 98.7% of lines and 97.4% of branches in a coverage run on commit 13af51e)
 - a unit bench of `spi_slave` with the SCLK insertion delay swept against the rise of
   `spi_cs_n` (`make spi-capture`, in CI), which rejects two copies with the old capture of the
   write word and of the read requests
@@ -76,7 +77,7 @@ Closed:
   (doc/integration.rst)
 - the own checks (scan shift, four-state, current density, signal layers, floorplan and scan
   rules, the process-order antenna check, and the timing of `spi_cs_n` through the SPI clear
-  pins), each seen to fail on a bad input; all pass on run signoff_fifteenth
+  pins), each seen to fail on a bad input; all pass on run signoff_sixteenth
 - a repeatable flow: `make signoff` in a clean clone with an empty build folder rebuilt each
   stage's database byte for byte (run signoff_twelfth), synthesis sorts the design after each
   `splitnets` (run synth_repeat), and `make handoff` puts the timing models' arcs in one order
@@ -85,7 +86,9 @@ Closed:
 
 Open (signoff/pending lists the miss with its figure):
 
-- The layout of the RTL of commit 66c9479 (run signoff_sixteenth) has not been signed off.
+- drc on the layout of run signoff_sixteenth had not ended when this was written, so that
+  layout has no sign-off verdict and runs/signoff.csv still holds run signoff_fifteenth's
+  figures.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
@@ -107,7 +110,9 @@ Open (signoff/pending lists the miss with its figure):
   and its RESTART case and the restart run's fills stopped by a disable guard against faults
   that no earlier RTL had. The headers run's frames cut by a FIFO overflow after a failed check
   cannot show where the cut lands, which rests on the parser draining at its four-cycle read
-  bound, and no case cuts such a frame inside its headers.
+  bound, and no case cuts such a frame inside its headers. The parser's wait for the division
+  (ST_DIVIDE) is never entered, since the division always ends before the fixed RTP header's
+  last byte, so no case reaches it, and the headers run names a failing case by its number only.
 - The router keeps a freed file name from an earlier call and writes one congestion report a
   round under a name of stray bytes in the working folder. OpenROAD's global router stores the
   pointer to the characters of `-congestion_report_file` and not a copy
