@@ -72,7 +72,7 @@ Sign-off
 
 ``signoff run signoff/teal_arx.toml -j 8 --record`` on the macro-load stage's GDS and database,
 started at 19:28 UTC, with the own checks beside it (current density and the SPI clear timing once
-it had written its power and parasitics). By 22:25 UTC every check but drc had ended:
+it had written its power and parasitics), ended with exit status 0 after 10,577 s:
 
 .. code-block:: text
 
@@ -80,13 +80,16 @@ it had written its power and parasitics). By 22:25 UTC every check but drc had e
          crossings (13), parasitics (3), electrical (19), slack (39), corners (12),
          constrained (19), clocks (13), exceptions (3), sdc (22), grid (11), lvs (26),
          bench (17), coverage (3), power (5), macros (15), gatesim (24), ir (2), rtl (6),
-         mutants (2)
+         mutants (2), goals (3)
    OPEN  routing      5 of 6 items passed, 4432 s
            fail top_layer: 40 nets above Metal5: core_clk on TopMetal2 at 390.000 105.000 um, ...
+   PASS  drc          3 of 3 items passed, 10577 s
+   SIGNOFF OPEN teal_arx (not signed off): 28 passed; open: routing; not applicable: frozen,
+   rebuilt, levels, faults, record
 
-drc's last deck (the kit's extra rules, part 0, begun at 19:59 UTC) was still running, so the
-run had no verdict and did not renew runs/signoff.csv. The figures below are read from the
-run's timing tables, power and drop logs:
+(Long lines folded and the passing groups joined.) drc counted no marker; its last deck, the
+kit's extra rules part 0, ran from 19:59 to 22:29 UTC. --record renewed runs/signoff.csv. The
+figures, from the run's report and timing tables:
 
 ============================ =====================================================================
 Figure                       This run
@@ -97,10 +100,12 @@ hold, func, fast             +0.050 ns at ``u_core.g_bank[7].u_bank.u_sram.u_mac
 hold, func, slow             +0.191 ns at ``u_core.g_bank[6].u_bank.u_sram.u_macro`` A_DIN[20]
 ``pkt_pause``                +0.64 ns setup at slow, +0.192 ns hold at fast
 TDM outputs                  +2.65 ns setup at slow
-power                        92.4 mW summed over sign-off's instance power from
-                             ``peak_start_ns`` 355,203 ns, 72.9 mW without the pads
+power                        92.4 mW from ``peak_start_ns`` 355,203 ns, 72.9 mW without the
+                             pads
 IR drop                      0.44% on VDD, 0.45% on VSS (limit 1.6% at 1.0 x)
 mutants                      27 of 30 and 19 of 20 caught, the same four survivors
+coverage                     99.3% of lines, 98.0% of branches
+synthesis                    58,942 cells by sign-off's count, 6.01 m of wire
 ============================ =====================================================================
 
 The pads draw 19.5 mW against 15.7 mW in run signoff_fifteenth. The scan outputs follow the
@@ -126,7 +131,8 @@ The bad-input cases of the own checks (``make signoff-check-fails``) were not ru
 Misses
 ------
 
-- drc had not ended, so the run has no verdict.
+The verdict is SIGNOFF OPEN, not PASS.
+
 - The top-layer row of ``routing``, which signoff/pending lists as a locked limit that
   misstates the requirement for bond-pad ports.
 - The own checks ran beside ``signoff run``, not after it as ``make signoff`` orders them.

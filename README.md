@@ -12,11 +12,9 @@ the flow state and the frame buffer).
 The design is not signed off. The RTL was frozen at commit dee320e and mended since for eight
 receiver defects, the last at commit 66c9479, where the parser reads on through an RTP header
 extension. That RTL was laid out again from synthesis in the core outline set at the freeze
-(run signoff_sixteenth). On its layout every check of `signoff run` that has ended passed,
+(run signoff_sixteenth). On its layout every check of `signoff run` passed, drc included,
 except the top-layer row of `routing`, a locked limit that misstates the requirement for
-bond-pad ports, and every own check passes. Its drc had not ended when this was written (the
-last deck still running after 2 h 25 min), so the run has no verdict yet. On the layout of run
-signoff_fifteenth the same checks, drc included, gave SIGNOFF OPEN on the top-layer row alone.
+bond-pad ports, so the verdict is SIGNOFF OPEN. Every own check passes as well.
 
 ## Targets and results
 
@@ -35,7 +33,7 @@ Every figure below is from run signoff_sixteenth (RTL of commit 66c9479, flow of
 | Frame within 2,560 cycles, 64 channels, 16 flows | 2,211 cycles, 64 channels, 16 flows | bench run workload |
 | Static IR drop 2% at 1.25 x peak power | 0.44% on VDD and 0.45% on VSS at the peak workload's 92.4 mW (72.9 mW without the pads), against sign-off's 1.6% at 1.0 x (the 2% at 1.25 x); `ir` passes | run signoff_sixteenth |
 | Current density 60% of the DC limit at 1.25 x peak power | every strap, via, rail and supply-pad strap within 60% of the LEF's DC limit at 1.25 x the workload's power (worst 0.331 of that allowance, TopVia1 on VSS; Metal1 0.323; pads 0.047; clock trunks 0.226); the own check passes | run signoff_sixteenth |
-| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis, 58,969 at synthesis of commit 66c9479, with the units kept as modules for placement | runs synth_lanes, signoff_sixteenth; specification, Floorplan |
+| About 31,000 instances | 45,989 cells at LANES 1 at first synthesis, 58,942 by sign-off's count on commit 66c9479, with the units kept as modules for placement | runs synth_lanes, signoff_sixteenth; specification, Floorplan |
 
 ## What is closed and what is open
 
@@ -46,9 +44,9 @@ Closed:
 - the RTL of every unit at full size, with LANES = 1, frozen at commit dee320e and mended at
   commits 7c86184 to 66c9479 for eight receiver defects, each with a bench case that fails on
   the RTL before its mend
-- the self-checking bench, all 12 runs passing, with coverage and mutants in CI (both pass in run
-  signoff_sixteenth, with 27 of 30 and 19 of 20 mutants caught, the four survivors equivalent
-  at the ports; 98.7% of lines and 97.4% of branches in a coverage run on commit 13af51e)
+- the self-checking bench, all 12 runs passing, with coverage and mutants in CI (99.3% of lines and
+  98.0% of branches, and 27 of 30 and 19 of 20 mutants caught, in run signoff_sixteenth; the
+  four survivors are equivalent at the ports)
 - a unit bench of `spi_slave` with the SCLK insertion delay swept against the rise of
   `spi_cs_n` (`make spi-capture`, in CI), which rejects two copies with the old capture of the
   write word and of the read requests
@@ -86,9 +84,6 @@ Closed:
 
 Open (signoff/pending lists the miss with its figure):
 
-- drc on the layout of run signoff_sixteenth had not ended when this was written, so that
-  layout has no sign-off verdict and runs/signoff.csv still holds run signoff_fifteenth's
-  figures.
 - `routing:top_layer`: the locked top layer (Metal5) is applied to ports, and every signal port
   of the chip sits on its bond pad's TopMetal2. The requirements route signals on Metal1 to
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
