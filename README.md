@@ -89,8 +89,9 @@ Open (signoff/pending lists the miss with its figure):
   Metal5, which the own signal-layer check confirms for the wiring; the row stays pending as a
   limit that misstates the requirement for a chip with bond pads.
 - `make signoff` has not run from an empty build folder to its last check in one working
-  window: the flow takes about 4 h 20 min and the checks about 2 h 15 min (`signoff run`,
-  drc the longest part).
+  window. In run signoff_sixteenth the flow from synthesis to the GDS took 3 h 50 min and
+  `signoff run` 2 h 56 min (drc the longest part), with the own checks run beside it rather
+  than after it, and their bad-input cases not rerun on that layout.
 - The timing of `spi_cs_n` through the SPI clear pins (`make spi-clear-timing`) has its bad
   input in a synthesized copy with the old write capture, timed with 2.5 ns of ideal latency at
   the SPI registers, where the hold to the held word fails by 0.569 ns at fast. With the
